@@ -1,0 +1,757 @@
+===========================
+aardwolf-tcc Specification
+===========================
+
+1  Design
+=========
+
+The track-model cluster compressor (``tcc``) sits in the TPC readout
+concentrator between the cluster finder on the west edge and the link framer on
+the east edge. It codes each 80-bit cluster against a prediction. A tagged
+cluster is predicted from the helix state of its track. An untagged cluster, or
+the first cluster of a track, is coded losslessly against the previous such
+cluster when that one lies in the same pad row. Pad and time residuals
+of predicted clusters are quantized by the local error, and the dequantized
+residual updates the track state, so a decoder that follows the same rules stays
+in step. The symbols are binarized and coded by N table-driven binary arithmetic
+coder lanes, and the lane substreams are framed onto a 64-bit output with a
+header and a trailer per time frame. A 32-bit AXI4-Lite port loads the tables and
+reads the counters.
+
+The block is one flat level in sky130hd at 83.3 MHz, with about 37,000 cells
+(an estimate) and eight SRAM macros at N = 4. The lane count N is the top-level
+parameter ``LANES``, 3 or 4, default 4. The ports, word formats and registers
+are given in the aardwolf-tcc Interface Specification.
+
+1.1  Data flow
+--------------
+
+Data flows west to east through the units below, in this order.
+
+=================  =======================  ==================================================================
+Unit               Memories                 Function
+=================  =======================  ==================================================================
+Front end          none                     input skid buffer, field unpack, frame markers, issue
+Track loop         track store, 3 x 512x32  scoreboard, state read, prediction, quantization, dequantization, state update, write-back, lossless reference
+Quantizer table    error table, 256x32      error table indexed by row region and crossing angle
+Dealer             none                     round-robin dealing of symbol records, per-lane credits
+Bin serializer     none                     one per lane, record queue, symbols to bins
+Coder lane         contexts, 1024x8 each    context fetch and forward, coding step, renormalization, carry resolution, bit packer, output queue, context initialization
+Framer             none                     header, chunk merge, trailer, output skid buffer
+Register file      none                     AXI4-Lite slave on ``axi_clk``, control, status, counters, table access in the core
+Frame control      none                     frame, pause and reset sequencing
+=================  =======================  ==================================================================
+
+2  Clocks, modes and resets
+===========================
+
+2.1  Clocks
+-----------
+
+The block has two clocks, both entering at ports. ``axi_clk`` is ``clk``
+divided by two outside the block, and its rising edges are aligned with every
+other rising edge of ``clk``. The periods are given below.
+
+============  =============  =============  ========================================
+Clock         Functional     Shift          Relation
+============  =============  =============  ========================================
+``clk``       12.0 ns        40.0 ns        core clock, 83.3 MHz
+``axi_clk``   24.0 ns        40.0 ns        generated from ``clk``, divide by 2, 41.7 MHz
+============  =============  =============  ========================================
+
+Paths between the two clocks are ordinary synchronous paths. A path launched by
+``axi_clk`` is captured by the next ``clk`` edge 12 ns later, and a path launched
+by a ``clk`` edge that falls between two ``axi_clk`` edges is captured 12 ns
+later, so the window is 12 ns in both directions. There is no synchronizer,
+false path or multicycle path between the clocks. Both trees are balanced
+against each other within the 0.6 ns skew budget. The register port is timed
+against ``axi_clk`` at its own port.
+
+A level launched by ``axi_clk`` is seen by two ``clk`` edges. Every AXI access
+therefore crosses into the core as a four-phase handshake, so that the core acts
+on it exactly once whatever the phase. The slave raises a request level with the
+access held stable, and only while it sees the acknowledge low. The core acts
+when it sees the request high and the acknowledge low, then raises the
+acknowledge with any read data held beside it. The slave then takes the result,
+lowers the request and gives the response, and the core lowers the acknowledge
+when it sees the request low.
+
+2.2  Modes
+----------
+
+In the functional mode ``scan_en`` is 0 and the clocks run at 12.0 ns and
+24.0 ns. In the shift mode ``scan_en`` is 1 and both clocks run at 40.0 ns with
+aligned rising edges. Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns
+on every clock in both modes. Timing holds at ss, 1.60 V, 100 C with 5% OCV for
+setup and hold, and at ff, 1.95 V, -40 C for hold. The SRAMs have a typical
+view only and carry a 10% derate, so every SRAM timing figure in this document
+is an estimate.
+
+2.3  Resets
+-----------
+
+Both resets are active low and synchronous to their own clock, ``rst_n`` to
+``clk`` and ``axi_rst_n`` to ``axi_clk``. Each is registered once at its port and
+then distributed through a pipelined tree to control registers only. The core
+tree has two stages after the port register, and the ``axi_clk`` tree has one.
+Datapath registers have no reset and are qualified by valid bits.
+
+Every clock gate wrapper ORs its domain's reset into the enable. The reset term
+comes from the same tree output as the reset of the registers behind the gate.
+The gate's latch passes it in the low phase, so a register behind a closed gate
+is cleared on the same edge as an ungated one.
+
+The AXI slave takes the core's reset through a register of its own on
+``axi_clk``. While it sees the core in reset it holds ``axi_awready`` and
+``axi_arready`` low, lowers its request, and answers an access in flight with
+SLVERR unless the core had already acknowledged it. The behaviour of each reset
+at the ports is given in the Interface Specification, section 9.
+
+2.4  Minimum reset lengths
+--------------------------
+
+Each reset is held until every register that it must clear is in its reset
+state, including the handshake between the clocks. The release then finds a
+clean handshake whatever the phase of ``axi_clk``. The table below counts
+``clk`` edges from the first edge that samples ``rst_n`` low, with the
+``axi_clk`` edges falling at the worst phase.
+
+=====  =========================================================================================
+Edge   Event in the reset of ``rst_n``
+=====  =========================================================================================
+1      port register asserted
+2      first tree stage
+3      second tree stage, which drives the resets and the clock-gate enables of the control registers
+4      every control register cleared, gated ones included, with the core's acknowledge at 0
+5      first ``axi_clk`` edge after edge 3 at the worst phase, where the slave registers the core's reset
+7      next ``axi_clk`` edge, where the slave lowers its request and marks an access in flight for SLVERR
+8      the core samples the request low
+=====  =========================================================================================
+
+``rst_n`` must therefore be held low for at least 8 ``clk`` cycles (96 ns). The
+clock-gate enables add no cycle, because each takes its reset term from the same
+tree stage as the registers behind it.
+
+The table below counts ``axi_clk`` edges from the first edge that samples
+``axi_rst_n`` low.
+
+=============  =========================================================================================
+Edge           Event in the reset of ``axi_rst_n``
+=============  =========================================================================================
+1              port register asserted
+2              tree stage, which drives the resets and the clock-gate enables of the slave
+3              every slave register cleared, with the request and both address readies at 0
+3 + 1 ``clk``  the core samples the request low and lowers its acknowledge if it was high
+4              the slave samples the acknowledge low, and the handshake is idle on both sides
+=============  =========================================================================================
+
+``axi_rst_n`` must therefore be held low for at least 4 ``axi_clk`` cycles
+(96 ns). When both resets are asserted together, each must meet its own length.
+A write that the core acted on before the request fell has landed once, and one
+that it did not see has not landed, so no access takes effect twice.
+
+After ``rst_n`` is released, the core initializes both context halves of every
+lane, 1,024 writes per lane through port 0 with nothing else running, and then
+enters the paused state (section 12).
+
+3  Cluster word
+===============
+
+A cluster carries a tag bit and a track number from the tracker, the pad row,
+the pad and time positions in 1/64 units, the total and maximum charges, and two
+width codes. The bit fields are given in the Interface Specification, section 5.
+The pad and time positions are coded against a prediction. Every other field is
+coded losslessly, and the track number only when the cluster is tagged. A marker
+word carries a 32-bit frame number.
+
+4  Track state
+==============
+
+The track store holds 512 track states of 96 bits each in three 512x32 macros.
+Word k of track T is held in macro k at address T. The layout is given below.
+
+======  ===================  ============================================
+Word    Bits 31:16           Bits 15:0
+======  ===================  ============================================
+0       ``pos_pad``          ``pos_time``
+1       ``slope_pad``        ``slope_time``
+2       ``curv``             ``row`` in bits 15:8, ``hits`` in bits 7:0
+======  ===================  ============================================
+
+The positions are unsigned 16-bit values in the units of the cluster word. The
+slopes are signed 16-bit values in 1/16 position unit per row, and ``curv`` is a
+signed 16-bit value in 1/4096 position unit per row squared. ``row`` is the pad
+row of the last update and ``hits`` the number of clusters, both unsigned 8-bit.
+
+A valid flag per track, held in 512 registers, tells whether the store holds a
+state of this frame. Reset and the start of every frame clear all flags. The
+flag of track T is set when a tagged cluster of T issues.
+
+5  Coding modes
+===============
+
+Each cluster is coded in one of three modes, decided in input order when it
+issues. The modes are given below.
+
+======  =========================================  ===========================================
+Mode    Cluster                                    Coding
+======  =========================================  ===========================================
+U       untagged                                   lossless, against the lossless reference
+F       tagged, its track's valid flag clear       lossless, against the lossless reference, and starts the track
+P       tagged, its track's valid flag set         lossy in pad and time, lossless in every other field
+======  =========================================  ===========================================
+
+A mode F cluster writes back the state ``pos_pad`` = pad, ``pos_time`` = time,
+zero slopes and curvature, ``row`` = row and ``hits`` = 1.
+
+6  Lossless reference
+=====================
+
+One register holds ``{ref_valid, ref_row, ref_pad, ref_time}``. Reset and every
+frame start clear ``ref_valid``. A mode U or F cluster is coded as below, and
+the reference then becomes ``{1, row, pad, time}``. Mode P clusters neither read
+nor change it.
+
+::
+
+    v_row     = ref_valid ? row - ref_row : row                  (-255 to 255)
+    usable    = ref_valid && ref_row == row
+    pred_pad  = usable ? ref_pad  : 0
+    pred_time = usable ? ref_time : 0
+    v_pad     = s16(wrap16(pad  - pred_pad))
+    v_time    = s16(wrap16(time - pred_time))
+
+Here ``wrap16`` keeps the low 16 bits, ``s16`` reads them as two's complement
+and ``sat16`` clamps to -32768 to 32767. The shift ``>>>`` is arithmetic.
+
+7  Prediction, quantization and state update
+============================================
+
+A mode P cluster uses the state S of its track, as updated by every earlier
+cluster of the track in this frame. The prediction is given below. The products
+are exact (``slope * d`` has 25 bits, ``curv * dd`` has 33), each shifted result
+is wrapped to 16 bits, and the sums are taken modulo 2\ :sup:`16`.
+
+::
+
+    d         = row - S.row                                      (-255 to 255)
+    dd        = d * d                                            (at most 65025)
+    pad_pred  = wrap16(S.pos_pad  + ((S.slope_pad  * d) >>> 4) + ((S.curv * dd) >>> 12))
+    time_pred = wrap16(S.pos_time + ((S.slope_time * d) >>> 4))
+    r_pad     = s16(wrap16(pad  - pad_pred))
+    r_time    = s16(wrap16(time - time_pred))
+
+The error table has 256 entries, indexed by ``{row[7:4], bucket}`` with
+``bucket = min(min(|S.slope_pad|, 32767) >> 9, 15)``. The entry format is given
+in the Interface Specification, section 7.3. The residuals are quantized with
+the reciprocal, dequantized with the step, and the reconstruction becomes the new
+position.
+
+::
+
+    q_pad        = (r_pad * recip_pad + 128) >>> 8               (|q| at most 32640)
+    rq_pad       = s16(wrap16(q_pad * step_pad))
+    new_pos_pad  = wrap16(pad_pred + rq_pad)
+
+The time residual follows the same rules with ``recip_time`` and ``step_time``.
+The decoder reconstructs exactly these positions. The state is then updated as
+below, with a gain shift that is larger for a young track.
+
+::
+
+    g            = S.hits < 4 ? 3 : 1
+    slope_pad'   = sat16(S.slope_pad  + (rq_pad  <<< g))
+    slope_time'  = sat16(S.slope_time + (rq_time <<< g))
+    curv'        = sat16(S.curv + rq_pad)
+    row'         = row
+    hits'        = min(S.hits + 1, 255)
+
+8  Binarization and contexts
+============================
+
+The symbols of one cluster are binarized in the order below. Kinds 0 and 1 use
+bin index 0.
+
+=====  ===========  ==========  ===============================  =================================
+Kind   Symbol       Present     Value                            Binarization
+=====  ===========  ==========  ===============================  =================================
+0      tagged       always      ``tagged``                       1 context bin
+1      first        tagged      1 in mode F, 0 in mode P         1 context bin
+2      track        tagged      ``track``                        9 bypass bins, MSB first
+3      row          always      ``d`` in mode P, else ``v_row``  signed EG0
+4      pad P        mode P      ``q_pad``                        signed EG0
+5      time P       mode P      ``q_time``                       signed EG0
+6      pad L        mode U, F   ``v_pad``                        signed EG3
+7      time L       mode U, F   ``v_time``                       signed EG3
+8      qtot         always      ``qtot``                         unsigned EG4
+9      qmax         always      ``qmax``                         unsigned EG3
+10     sigma pad    always      ``sigma_pad``                    unsigned EG0
+11     sigma time   always      ``sigma_time``                   unsigned EG0
+=====  ===========  ==========  ===============================  =================================
+
+The unsigned k-th order Exp-Golomb code of v is formed as below. The prefix bins
+are context coded, and prefix bin i uses bin index ``min(i, 15)``. The suffix
+bins are bypass coded.
+
+::
+
+    while v >= (1 << k):  put_context_bin(1); v -= (1 << k); k += 1
+    put_context_bin(0)
+    while k > 0:          k -= 1; put_bypass_bin((v >> k) & 1)
+
+The signed code of v is the unsigned code of ``|v|``, up to 32768, followed for
+v other than 0 by one bypass sign bin that is 1 for a negative value.
+
+Each lane's 1024x8 context memory is split in two halves of 512 entries. Frame f,
+counted from 0 after reset, codes with half ``f mod 2`` at the address
+``{half, region, kind[3:0], bin index[3:0]}``. The region is 0 for kinds 0 to 3
+and ``row[7]`` for kinds 4 to 11. A context word is ``{0, valMPS,
+pStateIdx[5:0]}``, and the initial value of every context is 0x00.
+
+9  Coder lane
+=============
+
+9.1  Arithmetic
+---------------
+
+Each lane is a binary arithmetic coder with the arithmetic of the CABAC encoder
+of ITU-T H.264, clause 9.3.4.2 (EncodeDecision with rangeTabLPS and
+transIdxLPS, RenormE and PutBit), clause 9.3.4.4 (EncodeBypass) and clause
+9.3.4.5 (EncodeFlush). ``codIRange`` has 9 bits and ``codILow`` 10 bits.
+PutBit drops the first bit of each substream and resolves the outstanding bits.
+The tables are Table 9-44 and Table 9-45 of that standard, with
+``transIdxMPS(s) = min(s + 1, 62)``, so ``pStateIdx`` 63 is never reached.
+
+A lane starts every frame with ``codIRange`` = 510, ``codILow`` = 0, the
+first-bit flag set and no outstanding bits. It codes its clusters' bins in order.
+After its last bin of the frame it performs EncodeFlush, which codes the
+terminating bin with ``codIRange`` = 2, renormalizes, puts
+``(codILow >> 9) & 1`` and writes ``((codILow >> 7) & 3) | 1`` as two bits.
+The substream is then padded with zero bits to a multiple of 64. A lane that was
+dealt no cluster in a frame emits nothing.
+
+In one cycle a lane codes one context bin, or two bypass bins when the next two
+bins are both bypass, else one. The result equals coding them one at a time.
+
+9.2  Timing and forward
+-----------------------
+
+The context of a bin is read on port 1 and written back on port 0. The cycles of
+one bin whose read address is latched at the end of cycle t are given below.
+
+=========  ===================================================================================
+Cycle      Step
+=========  ===================================================================================
+t          read address presented on port 1, latched at the end of t
+t + 1      data out after the falling edge, registered at the end of t + 1 with no logic in front
+t + 2      coding step, from the data register or the forward, through the rLPS lookup, the range and low update and renormalization, back to registers
+t + 3      result written through port 0, latched at the end of t + 3
+=========  ===================================================================================
+
+A read therefore sees the write of a bin only four or more bins later. A read
+latched on the same edge as a write to its address is never used. The forward
+holds the results of the coding steps of the last three cycles, and its address
+compares are registered one cycle ahead, so the coding step sees one registered
+4:1 select of the data register and the results of steps t - 1, t - 2 and t - 3.
+The most recent matching result wins. Each bin thus sees its context as updated
+by every earlier bin of its lane, at any distance (design review R2).
+
+The coding step closes in one 12.0 ns cycle beside the lane's macro. The select
+takes about 1.25 ns at ss.
+
+10  Dealing
+===========
+
+Within a frame, cluster i, counted from 0 after the frame's marker, is dealt to
+lane ``i mod LANES``. The dealer restarts at lane 0 in every frame. A decoder
+therefore knows every lane's clusters from the frame's cluster count. The track
+loop hands each cluster to the dealer as a symbol record at C8, and each lane
+keeps its records in a queue in front of its bin serializer. A cluster waits at
+issue while its lane has no free record slot.
+
+11  Output words
+================
+
+Each lane packs its substream MSB first into 64-bit words and queues them. The
+framer sends the header of a frame, then chunks of 1 to 8 words taken from the
+lane queues, each behind a chunk header that names the lane and the chunk's
+sequence number, and then the trailer with the frame's cluster count. Chunks of
+one lane keep their order, and the order between lanes is free. The word formats
+are given in the Interface Specification, section 6.
+
+12  Frames, pause and reset
+===========================
+
+12.1  Frames
+------------
+
+A marker is held at the input until every earlier cluster is coded. Each lane
+that coded clusters then flushes, and the framer sends the remaining payload and
+the trailer. The block waits until the context half of the next frame is
+initialized. If CONTROL.PAUSE is 1 it enters the paused state, with
+``clu_ready`` at 0, until PAUSE is cleared. The header of the new frame is then
+sent, the valid flags and ``ref_valid`` are cleared, the context half toggles,
+every lane's coder restarts, the dealer restarts at lane 0, and the marker is
+consumed.
+
+12.2  Context halves
+--------------------
+
+Frames use the two context halves in turn. While frame f codes with half
+``f mod 2``, each lane writes 0x00 into all 512 entries of the other half through
+port 0, in cycles where port 0 is free. The write-back of the coding step has
+priority. The first frame after reset needs no such pass, because the reset
+initialized both halves. The background pass ends before a pause can be taken,
+so contexts that software loads during the pause are never overwritten before
+use.
+
+12.3  Pause and tables
+----------------------
+
+The error table and the context memories change only while the block is paused,
+because a decoder could not tell which cluster saw a new value (design review
+R4). Table access in any other state is answered with SLVERR and has no effect.
+A context access addresses the half that the next frame will use, so loaded
+contexts apply to the next frame only, and the frame after it starts again from
+0x00. Each header carries the count of table writes accepted since reset.
+
+12.4  Start-up and reset
+------------------------
+
+CONTROL.PAUSE resets to 1, so after the initialization that follows ``rst_n``
+the block enters the paused state with ``clu_ready`` at 0. Software loads the
+error table, which has no reset, before it releases the pause. With the pause
+released and no frame open, the block takes cluster words and discards them
+until the first marker. That marker closes no frame and performs no flush. It
+is handled as in section 12.1 from the pause check on, so it opens frame 0 with
+its header.
+
+A reset of the core alone clears everything in the core. A frame that it cuts
+short ends without a trailer on the output, and the link framer downstream
+discards such a frame when it sees the next header. A reset of the AXI domain
+alone resets only the AXI4-Lite slave, and the compressor runs on with its
+configuration.
+
+13  Pipeline and throughput
+===========================
+
+13.1  Track loop
+----------------
+
+The track loop is 12 cycles deep, from the issue register to the write-back
+register, and the forward of the track state is sized to that depth. The stages
+are given below.
+
+==========  ==========================================================================================
+Stage       Work
+==========  ==========================================================================================
+C0          issue register at the head of the front end, scoreboard compare against C1 to C10, issue
+C1          track store read address (port 1, three macros), registered at the end of C0 and latched at the end of C1, valid flag read, lane and mode decided
+C2          SRAM data registered behind the 2:1 write-back forward mux, ``d`` and ``dd``, lossless reference read and update
+C3, C4      ``slope_pad * d``, ``curv * dd`` and ``slope_time * d`` in two-stage multipliers, error table read on port 0 (latched at the end of C3, registered at the end of C4)
+C5          predictions and residuals
+C6, C7      quantization, two-stage multiply and rounding
+C8          quantized residuals leave for the dealer as a symbol record, dequantization starts
+C9          dequantization ends
+C10         state update
+C11         write-back register, track store write on port 0, latched at the end of C11
+==========  ==========================================================================================
+
+The track store reads on port 1 and writes on port 0, so reads and writes never
+compete and the loop can take a cluster every cycle (design review R1).
+
+13.2  Issue rule
+----------------
+
+A tagged cluster of track T waits at C0 while a tagged cluster of T is in C1 to
+C8 or in C10. When the older cluster is in C9 as the younger issues, the younger
+reaches C2 while the older is in C11 and takes its state from the write-back
+register. When the older is in C11 or gone, the younger reads the store, which
+already holds the write. A cluster that issued with the older in C10 would latch
+its read on the same edge as the older's write, which is why it waits. A read of
+a track therefore never meets that track's write on one edge. Issue is in input
+order, and a cluster also waits while its lane has no free record slot.
+
+Two clusters of one track can thus issue 9 cycles apart, or 11 or more, but not
+10 or fewer than 9. A lone track runs at one cluster every 9 cycles.
+
+13.3  Throughput
+----------------
+
+The block sustains one cluster every 20/N cycles at a mean of 20 bins per
+cluster, which is one bin per lane per cycle. The binarization gives every
+cluster at least 21 bins (25 in mode P and 31 in mode F), so the rate is judged
+per lane bin, as cycles per cluster times N over bins per cluster, which must be
+at most 1.0.
+
+A lane codes a context bin in one cycle and a pair of bypass bins in one cycle.
+With a share b of bins bypass-coded, in pairs, a bin takes ``1 - b/2`` cycles.
+At b = 1/3 that is 5/6 cycle, so a lane codes about 1.2 bins per cycle and
+needs about 0.83 cycles per lane bin against 1.0. This headroom of about 17% is
+what round-robin dealing of clusters of unequal length needs (design review R3).
+The rate rests on the traffic conditions listed below.
+
+* At least a third of the bins are bypass-coded.
+* Bin counts do not repeat with the lane period. At N = 4, clusters alternating
+  between 30 and 10 bins put every 30-bin cluster on lanes 0 and 2, which then
+  need 25 cycles per 20 and hold the block to 6.25 cycles per cluster.
+* Clusters of one track stand at least three places apart at N = 4 (two at
+  N = 3). At the full rate the input carries a cluster every 20/N cycles, so
+  clusters k places apart issue 20k/N cycles apart. The issue rule of section
+  13.2 passes every gap of 11 cycles or more, so 20k/N ≥ 11 gives k ≥ 3 at N = 4
+  and k ≥ 2 at N = 3. Closer clusters stall the whole input, 4 cycles for
+  adjacent clusters and 1 cycle for clusters two places apart at N = 4
+  (design review R10).
+
+The record queue in front of each lane absorbs runs of long clusters, such as
+lossless clusters, on one lane while the other lanes are idle. Its depth is set
+by the implementation from a workload that includes such runs.
+
+Each marker stops the input while the loop drains, the lanes flush, and the
+trailer and header are sent. This cost is set by the implementation. At N = 4
+the lanes gain about 0.83 cycles per cluster, so a drain of D cycles is made up
+within about 1.2 D clusters when the source can buffer them.
+
+13.4  Minimum frame length
+--------------------------
+
+A frame must last long enough for the background pass of section 12.2, which is
+512 port-0 writes per lane. At the full rate a lane receives 20 bins every 20
+cycles, of which at most two thirds are context-coded and write port 0. At least
+a third of its cycles are therefore free, and 512 writes take at most 1,536
+cycles. The minimum frame length for the full rate is therefore 1,536 cycles,
+which is 308 clusters at N = 4 and 231 at N = 3.
+
+A shorter frame is coded correctly, but its closing marker waits until the pass
+ends. After the last bin of the frame every port-0 cycle is free, so the wait is
+at most 512 cycles, which is also what an empty frame costs.
+
+14  Memories
+============
+
+Eight kit SRAMs are used at N = 4, and seven at N = 3. They are given below.
+
+===============  ========================================  ================  =====  ====================================================
+Role             Macro                                     Size (um)         Count  Ports used
+===============  ========================================  ================  =====  ====================================================
+Track store      ``sky130_sram_2kbyte_1rw1r_32x512_8``     683.10 x 416.54   3      port 1 read, port 0 write
+Error table      ``sky130_sram_1kbyte_1rw1r_32x256_8``     479.78 x 397.50   1      port 0, datapath read while running, AXI while paused
+Lane contexts    ``sky130_sram_1kbyte_1rw1r_8x1024_8``     455.30 x 446.46   N      port 1 read, port 0 write
+===============  ========================================  ================  =====  ====================================================
+
+Each macro sits behind a wrapper module, and the unused port 1 of the error
+table is tied inactive. The macros latch their inputs on the rising edge and
+drive read data after the falling edge, so about 5 ns of the cycle remain after
+the data appears at ss (an estimate). At most one 2:1 mux stands between read
+data and its register. The kit's view gives the address and mask pins a 0.04 ns
+transition limit that no kit cell meets. That limit is not applied, and the
+sign-off configuration lists these pins.
+
+15  Floorplan
+=============
+
+15.1  Outline
+-------------
+
+The outline is a 2:1 rectangle, long west to east, fixed at RTL freeze. Starting
+utilization is the standard-cell area at the start of placement, which is the
+synthesized netlist with its scan flops, over the core area less the macro
+footprints. It is 46%, so the core area is the macro area plus the cell area
+divided by 0.46. The die adds a margin of a few micrometres around the core for
+the pins, set by the floorplan stage, and the figures below are core figures.
+
+The macros cover 1.857 mm² at N = 4 (1.654 mm² at N = 3). With the plan's
+estimate of 0.50 mm² of scan-inserted cells the core is sized as below. The
+figures are fixed again at RTL freeze from the measured cell area.
+
+==============================  ========================================
+Item                            Value at 0.50 mm² of cells, N = 4
+==============================  ========================================
+Core area                       1.857 + 0.50 / 0.46 = 2.944 mm²
+Core width and height           2,427 um x 1,213 um
+Share covered by macros         63%
+Area left for cells             1.088 mm²
+==============================  ========================================
+
+Sign-off's own utilization figure counts the macros and reads about 80% here,
+so the project's floorplan check computes the figure by the definition above
+(design review R11).
+
+15.2  Macro rows
+----------------
+
+The macros stand in two rows, one along the north edge and one along the south
+edge, so that the west-to-east datapath runs in the spine between them. In R0
+every macro has its port 0 data pins on the south side, its port 1 read data on
+the north side, its port 0 address and control on the west side and its port 1
+address and control on the east side, with a few address bits on the north and
+south sides. The orientations below turn every read port toward the spine. The
+positions are measured from the west core edge at the width above.
+
+=====  ===============  ===========  ====================  ============================================
+Row    Macro            Orient.      x (um)                Reason
+=====  ===============  ===========  ====================  ============================================
+North  track store 0    MX           30.0 to 713.1         read data faces the spine
+North  error table      R0           743.1 to 1,222.9      port 0 faces the spine, unused port 1 faces the edge
+North  lane 0           MX           1,297.9 to 1,753.2    read data faces the spine
+North  lane 1           MX           1,783.2 to 2,238.5    read data faces the spine
+South  track store 1    R0           30.0 to 713.1         read data faces the spine
+South  track store 2    R0           743.1 to 1,426.2      read data faces the spine
+South  lane 2           R0           1,456.2 to 1,911.5    read data faces the spine
+South  lane 3           R0           1,941.5 to 2,396.8    read data faces the spine
+=====  ===============  ===========  ====================  ============================================
+
+The north row is 2,073 um of macros and the south row 2,277 um. Write data then
+faces the die edge, where it runs in the strip between the macro and the edge.
+
+15.3  Offsets and channels
+--------------------------
+
+The main margins are derived below.
+
+* Each macro stands 35 um off its die edge. The strip carries the macro's write
+  data and mask along its length, 36 nets for a track store. At the met3 pitch
+  of 0.68 um these fill 24.5 um, so 35 um keeps the strip near 70% of its tracks
+  and leaves room for the tie-offs.
+* Neighbouring macros, and the outer macros and the west and east core edges,
+  are separated by channels of at least 30 um. A channel carries one macro's
+  write bus to its edge strip (36 nets at most) and the side pins of both
+  neighbours (about 20). In 30 um there are 65 met2 and 32 met4 tracks, less the
+  met4 straps, against about 56 nets.
+* The channel between the error table and lane 0 is 75 um wide, because it also
+  carries the register port. Its 163 met2 tracks hold the 116 register port nets
+  and the side pins of its two neighbours.
+
+The south row then needs 2,277 um of macros and five channels of 30 um, which is
+2,427 um. This is the tightest fit, and it is met when the scan-inserted cell
+area is at least 0.50 mm². Below that the south row is redrawn rather than the
+outline changed, for example as mirrored track stores that face one shared
+channel with their common read address. Five or six lanes cannot fit two rows
+in this outline (design review R7), so N is 3 or 4. The north row leaves a
+column free of macros at its east end, 188 um wide at this width.
+
+Vertical extents follow from the 35 um offsets. The spine between the rows is
+250.6 um tall at the lane columns, 310.4 um between the track stores and 329.5 um
+where the error table faces track store 2. Soft blockages cover the channel
+mouths.
+
+15.4  Pins
+----------
+
+The pins are placed by interface, as given below.
+
+=================  =====  ===========================================================================
+Interface          Edge   Placement
+=================  =====  ===========================================================================
+Cluster input      west   83 pins with ``clk`` and ``rst_n``, centred on the spine between track stores 0 and 1, which is 310 um tall. At the 0.68 um met3 pitch they take 58 um.
+Coded output       east   67 pins in the upper half, in the free column beside the framer, just above the midline at 606.7 um
+Register port      north  116 pins with ``axi_clk``, in the 75 um channel between the error table and lane 0. At the 0.46 um met2 pitch they take 53 um.
+Scan               south  19 pins in the south channels
+=================  =====  ===========================================================================
+
+15.5  Spine
+-----------
+
+The units follow the data along the spine. The front end occupies the west end,
+the track loop the spine between the track stores and the error table, and the
+dealer and bin serializers the middle. Each lane's coder sits in the spine beside
+its own macro's read port, and the framer at the east end below the free column.
+The register file sits below the register port channel. The track number drives
+the read address of all three track stores, and address bits on a macro's far
+side are driven from duplicated address registers placed beside them.
+
+Placed density in the spine must stay at or below 65% after scan, the clock tree
+and repair (design review R9). If it does not, the arrangement changes and the
+utilization stays.
+
+16  Power grid
+==============
+
+The grid has met1 followpin rails, met4 straps over the standard-cell areas, and
+met5 straps across the whole die. The met5 straps run west to east over the
+macros, connect to the macros' met4 ``vccd1`` and ``vssd1`` pins and to the met4
+straps, and are fed at both ends as the concentrator's ring would feed them.
+Signals route on met1 to met4 only.
+
+Static IR drop is at most 2% of 1.80 V, which is 36 mV on each rail. The block
+is one level, so the whole 2% is its share from the strap ends to the cell and
+macro pins, and the drop of the concentrator up to its ring is not part of it.
+Each SRAM is taken at 4 mW (an estimate), which is 2.2 mA at 1.80 V and 17.8 mA
+for the eight. The cell current comes from the activity of the sustained
+workload.
+
+The met5 straps carry the long path. A strap of width w every p, fed at both
+ends of its length L and loaded evenly with current density J, drops
+``J * rho * L² * p / (8 w)`` at its middle. With the met5 sheet resistance of
+0.0285 ohm per square, L = 2,427 um and the core area above, this is 7.1 uV per
+mA of block current for each unit of p/w. The strap width and pitch are set by
+the power grid stage. At 1.6 um every 27.2 um the met5 drop is 0.12 mV per mA,
+so half of the budget holds up to about 149 mA (270 mW). Against that stand the
+macros' 32 mW (an estimate) and the cell power of the workload, which the IR
+drop analysis at sign-off checks with the real grid.
+
+17  Test
+========
+
+Every register is a scan flop. There are nine chains, eight on ``clk`` and one
+on ``axi_clk``, so no chain crosses clocks and no lockup latch is needed. The
+chains are stitched by placement, and their lengths within a clock are balanced
+by the flow. The SRAMs are not in the chains.
+
+Every register group that holds its value when idle sits behind a clock gate
+wrapper around ``sky130_fd_sc_hd__sdlclkp``, with the group's enable and its
+domain's reset on the gate input and ``scan_en`` on the test enable. In shift
+mode every gate is open and both clocks run at 40 ns. The scan ports are budgeted
+at 25% of the shift period.
+
+18  East-bus revision
+=====================
+
+The revision moves the coded output bus from the upper to the lower half of the
+east edge and tightens the cluster input to 5.4 ns and the coded output to
+6.3 ns. It is an ECO on the routed base with no RTL change. The clock tree is
+frozen, so no clock cell is added, moved or resized and every flop keeps its
+leaf. The macros stay fixed, and at most 3% of standard-cell instances are added
+or moved. The ECO database is proved equivalent to the frozen RTL and signed off
+under the same limits.
+
+The base prepares for it in three ways, listed below.
+
+* Every port signal is registered at the boundary, so only wires and buffers
+  change.
+* The output registers stand near the middle of the east edge.
+* The base's port paths keep at least the revision's extra 1.2 ns and 1.3 ns of
+  slack.
+
+The lower half of the east edge is free of macros only between the top of lane
+3, at 481.5 um, and the midline at 606.7 um. The revised pins go in this band of
+125 um, where the 67 pins take 46 um at the met3 pitch.
+
+19  Budgets
+===========
+
+The main figures that the design must hold are collected below.
+
+===================================  ======================================================================
+Item                                 Budget
+===================================  ======================================================================
+Register to register                 12.0 ns less 0.36 ns uncertainty and 5% OCV
+Between ``clk`` and ``axi_clk``      12.0 - 0.36 = 11.64 ns in both directions
+Lane coding step                     clock to output, 4:1 forward select (1.25 ns at ss), rLPS lookup, range and low update, renormalization and setup in one cycle
+SRAM read data                       after the falling edge, about 5 ns left at ss (estimate), one 2:1 mux at most
+Cluster input path                   12.0 - 4.2 - 0.36 = 7.44 ns (6.24 ns at 5.4 ns)
+Coded output path                    12.0 - 5.0 - 0.36 = 6.64 ns (5.34 ns at 6.3 ns)
+AXI paths                            24.0 - 11.0 - 0.36 = 12.64 ns
+``rst_n`` path                       12.0 - 6.0 - 0.36 = 5.64 ns
+Scan ports                           40.0 - 10.0 - 0.36 = 29.64 ns
+Clock tree                           skew at most 0.6 ns and insertion at most 3.5 ns, across both clocks and the SRAM clock pins
+Track loop                           12 cycles from issue register to write-back register
+Throughput                           at most 1.0 cycle per lane bin, 20/N cycles per cluster at 20 bins per cluster
+Minimum frame for full rate          1,536 cycles, 308 clusters at N = 4
+Spine density                        at most 65% after scan, tree and repair
+Starting utilization                 46% of core less macros, on the scan-inserted cell area
+Cells                                about 37,000 at the chosen N (estimate)
+IR drop                              36 mV per rail at 1.80 V, SRAMs at 4 mW each (estimate)
+Reset lengths                        ``rst_n`` 8 ``clk`` cycles, ``axi_rst_n`` 4 ``axi_clk`` cycles
+Revision                             at most 3% of standard-cell instances added or moved
+===================================  ======================================================================
