@@ -1,0 +1,181 @@
+============================
+aardwolf-tcc Design Review
+============================
+
+1  Review of the plan
+=====================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Every finding below was
+shown with a failing case, and the plan was then fixed or, where the cause is
+real, given a stated condition. The fixes are carried by the
+aardwolf-tcc Specification and the aardwolf-tcc Interface Specification. The
+cover column names the bench run (``test=NAME``) or the implementation run that
+must show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With the track store read and written on port 0 alone, the read in C1 and
+       the write in C11 are ten cycles apart. At the N = 4 rate, each cluster's
+       write meets the read of the cluster two places behind, and one of them is
+       lost.
+     - serious
+     - Read on port 1 and write on port 0.
+     - ``test=spacing``
+   * - R2
+     - A context reused four bins later (A, B, C, A) is read on the edge on which
+       A's first result is written. The forward held too few entries, so the
+       fourth bin coded with a stale context.
+     - serious
+     - Three-entry forward with compares registered a cycle ahead, and a read
+       that meets a write is never used.
+     - ``test=contexts``
+   * - R3
+     - At N = 4, clusters alternating 30 and 10 bins put every long cluster on
+       lanes 0 and 2, which then need 7.5 cycles per cluster against 5. A lane at
+       exactly one bin per cycle has no room for any bubble.
+     - serious
+     - Two bypass bins per cycle, at least a third of bins bypass, about 1.2 bins
+       per cycle. Round-robin stays, because the requirements fix it, and the
+       rate assumes bin counts that do not repeat with the lane period.
+     - ``test=workload``
+   * - R4
+     - An error table write between two clusters of one track changes the step
+       with nothing in the stream to show it. The decoder dequantizes with the old
+       step and the track drifts. Context writes fail the same way.
+     - serious
+     - Tables change only while paused between frames. Other writes get SLVERR,
+       and each header counts table loads.
+     - ``test=tables``
+   * - R5
+     - The single reference register for untagged clusters had no reset and was
+       not cleared at a marker, so the first untagged cluster could be coded
+       against power-up data. Rows 40, 41, 40 showed that one register cannot
+       hold "the previous cluster of the same row".
+     - serious
+     - The reference is the previous lossless cluster in stream order, used only
+       when valid and in the same row. Reset and each marker clear it.
+     - ``test=reference``
+   * - R6
+     - A queue's pointers behind a clock gate enabled by push or pop never see
+       the synchronous reset, because the gate stays closed. After release the
+       framer sends garbage.
+     - serious
+     - Every clock gate wrapper ORs its domain's reset into the enable.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both`` from random
+       start states, and gate-level runs from random starts
+   * - R7
+     - At N = 5 or 6 the macros need more row length than the outline gives, and
+       there is no height for a third row.
+     - serious
+     - N is 3 or 4. A cell count off 37,000 corrects the estimate.
+     - trial synthesis run, with the cell count at N = 4 and the outline check
+   * - R8
+     - A north row of two track stores and two lanes left a 15 um gap for 115
+       register port nets and a lane's write port.
+     - serious
+     - Error table moved north, a track store south, 35 um edge offsets, and a
+       75 um channel for the register port.
+     - trial floorplan and placement runs, with pin and channel figures
+   * - R9
+     - Sized on the cell area before scan, the spine would reach 68 to 73%
+       density after scan, taps, tree and repair, above the 65% that routes.
+     - serious
+     - Size the outline at 46% of the scan-inserted cell area.
+     - placed spine density after repair and after the clock tree
+   * - R10
+     - Two tracks alternating, or one track alone, stall in-order issue, because
+       each cluster waits for the previous cluster of its track.
+     - minor
+     - None in the design, because the dependence is real. The specification
+       states the traffic condition, three places apart at N = 4.
+     - ``test=spacing``
+   * - R11
+     - Sign-off's utilization figure counts the macros, so 46% by that figure
+       would need a much larger core.
+     - minor
+     - Starting utilization is defined as cell area over core less macros, and
+       the project's floorplan check computes it.
+     - floorplan check in CI, seen to fail once on a bad outline
+
+2  Second review of the plan
+============================
+
+A second review worked further cases through the plan and found the faults
+below. The specification now settles each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Settled by
+     - Cover
+   * - S1
+     - A full context sweep at every marker stops coding for 1,024 cycles. A
+       500-cluster frame at N = 4 then takes about 6.2 cycles per cluster against
+       5, and a workload with one long frame hides it.
+     - serious
+     - Frames use alternate context halves. The idle half is initialized in free
+       port 0 cycles while the other codes, which sets a minimum frame length of
+       1,536 cycles for the full rate. A shorter frame makes its closing marker
+       wait.
+     - ``test=workload`` with markers at realistic spacing, ``test=markers``
+       with short and empty frames
+   * - S2
+     - After reset the block takes clusters before software can load the error
+       table, because table writes need a pause and a pause was taken only
+       between frames. The second cluster of a track is quantized with random
+       entries.
+     - serious
+     - Reset enters the pause. After the initialization STATUS.PAUSED is 1,
+       tables can be written, and ``clu_ready`` stays low until the pause is
+       released.
+     - ``test=reset_core``
+   * - S3
+     - A core reset in mid-frame lets the rest of the frame's clusters be coded
+       with no header, and the next marker closes that data as a frame.
+     - serious
+     - Clusters before the first marker are discarded and counted. The first
+       marker only opens a frame. A frame cut short by reset has no trailer, and
+       the link framer drops it at the next header.
+     - ``test=reset_core``
+   * - S4
+     - Contexts loaded during a pause are erased by the sweep of the next marker,
+       or last one frame while the header's load count suggests they apply. A
+       load before the first marker after reset is erased as well.
+     - serious
+     - Loaded contexts go to the half of the next frame and apply to that frame
+       only. The background pass ends before the pause, and the first marker
+       after reset does not sweep.
+     - ``test=tables``
+   * - S5
+     - With no queue in front of each lane, at N = 4 a repeating pattern of 40,
+       15, 15, 15, 15 bins makes each long cluster block the next cluster dealt to
+       its lane, about 6.7 cycles per cluster against 5, although the pattern
+       meets the stated traffic condition.
+     - serious
+     - Each lane has a record queue in front of its bin serializer, with credits
+       at issue. Its depth is set by the implementation from a workload with runs
+       of long lossless clusters.
+     - ``test=workload`` with such runs
+
+3  Status of the covering runs
+==============================
+
+The testbench has not been written yet, so every bench run named above is
+planned and none has passed. The reference model's generated vectors exist for
+the workload, spacing, contexts, reference, markers and tables runs. The run
+``test=backpressure`` covers the valid/ready rules of both streaming ports and
+is planned as well. The trial synthesis, floorplan and placement
+runs and the floorplan check have not been run yet.
