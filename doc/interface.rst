@@ -306,7 +306,7 @@ and ignore writes.
 ==========  ====  ===============  ======  =========================================================================
 Register    Bit   Field            Reset   Meaning
 ==========  ====  ===============  ======  =========================================================================
-CONTROL     0     PAUSE            1       request a pause at the next frame boundary; 0 releases the pause
+CONTROL     0     PAUSE            1       1 requests a pause at the next frame boundary, 0 releases it
 STATUS      0     PAUSED           0       paused, with table access open and ``clu_ready`` at 0
 STATUS      1     INIT_BUSY        1       a context half is being initialized (the sweep after reset, or the background pass)
 STATUS      2     FRAME_OPEN       0       a header has been sent and its trailer has not
