@@ -121,6 +121,31 @@ def check_frame_halves(result):
         fail("tables", "the error table change left no trace")
 
 
+def check_lane_case(name, corrupt=False):
+    # Bins straight into one lane, decoded with the contexts that the file names.
+    folder = os.path.join(CASES_FOLDER, name)
+    bins = model.read_hex(os.path.join(folder, "bins.hex"))
+    words = model.read_hex(os.path.join(folder, "expect.hex"))
+    meta = model.read_hex(os.path.join(folder, "meta.hex"))
+    if corrupt:
+        words[0] ^= 1 << 40
+    if meta != [len(bins), len(words), 1, sum(1 for line in bins if not line >> 14 & 1)] or not bins[-1] >> 15:
+        fail(name, "meta.hex or the last-bin flag does not match bins.hex")
+    decoder = model.ArithmeticDecoder(words)
+    contexts = [0] * 1024
+    try:
+        for position, line in enumerate(bins):
+            bypass, value, address = (line >> 14) & 1, (line >> 13) & 1, line & 0x3FF
+            decoded = decoder.decode_bypass() if bypass else decoder.decode_decision(contexts, address)
+            if decoded != value:
+                fail(name, "bin %d decoded as %d" % (position, decoded))
+                return
+        decoder.finish()
+    except model.CodingError as error:
+        fail(name, "decoder stopped: %s" % error)
+    print("%-10s %5d bins, %d payload words" % (name, len(bins), len(words)))
+
+
 def check_detection():
     # A flipped payload bit must be caught, by the decoder or by the comparison.
     folder = os.path.join(CASES_FOLDER, "workload")
@@ -149,6 +174,9 @@ def main():
     if not names:
         fail("cases", "no case in %s" % CASES_FOLDER)
     for name in names:
+        if os.path.exists(os.path.join(CASES_FOLDER, name, "bins.hex")):
+            check_lane_case(name, arguments.corrupt)
+            continue
         try:
             result = check_case(name, arguments.corrupt)
         except (OSError, ValueError, IndexError) as error:
