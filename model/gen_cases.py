@@ -297,8 +297,8 @@ def minimal_cluster(tagged, track, row, pad, time, sigma_pad=0, sigma_time=0):
 
 
 def case_contexts():
-    # Every context is used at most once per cluster, so the shortest reuse in one lane is one
-    # cluster of eight context bins. The frames walk the reuse distance up from there.
+    # Prefix bins from the fourth on, and pad against time, share contexts, so short
+    # clusters in one lane reuse contexts one and three cycles apart.
     case = Case("contexts", 4)
     rng = Random(case.seed)
 
@@ -479,8 +479,8 @@ CASES = (case_basic, case_workload, case_spacing, case_contexts, case_reference,
 def lane_bins():
     """Bins for one coder lane with context reuse at distances 1 to 5 and the pattern A, B, C, A.
 
-    Whole clusters never reuse a context closer than eight context bins, so these
-    distances are reached only by driving a lane with bins directly.
+    Whole clusters reuse contexts one, three and five or more cycles apart; distances of
+    two and four cycles are reached only by driving a lane with bins directly.
     """
     rng = Random(8)
     addresses = [0x010, 0x123, 0x2F5, 0x3A0, 0x1FF, 0x200]
@@ -564,6 +564,7 @@ def context_reuse(result):
     """Shortest distance, in context bins and in lane cycles, between two uses of one context in a lane."""
     best_bins = None
     best_cycles = None
+    result.reuse_histogram = [0] * 6
     for frame in result.frames:
         for trace in frame.traces or ():
             last = {}
@@ -584,6 +585,8 @@ def context_reuse(result):
                     distance_cycles = cycles - last[address][1]
                     best_bins = distance_bins if best_bins is None else min(best_bins, distance_bins)
                     best_cycles = distance_cycles if best_cycles is None else min(best_cycles, distance_cycles)
+                    if distance_cycles <= 5:
+                        result.reuse_histogram[distance_cycles] += 1
                 last[address] = (bins, cycles)
                 bins += 1
                 cycles += 1
@@ -634,6 +637,7 @@ def report(case, result):
     print("%-10s %6d %7d %8.1f%% %8.1f %8.1f   %4d/%4d/%4d %7s %5s %5s %3d"
           % (case.name, clusters, result.bins, 100.0 * share, per_cluster, lane_cycles_per_cluster(result),
              modes[0], modes[1], modes[2], spacing, reuse_bins, reuse_cycles, result.discarded))
+    print("%-10s context reuses 1 to 5 cycles apart: %s" % ("", " ".join(str(n) for n in result.reuse_histogram[1:])))
 
 
 def generate(folder, quiet=False):
@@ -650,11 +654,17 @@ def generate(folder, quiet=False):
         print("%-10s %6s %7d %8.1f%%   lane bins, %d payload words" % ("lane_contexts", "", bins, 100.0 * context_bins / bins, words))
 
 
+def made_here(folder):
+    # Unit benches keep cases of their own generators beside these.
+    readme = os.path.join(folder, "README")
+    return os.path.isfile(readme) and "model/gen_cases.py" in open(readme).read()
+
+
 def check(folder):
     with tempfile.TemporaryDirectory() as scratch:
         generate(scratch, quiet=True)
         expected = sorted(os.listdir(scratch))
-        present = sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)))
+        present = sorted(name for name in os.listdir(folder) if made_here(os.path.join(folder, name)))
         failures = []
         for name in sorted(set(expected) | set(present)):
             if name not in expected:

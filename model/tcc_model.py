@@ -327,8 +327,14 @@ KIND_SIGMA_TIME = 11
 MAX_PREFIX = 40
 
 
+# Time shares the pad contexts and sigma time the sigma pad contexts, and
+# prefix bins from the fourth on share one context.
+CONTEXT_KIND = {KIND_TIME_P: KIND_PAD_P, KIND_TIME_L: KIND_PAD_L, KIND_SIGMA_TIME: KIND_SIGMA_PAD}
+LAST_PREFIX_CONTEXT = 3
+
+
 def context_index(region, kind, bin_index):
-    return (region << 8) | (kind << 4) | min(bin_index, 15)
+    return (region << 8) | (CONTEXT_KIND.get(kind, kind) << 4) | min(bin_index, LAST_PREFIX_CONTEXT)
 
 
 def unsigned_exp_golomb(io, region, kind, order, value=None):

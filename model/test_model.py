@@ -164,13 +164,19 @@ def check_detection():
         del failures[before:]
 
 
+def made_here(folder):
+    # Unit benches keep cases of their own generators beside these.
+    readme = os.path.join(folder, "README")
+    return os.path.isfile(readme) and "model/gen_cases.py" in open(readme).read()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Encodes and decodes every case and checks the reconstruction.")
     parser.add_argument("--corrupt", action="store_true", help="flip one payload bit before decoding")
     arguments = parser.parse_args()
 
     check_tables()
-    names = sorted(name for name in os.listdir(CASES_FOLDER) if os.path.isdir(os.path.join(CASES_FOLDER, name)))
+    names = sorted(name for name in os.listdir(CASES_FOLDER) if made_here(os.path.join(CASES_FOLDER, name)))
     if not names:
         fail("cases", "no case in %s" % CASES_FOLDER)
     for name in names:
