@@ -290,8 +290,8 @@ Kind   Symbol       Present     Value                            Binarization
 =====  ===========  ==========  ===============================  =================================
 
 The unsigned k-th order Exp-Golomb code of v is formed as below. The prefix bins
-are context coded, and prefix bin i uses bin index ``min(i, 15)``. The suffix
-bins are bypass coded.
+are context coded, and prefix bin i uses bin index ``min(i, 3)``, so prefix bins
+from the fourth on share one context. The suffix bins are bypass coded.
 
 ::
 
@@ -304,8 +304,12 @@ v other than 0 by one bypass sign bin that is 1 for a negative value.
 
 Each lane's 1024x8 context memory is split in two halves of 512 entries. Frame f,
 counted from 0 after reset, codes with half ``f mod 2`` at the address
-``{half, region, kind[3:0], bin index[3:0]}``. The region is 0 for kinds 0 to 3
-and ``row[7]`` for kinds 4 to 11. A context word is ``{0, valMPS,
+``{half, region, context kind[3:0], bin index[3:0]}``. The context kind is the
+kind, except that time P uses the contexts of pad P (4), time L those of pad L
+(6) and sigma time those of sigma pad (10). The region is 0 for kinds 0 to 3
+and ``row[7]`` for kinds 4 to 11. Because of this sharing, a lane can
+reuse a context one, three, four or five cycles after its last use, which exercises
+the forward of section 9. A context word is ``{0, valMPS,
 pStateIdx[5:0]}``, and the initial value of every context is 0x00.
 
 9  Coder lane
