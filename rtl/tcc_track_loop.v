@@ -303,7 +303,7 @@ module tcc_track_loop #(
   end
 
   // ------------------------------------------------------------------------
-  // C2: state register and lossless reference
+  // C2: state register and lossless reference selection
   // ------------------------------------------------------------------------
 
   reg  [95 : 0] track_state;
@@ -316,8 +316,8 @@ module tcc_track_loop #(
   wire          ref_update  = valid[2] & (mode_at[2] != MODE_P);
   wire          ref_usable  = ref_valid & (ref_row == row_at[2]);
   wire          ref_clk;
-  reg  [ 8 : 0] lossless_row;
-  reg  [31 : 0] lossless_position;
+  reg  [ 7 : 0] reference_row;
+  reg  [31 : 0] reference_position;
 
   tcc_clock_gate u_ref_gate (
     .clk         (clk),
@@ -343,18 +343,20 @@ module tcc_track_loop #(
 
   always @(posedge stage_clk[3]) begin
     track_state                <= forward ? writeback : store_read_data;
-    lossless_row               <= ref_valid ? {1'b0, row_at[2]} - {1'b0, ref_row} : {1'b0, row_at[2]};
-    lossless_position[31 : 16] <= pad_2 - (ref_usable ? ref_pad : 16'd0);
-    lossless_position[15 : 0]  <= time_2 - (ref_usable ? ref_time : 16'd0);
+    reference_row              <= ref_valid ? ref_row : 8'd0;
+    reference_position         <= ref_usable ? {ref_pad, ref_time} : 32'd0;
   end
 
   // ------------------------------------------------------------------------
-  // C3: row distance, its square and the slope terms
+  // C3: row distance, its square, slope terms and lossless symbols
   // ------------------------------------------------------------------------
 
   wire [15 : 0] slope_pad_3  = track_state[63 : 48];
   wire [ 7 : 0] state_row_3  = track_state[79 : 72];
   wire [ 8 : 0] distance     = {1'b0, row_at[3]} - {1'b0, state_row_3};
+  wire [15 : 0] pad_3        = position_bus[3 * 32 + 16 +: 16];
+  wire [15 : 0] time_3       = position_bus[3 * 32 +: 16];
+  wire [ 8 : 0] lossless_row = {1'b0, row_at[3]} - {1'b0, reference_row};
 
   assign state_bus[0 +: 56] = {track_state[95 : 80], track_state[71 : 64], track_state[63 : 32]};
 
@@ -447,7 +449,7 @@ module tcc_track_loop #(
     old_position_4 <= track_state[31 : 0];
     lookup_index_4 <= {row_at[3][7 : 4], bucket};
     row_symbol_4   <= (mode_at[3] == MODE_P) ? distance : lossless_row;
-    lossless_4     <= lossless_position;
+    lossless_4     <= {pad_3 - reference_position[31 : 16], time_3 - reference_position[15 : 0]};
   end
 
   // ------------------------------------------------------------------------

@@ -201,7 +201,7 @@ module tcc_track_loop_tb;
 
   // Returns the expected record {lane, mode, track, row symbol, region,
   // pad symbol, time symbol, qtot, qmax, sigma pad, sigma time}.
-  function automatic bit [90 : 0] model_cluster(bit [79 : 0] data);
+  function automatic bit [84 : 0] model_cluster(bit [79 : 0] data);
     bit          is_tagged = data[79];
     int          track = data[78 : 70];
     int          row = data[69 : 62];
@@ -281,6 +281,7 @@ module tcc_track_loop_tb;
   int          issue_count = 0;
   int          outstanding [LANES];
   int          mode_seen [3];
+  bit          dump = 1'b0;
 
   int          head_cycle [MAX_WORDS];
   int          head_since = 0;
@@ -299,8 +300,8 @@ module tcc_track_loop_tb;
     end
     if (stall_event) stalls++;
     if (record_valid) begin
-      bit [90 : 0] expected;
-      bit [90 : 0] actual;
+      bit [84 : 0] expected;
+      bit [84 : 0] actual;
       while (check_index < word_count && word_frame[check_index]) begin
         model_frame();
         check_index++;
@@ -308,9 +309,10 @@ module tcc_track_loop_tb;
       expected = model_cluster(word_data[check_index]);
       actual   = {record_lane, rec_mode, rec_track, rec_row_symbol, rec_region, rec_pad_symbol, rec_time_symbol,
                   rec_qtot, rec_qmax, rec_sigma_pad, rec_sigma_time};
-      if (expected[88 : 87] == 2'd0) begin
-        expected[86 : 78] = 9'd0;
-        actual[86 : 78]   = 9'd0;
+      if (dump) $display("RECORD %h", actual);
+      if (expected[82 : 81] == 2'd0) begin
+        expected[80 : 72] = 9'd0;
+        actual[80 : 72]   = 9'd0;
       end
       if (actual !== expected) begin
         errors++;
@@ -388,6 +390,10 @@ module tcc_track_loop_tb;
 
   int expected_stalls = 0;
   int minimum_gap = 0;
+  int burst_start;
+  int burst_issues;
+  bit burst_go = 1'b0;
+  bit burst_done = 1'b0;
   bit conflict;
   int spacing_start [14];
 
@@ -420,6 +426,12 @@ module tcc_track_loop_tb;
       spacing_start[spacing] = word_count;
       add_track_run(5 + spacing, 5, 20 + spacing, spacing, 1 + spacing % 3);
       add_cluster(1'b0, 0, 200, 0, 0, 30);
+    end
+
+    // Burst of untagged clusters while no credit comes back
+    burst_start = word_count;
+    for (int i = 0; i < 40; i++) begin
+      add_cluster(1'b0, 0, 30 + i, 16'h2000 + i, 16'h3000 - i, 0);
     end
 
     // R10: alternating tracks, close together
@@ -466,6 +478,13 @@ module tcc_track_loop_tb;
       track = next_random() % 6;
       add_cluster(kind != 0, track * 97, next_random() % 256, next_random(), next_random(),
                   (next_random() % 4 == 0) ? next_random() % 14 : 0);
+    end
+
+    // Stimulus listing for an outside reference (+dump)
+    dump = $test$plusargs("dump");
+    if (dump) begin
+      for (int i = 0; i < 256; i++) $display("TABLE %h", error_table[i]);
+      for (int i = 0; i < word_count; i++) $display("INPUT %0d %h", word_frame[i], word_data[i]);
     end
 
     // Reset, table load
@@ -538,9 +557,22 @@ module tcc_track_loop_tb;
       $display("back-to-back clusters of one track issue %0d cycles apart", minimum_gap);
     end
 
+    // Without credits, every lane takes exactly RECORD_DEPTH clusters
+    credit_rate = 0;
+    burst_issues = issue_count;
+    burst_go = 1'b1;
+    repeat (200) @(negedge clk);
+    if (issue_count - burst_issues != LANES * RECORD_DEPTH) begin
+      errors++;
+      $display("%0d clusters issued without credits, expected %0d", issue_count - burst_issues, LANES * RECORD_DEPTH);
+    end
+    credit_rate = 8;
+    wait (burst_done);
+    wait_idle();
+
     // Everything else, with slow credits for a while
     credit_rate = 1;
-    drive_words(spacing_start[13] + 6, word_count - 300);
+    drive_words(burst_start + 40, word_count - 300);
     credit_rate = 6;
     drive_words(word_count - 300, word_count);
     wait_idle();
@@ -555,6 +587,14 @@ module tcc_track_loop_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
+  end
+
+  // The burst is driven from its own process, since it stalls until the
+  // credits come back
+  initial begin : burst
+    wait (burst_go);
+    drive_words(burst_start, burst_start + 40);
+    burst_done = 1'b1;
   end
 
   initial begin : watchdog
