@@ -47,6 +47,7 @@ module tcc_bin_serializer #(
 
     localparam POINTER_WIDTH = index_width(RECORD_DEPTH);
     localparam COUNT_WIDTH   = index_width(RECORD_DEPTH + 1);
+    localparam [POINTER_WIDTH-1:0] LAST_SLOT = RECORD_DEPTH - 1;
 
     localparam MODE_UNTAGGED = 2'd0;
     localparam MODE_FIRST    = 2'd1;
@@ -122,25 +123,28 @@ module tcc_bin_serializer #(
     reg  [POINTER_WIDTH-1:0] write_pointer;
     reg  [POINTER_WIDTH-1:0] read_pointer;
     reg  [COUNT_WIDTH-1:0]   record_count;
-    reg  [118:0]             entry [0:RECORD_DEPTH-1];
+    wire [119*RECORD_DEPTH-1:0] entries;
     wire                     record_pop;
     wire                     record_present = (record_count != {COUNT_WIDTH{1'b0}});
 
     genvar slot;
     generate
         for (slot = 0; slot < RECORD_DEPTH; slot = slot + 1) begin : g_slot
-            wire slot_clk;
+            wire         slot_clk;
+            reg  [118:0] entry;
 
             tcc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (rec_valid && (write_pointer == slot)),
+                .enable      (rec_valid && (write_pointer == slot[POINTER_WIDTH-1:0])),
                 .test_enable (scan_en),
                 .reset       (reset),
                 .gated_clk   (slot_clk)
             );
 
             always @(posedge slot_clk)
-                entry[slot] <= entry_in;
+                entry <= entry_in;
+
+            assign entries[119*slot +: 119] = entry;
         end
     endgenerate
 
@@ -161,9 +165,9 @@ module tcc_bin_serializer #(
             record_count  <= {COUNT_WIDTH{1'b0}};
         end else begin
             if (rec_valid)
-                write_pointer <= (write_pointer == RECORD_DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+                write_pointer <= (write_pointer == LAST_SLOT) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
             if (record_pop)
-                read_pointer <= (read_pointer == RECORD_DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+                read_pointer <= (read_pointer == LAST_SLOT) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
             if (rec_valid && !record_pop)
                 record_count <= record_count + 1'b1;
             else if (record_pop && !rec_valid)
@@ -181,7 +185,7 @@ module tcc_bin_serializer #(
     // -----------------------------------------------------------------------
     // Head record fields
     // -----------------------------------------------------------------------
-    wire [118:0] head = entry[read_pointer];
+    wire [118:0] head = entries[119*read_pointer +: 119];
 
     wire [1:0]  head_mode           = head[118:117];
     wire [8:0]  head_track          = head[116:108];

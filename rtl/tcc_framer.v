@@ -32,7 +32,8 @@ module tcc_framer #(
     output reg                        word_event
 );
 
-    localparam CHUNK_WORDS = 8;
+    localparam       CHUNK_WORDS = 8;
+    localparam [1:0] LAST_LANE   = LANES - 1;
 
     // -----------------------------------------------------------------------
     // Chunk choice
@@ -57,16 +58,18 @@ module tcc_framer #(
     reg  [1:0] next_lane;
     reg  [1:0] chosen_lane;
     reg        chosen_found;
-    reg  [1:0] candidate;
+    reg  [2:0] candidate;
     integer    offset;
 
     always @(*) begin
         chosen_lane  = 2'd0;
         chosen_found = 1'b0;
         for (offset = LANES - 1; offset >= 0; offset = offset - 1) begin
-            candidate = (next_lane + offset >= LANES) ? next_lane + offset - LANES : next_lane + offset;
+            candidate = {1'b0, next_lane} + offset[2:0];
+            if (candidate >= LANES)
+                candidate = candidate - LANES[2:0];
             if (lane_eligible[candidate]) begin
-                chosen_lane  = candidate;
+                chosen_lane  = candidate[1:0];
                 chosen_found = 1'b1;
             end
         end
@@ -81,7 +84,7 @@ module tcc_framer #(
     reg        payload_active;
     reg  [1:0] payload_lane;
     reg  [3:0] payload_remaining;
-    reg  [15:0] sequence_number [0:LANES-1];
+    wire [16*LANES-1:0] sequence_numbers;
 
     wire        skid_valid;
     wire        word_ready = !skid_valid;
@@ -102,7 +105,7 @@ module tcc_framer #(
         else if (send_header)
             word_data = {4'b1010, LANES[3:0], header_loads, 8'h00, header_frame};
         else if (send_chunk)
-            word_data = {4'b1100, 2'b00, chosen_lane, 4'h0, chunk_size, sequence_number[chosen_lane], 32'h0};
+            word_data = {4'b1100, 2'b00, chosen_lane, 4'h0, chunk_size, sequence_numbers[16*chosen_lane +: 16], 32'h0};
         else
             word_data = {4'b1110, 28'h0, trailer_clusters};
     end
@@ -113,10 +116,11 @@ module tcc_framer #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire sequence_clk;
-            wire chunk_here = send_chunk && word_ready && (chosen_lane == lane);
+            wire        sequence_clk;
+            wire        chunk_here = send_chunk && word_ready && (chosen_lane == lane[1:0]);
+            reg  [15:0] sequence_number;
 
-            assign lane_pop[lane] = payload_active && word_ready && (payload_lane == lane);
+            assign lane_pop[lane] = payload_active && word_ready && (payload_lane == lane[1:0]);
 
             tcc_clock_gate u_sequence_gate (
                 .clk         (clk),
@@ -128,10 +132,12 @@ module tcc_framer #(
 
             always @(posedge sequence_clk) begin
                 if (reset || header_done)
-                    sequence_number[lane] <= 16'd0;
+                    sequence_number <= 16'd0;
                 else
-                    sequence_number[lane] <= sequence_number[lane] + 16'd1;
+                    sequence_number <= sequence_number + 16'd1;
             end
+
+            assign sequence_numbers[16*lane +: 16] = sequence_number;
         end
     endgenerate
 
@@ -158,7 +164,7 @@ module tcc_framer #(
             payload_active    <= 1'b1;
             payload_lane      <= chosen_lane;
             payload_remaining <= chunk_size;
-            next_lane         <= (chosen_lane == LANES - 1) ? 2'd0 : chosen_lane + 2'd1;
+            next_lane         <= (chosen_lane == LAST_LANE) ? 2'd0 : chosen_lane + 2'd1;
         end
     end
 
