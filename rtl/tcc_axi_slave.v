@@ -52,8 +52,8 @@ module tcc_axi_slave (
     reg        awvalid_port;
     reg        wvalid_port;
     reg        arvalid_port;
-    reg [15:0] awaddr_port;
-    reg [15:0] araddr_port;
+    reg [15:2] awaddr_port;
+    reg [15:2] araddr_port;
     reg [31:0] wdata_port;
     reg [3:0]  wstrb_port;
 
@@ -70,8 +70,8 @@ module tcc_axi_slave (
     end
 
     always @(posedge axi_clk) begin
-        awaddr_port <= axi_awaddr;
-        araddr_port <= axi_araddr;
+        awaddr_port <= axi_awaddr[15:2];
+        araddr_port <= axi_araddr[15:2];
         wdata_port  <= axi_wdata;
         wstrb_port  <= axi_wstrb;
     end
@@ -193,7 +193,7 @@ module tcc_axi_slave (
     assign request_write = access_write;
 
     always @(posedge request_clk) begin
-        request_address    <= access_write ? awaddr_port[15:2] : araddr_port[15:2];
+        request_address    <= access_write ? awaddr_port : araddr_port;
         request_write_data <= wdata_port;
         request_strobe     <= wstrb_port;
     end

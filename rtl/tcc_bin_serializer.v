@@ -302,6 +302,12 @@ module tcc_bin_serializer #(
     wire        prefix_value    = prefix_last ? symbol_flag_value : 1'b1;
     wire        region          = (kind >= 4'd4) && head_region;
 
+    // Time shares the pad contexts and sigma time the sigma pad contexts;
+    // prefix bins from the fourth on share one context.
+    wire        shared_kind     = (kind == 4'd5) || (kind == 4'd7) || (kind == 4'd11);
+    wire [3:0]  context_kind    = {kind[3:1], kind[0] && !shared_kind};
+    wire [3:0]  context_index   = (prefix_index > 4'd3) ? 4'd3 : prefix_index;
+
     wire        suffix_pair     = (suffix_remaining >= 5'd2);
     wire [4:0]  suffix_first    = suffix_remaining - 5'd1;
     wire [4:0]  suffix_second   = suffix_remaining - 5'd2;
@@ -373,7 +379,7 @@ module tcc_bin_serializer #(
     always @(posedge state_clk) begin
         if (emit) begin
             bin_last    <= record_done;
-            bin_context <= {region, kind, prefix_index};
+            bin_context <= {region, context_kind, context_index};
             if (phase == PHASE_PREFIX) begin
                 bin_bypass <= 1'b0;
                 bin_count  <= 2'd1;

@@ -68,7 +68,7 @@ module tcc_framer #(
             candidate = {1'b0, next_lane} + offset[2:0];
             if (candidate >= LANES)
                 candidate = candidate - LANES[2:0];
-            if (lane_eligible[candidate]) begin
+            if (lane_eligible[candidate[1:0]]) begin
                 chosen_lane  = candidate[1:0];
                 chosen_found = 1'b1;
             end

@@ -74,7 +74,9 @@ module tcc_bin_serializer_tb;
         bin_t b;
         b.bypass  = bypass;
         b.value   = value;
-        b.address = {region[0], kind[3:0], (index > 15) ? 4'd15 : index[3:0]};
+        if (kind == 5 || kind == 7 || kind == 11)
+            kind -= 1;
+        b.address = {region[0], kind[3:0], (index > 3) ? 4'd3 : index[3:0]};
         b.last    = 1'b0;
         expected.push_back(b);
     endfunction
