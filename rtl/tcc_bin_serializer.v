@@ -357,6 +357,7 @@ module tcc_bin_serializer #(
         end else if (advance) begin
             bin_valid <= record_present;
             if (record_present) begin
+                // Only the track starts in the suffix phase, with its nine bits
                 if (symbol_done) begin
                     kind             <= record_done ? 4'd0 : next_kind;
                     phase            <= (next_kind == 4'd2) && !record_done;
