@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# macros.tcl    SRAM rows north and south of the spine
+# ---------------------------------------------------------------------------
+
+source flow/open.tcl
+open_stage $flow_dir/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# ---------------------------------------------------------------------------
+# Macros by role
+# ---------------------------------------------------------------------------
+
+# instances of one SRAM in index order
+proc sram_instances {master count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    if {[llength $found] != $count} {
+        utl::error FLW 111 "expected $count instances of $master, found [llength $found]"
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+set track_stores [sram_instances sky130_sram_2kbyte_1rw1r_32x512_8 3]
+set error_table  [sram_instances sky130_sram_1kbyte_1rw1r_32x256_8 1]
+set lanes        [sram_instances sky130_sram_1kbyte_1rw1r_8x1024_8 4]
+
+# ---------------------------------------------------------------------------
+# Rows
+# ---------------------------------------------------------------------------
+
+# Each row lists {instance orientation channel-to-the-west}, west to east.
+# North macros are mirrored about the x axis so that the read port (port 1)
+# faces the spine, except the error table, which reads and writes on port 0.
+set edge_clearance 35.0
+set channel        30.0
+set axi_channel    75.0
+set least_channel  20.0
+set halo           5.0
+set site_width     0.46
+
+set north_row [list \
+    [list [lindex $track_stores 0] MX $channel] \
+    [list $error_table             R0 $channel] \
+    [list [lindex $lanes 0]        MX $axi_channel] \
+    [list [lindex $lanes 1]        MX $channel]]
+
+# The south row is the longer, so its five channels share the spare width.
+# Where they come out under 30 um, mirrored pairs let one channel serve the
+# same port of both neighbours: the track stores' shared write address, the
+# read addresses of track store 2 and lane 2, and the write sides of lanes 2
+# and 3.
+set south_macros [list [lindex $track_stores 1] [lindex $track_stores 2] \
+                       [lindex $lanes 2] [lindex $lanes 3]]
+set south_width 0.0
+foreach inst $south_macros {
+    set south_width [expr {$south_width + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+set south_channel [expr {floor(($die_width - $south_width) / 5.0 / $site_width) * $site_width}]
+if {$south_channel < $least_channel} {
+    utl::error FLW 112 [format "south row channels %.2f um, under %.0f um" $south_channel $least_channel]
+}
+set south_row {}
+foreach inst $south_macros orient {MY R0 MY R0} {
+    lappend south_row [list $inst $orient $south_channel]
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Top edges sit 0.8 um above a multiple of 6.9 um, where the SRAM pins meet
+# the routing grid. West edges sit on the site grid.
+proc top_edge_on_grid {y direction} {
+    set k [expr {$direction eq "down" ? floor(($y - 0.8) / 6.9) : ceil(($y - 0.8) / 6.9)}]
+    return [expr {6.9 * $k + 0.8}]
+}
+
+proc place_row {row side} {
+    global dbu die_height edge_clearance site_width
+    set x 0.0
+    foreach entry $row {
+        lassign $entry inst orient gap
+        set master [$inst getMaster]
+        set width  [expr {double([$master getWidth]) / $dbu}]
+        set height [expr {double([$master getHeight]) / $dbu}]
+        set x [expr {ceil(($x + $gap) / $site_width) * $site_width}]
+        if {$side eq "north"} {
+            set top [top_edge_on_grid [expr {$die_height - $edge_clearance}] down]
+        } else {
+            set top [top_edge_on_grid [expr {$edge_clearance + $height}] up]
+        }
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round(($top - $height) * $dbu)}]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+    }
+    return $x
+}
+
+set north_end [place_row $north_row north]
+set south_end [place_row $south_row south]
+if {$south_end > $die_width - $least_channel} {
+    utl::error FLW 113 [format "south row ends %.2f um from the east edge" [expr {$die_width - $south_end}]]
+}
+
+# ---------------------------------------------------------------------------
+# Halos
+# ---------------------------------------------------------------------------
+
+# Rows are cut around every macro, and no row shorter than the tap spacing
+# is left, because it would get no tap.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+foreach inst [concat $track_stores $error_table $lanes] {
+    set box [$inst getBBox]
+    puts [format "macro %-48s %s %8.2f %8.2f %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts [format "macros: north row ends %.2f um, south row %.2f um from the east edge" \
+    [expr {$die_width - $north_end}] [expr {$die_width - $south_end}]]
+
+finish_stage 2_2_macros

@@ -1,0 +1,119 @@
+# ---------------------------------------------------------------------------
+# pins.tcl    ports by interface and die edge
+# ---------------------------------------------------------------------------
+
+source flow/open.tcl
+open_stage $flow_dir/2_2_macros.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# microns of an odb coordinate
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# instances of one master, in index order
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+# bus bits, most significant first
+proc bus {name msb lsb} {
+    set bits {}
+    for {set i $msb} {$i >= $lsb} {incr i -1} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+# ---------------------------------------------------------------------------
+# Landmarks
+# ---------------------------------------------------------------------------
+
+set west_north_y $die_height
+set west_south_y 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] > $die_width / 4} continue
+    if {[um [$box yMin]] > $die_height / 2} {
+        set west_north_y [expr {min($west_north_y, [um [$box yMin]])}]
+    } else {
+        set west_south_y [expr {max($west_south_y, [um [$box yMax]])}]
+    }
+}
+
+set error_table_east [um [[[lindex [instances_of sky130_sram_1kbyte_1rw1r_32x256_8] 0] getBBox] xMax]]
+set lane0_west [um [[[lindex [instances_of sky130_sram_1kbyte_1rw1r_8x1024_8] 0] getBBox] xMin]]
+
+# ---------------------------------------------------------------------------
+# West: cluster input and core control
+# ---------------------------------------------------------------------------
+
+# The cluster port faces the west end of the spine, with the clock and the
+# reset in its middle.
+set west_pins [concat [bus clu_data 79 40] clk rst_n clu_valid clu_frame clu_ready [bus clu_data 39 0]]
+set_io_pin_constraint -pin_names $west_pins -group -order \
+    -region [format "left:%.2f-%.2f" [expr {$west_south_y + 10}] [expr {$west_north_y - 10}]]
+
+# ---------------------------------------------------------------------------
+# East: coded output
+# ---------------------------------------------------------------------------
+
+# Upper half, starting at the middle of the edge, beside the framer
+set east_pins [concat cod_valid cod_last cod_ready [bus cod_data 63 0]]
+set_io_pin_constraint -pin_names $east_pins -group -order \
+    -region [format "right:%.2f-%.2f" [expr {$die_height / 2 + 5}] [expr {$die_height / 2 + 160}]]
+
+# ---------------------------------------------------------------------------
+# North: register port
+# ---------------------------------------------------------------------------
+
+# Through the channel between the error table and lane 0, and over the
+# strips north of those two macros
+set axi_pins [concat axi_rst_n \
+    axi_awvalid axi_awready [bus axi_awaddr 15 0] \
+    axi_wvalid axi_wready [bus axi_wdata 31 0] [bus axi_wstrb 3 0] \
+    axi_bvalid axi_bready [bus axi_bresp 1 0] \
+    axi_arvalid axi_arready [bus axi_araddr 15 0] \
+    axi_rvalid axi_rready [bus axi_rdata 31 0] [bus axi_rresp 1 0]]
+set_io_pin_constraint -pin_names $axi_pins -group -order \
+    -region [format "top:%.2f-%.2f" [expr {$error_table_east - 60}] [expr {$lane0_west + 60}]]
+
+# ---------------------------------------------------------------------------
+# South: scan
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 7 cover the die in eighths from west to east, each with its
+# ports at the middle of its eighth. Chain 8 holds the register port's flops
+# and has its ports below the register port.
+set chain_x {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend chain_x [expr {$die_width * (2 * $chain + 1) / 16.0}]
+}
+lappend chain_x [expr {($error_table_east + $lane0_west) / 2.0}]
+
+set scan_pins {}
+foreach x $chain_x chain {0 1 2 3 4 5 6 7 8} {
+    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -group -order \
+        -region [format "bottom:%.2f-%.2f" [expr {$x - 5}] [expr {$x + 5}]]
+}
+set_io_pin_constraint -pin_names scan_en \
+    -region [format "bottom:%.2f-%.2f" [expr {$die_width / 2 - 20}] [expr {$die_width / 2 + 20}]]
+
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+foreach pin {clk rst_n clu_data[0] cod_data[0] axi_rst_n scan_in[0] scan_out[8] scan_en} {
+    set bterm [$block findBTerm $pin]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    puts [format "pin %-12s %8.2f %8.2f" $pin [um [$box xMin]] [um [$box yMin]]]
+}
+
+finish_stage 2_3_pins
