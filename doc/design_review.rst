@@ -10,8 +10,9 @@ concrete cases through it and recomputing its budgets. Every finding below was
 shown with a failing case, and the plan was then fixed or, where the cause is
 real, given a stated condition. The fixes are carried by the
 aardwolf-tcc Specification and the aardwolf-tcc Interface Specification. The
-cover column names the bench run (``test=NAME``) or the implementation run that
-must show each fix.
+cover column names the top-level bench run (``test=NAME``), the unit bench or the
+implementation run that must show each fix. Section 3 says which of them have
+run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ must show each fix.
        lost.
      - serious
      - Read on port 1 and write on port 0.
-     - ``test=spacing``
+     - ``test=spacing``; track loop unit bench, one track at every spacing from
+       1 to 13 cycles
    * - R2
      - A context reused four bins later (A, B, C, A) is read on the edge on which
        A's first result is written. The forward held too few entries, so the
@@ -37,7 +39,8 @@ must show each fix.
      - serious
      - Three-entry forward with compares registered a cycle ahead, and a read
        that meets a write is never used.
-     - ``test=contexts``
+     - ``test=contexts``; coder lane unit bench, context reuse at distances 1 to
+       5 and A, B, C, A
    * - R3
      - At N = 4, clusters alternating 30 and 10 bins put every long cluster on
        lanes 0 and 2, which then need 7.5 cycles per cluster against 5. A lane at
@@ -54,7 +57,8 @@ must show each fix.
      - serious
      - Tables change only while paused between frames. Other writes get SLVERR,
        and each header counts table loads.
-     - ``test=tables``
+     - ``test=tables``; register port unit bench, table access refused while
+       not paused and served while paused
    * - R5
      - The single reference register for untagged clusters had no reset and was
        not cleared at a marker, so the first untagged cluster could be coded
@@ -71,7 +75,8 @@ must show each fix.
      - serious
      - Every clock gate wrapper ORs its domain's reset into the enable.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both`` from random
-       start states, and gate-level runs from random starts
+       start states, and gate-level runs from random starts; coder lane and
+       register port unit benches, resets in mid-traffic
    * - R7
      - At N = 5 or 6 the macros need more row length than the outline gives, and
        there is no height for a third row.
@@ -97,7 +102,8 @@ must show each fix.
      - minor
      - None in the design, because the dependence is real. The specification
        states the traffic condition, three places apart at N = 4.
-     - ``test=spacing``
+     - ``test=spacing``; track loop unit bench, alternating tracks close
+       together
    * - R11
      - Sign-off's utilization figure counts the macros, so 46% by that figure
        would need a much larger core.
@@ -165,17 +171,19 @@ below. The specification now settles each of them.
        its lane, about 6.7 cycles per cluster against 5, although the pattern
        meets the stated traffic condition.
      - serious
-     - Each lane has a record queue in front of its bin serializer, with credits
-       at issue. Its depth is set by the implementation from a workload with runs
-       of long lossless clusters.
+     - Each lane has a record queue of four in front of its bin serializer, with
+       credits at issue.
      - ``test=workload`` with such runs
 
 3  Status of the covering runs
 ==============================
 
-The testbench has not been written yet, so every bench run named above is
-planned and none has passed. The reference model's generated vectors exist for
-the workload, spacing, contexts, reference, markers and tables runs. The run
+The unit testbenches under tb/unit exist for the bin serializer, the coder lane,
+the framer, the register port (AXI slave and register core) and the front end
+with the track loop, and every one of their runs passes. The self-checking
+top-level testbench is being written, so no ``test=NAME`` run named above has
+run yet. The reference model's generated vectors exist for the workload,
+spacing, contexts, reference, markers and tables runs. The run
 ``test=backpressure`` covers the valid/ready rules of both streaming ports and
-is planned as well. The trial synthesis, floorplan and placement
-runs and the floorplan check have not been run yet.
+is planned as well. No gate-level run, trial synthesis, floorplan or placement
+run, and no floorplan check has been run.

@@ -12,10 +12,15 @@ counters through a 32-bit AXI4-Lite port on the north edge. The lane count is
 the top-level parameter ``LANES`` (3 or 4, default 4). It can be read in a
 register and is carried in every frame header.
 
-Every port is synchronous to ``clk`` or ``axi_clk``. Every input is captured by
-a register with no logic in front of it, and every output is driven by a
-register with no logic after it. The two clock inputs and ``scan_en`` are the
-exceptions, because ``scan_en`` also drives the test enable of every clock gate.
+Every port is synchronous to ``clk`` or ``axi_clk``. Every output is driven by a
+register with no logic after it. Every input is captured by a port register,
+with at most the synchronous reset term of a valid input, or the inverter of a
+reset input, in front of it. The handshake inputs ``cod_ready``, ``axi_bready``
+and ``axi_rready`` are the exception. Each feeds only registers, through the
+enables of the registers that hold the word or response, and ``cod_ready`` also
+reaches clock-gate enables in the framer. The two clock inputs and ``scan_en``
+are also excepted, because ``scan_en`` drives the test enable of every clock
+gate.
 
 The coding algorithm, the pipeline and the throughput conditions are given in
 the aardwolf-tcc Specification. This document gives what is seen at the ports
@@ -60,14 +65,15 @@ Port              Dir  Width  Reset  Description
 2.3  Coded output
 -----------------
 
-The coded output is a valid/ready port on the east edge. ``cod_last`` and
-``cod_data`` have no reset and are defined only while ``cod_valid`` is 1.
+The coded output is a valid/ready port on the east edge. ``cod_data`` has no
+reset, and ``cod_last`` and ``cod_data`` are defined only while ``cod_valid`` is
+1.
 
 ================  ===  =====  =====  ===============================================
 Port              Dir  Width  Reset  Description
 ================  ===  =====  =====  ===============================================
 ``cod_valid``     out  1      0      output word valid
-``cod_last``      out  1             word is the trailer, the last word of a frame
+``cod_last``      out  1      0      word is the trailer, the last word of a frame
 ``cod_data``      out  64            output word (section 6)
 ``cod_ready``     in   1             downstream takes a valid word at this edge
 ================  ===  =====  =====  ===============================================
@@ -76,8 +82,9 @@ Port              Dir  Width  Reset  Description
 ------------------
 
 The register port is an AXI4-Lite slave on the north edge with 16-bit byte
-addresses and 32-bit data. It has no protection signals. Response and read data
-outputs have no reset and are defined only while their valid is 1.
+addresses and 32-bit data. It has no protection signals. ``axi_rdata`` has no
+reset, and the response and read data outputs are defined only while their
+valid is 1.
 
 =======================  ===  =====  =====  ========================================
 Port                     Dir  Width  Reset  Description
@@ -93,14 +100,14 @@ Port                     Dir  Width  Reset  Description
 ``axi_wstrb``            in   4             write byte strobes
 ``axi_bvalid``           out  1      0      write response valid
 ``axi_bready``           in   1             write response ready
-``axi_bresp``            out  2             write response
+``axi_bresp``            out  2      0      write response
 ``axi_arvalid``          in   1             read address valid
 ``axi_arready``          out  1      0      read address ready
 ``axi_araddr``           in   16            read byte address
 ``axi_rvalid``           out  1      0      read data valid
 ``axi_rready``           in   1             read data ready
 ``axi_rdata``            out  32            read data
-``axi_rresp``            out  2             read response
+``axi_rresp``            out  2      0      read response
 =======================  ===  =====  =====  ========================================
 
 2.5  Core control
@@ -153,14 +160,15 @@ derives these lengths.
 Reset            Clock         Minimum low time   Resets
 ===============  ============  =================  ==========================================
 ``rst_n``        ``clk``       8 cycles (96 ns)   the whole core domain (section 9.1)
-``axi_rst_n``    ``axi_clk``   4 cycles (96 ns)   the AXI4-Lite slave only (section 9.2)
+``axi_rst_n``    ``axi_clk``   3 cycles (72 ns)   the AXI4-Lite slave only (section 9.2)
 ===============  ============  =================  ==========================================
 
 A reset reaches the registers of its domain through a port register and a
-pipelined tree. Outputs of the core domain take their reset values from the
-fourth ``clk`` edge after the first edge that samples ``rst_n`` low, and outputs
-of the register port from the third ``axi_clk`` edge after the first edge that
-samples ``axi_rst_n`` low. Release is delayed by the same number of edges.
+two-stage tree. Counting the first edge that samples a reset low as edge 1, the
+outputs of its domain take their reset values at edge 4 of their own clock.
+Release is delayed by the same number of edges. A ready raised before edge 4
+can therefore still complete a transfer on edges 1 to 4, and a word that the
+cluster input takes there is lost in the reset.
 
 4  Valid/ready rules
 ====================
@@ -178,8 +186,10 @@ Both streaming ports follow these rules.
 * ``cod_ready`` may change in any cycle and may stay low for any time. No word is
   lost, repeated or reordered.
 * ``clu_ready`` is 0 while the core is in reset, during the initialization after
-  reset, while the block is paused, while a frame marker is being handled, and
-  whenever the block is full.
+  reset, and while the block is paused. Otherwise it is 1 while the three-entry
+  input buffer can take a word beside the one that may be arriving. A frame
+  marker stays in the buffer until its header is sent, so the buffer fills
+  behind it and ``clu_ready`` falls.
 
 5  Cluster word
 ===============
@@ -232,7 +242,9 @@ The rules for these words are listed below.
   bit 63 of its first payload word.
 * A chunk header and its n payload words are sent back to back. Chunks of one
   lane are sent in sequence order. The order of chunks of different lanes is
-  free. Chunk sizes are set by the implementation.
+  free.
+* Every chunk carries 8 payload words except the last chunk of a lane in a
+  frame, which carries 1 to 8.
 * A lane that was dealt no cluster in a frame sends no chunk.
 * No other word is ever sent. The header of the next frame follows the trailer.
 
@@ -258,8 +270,9 @@ The slave follows AXI4-Lite with these additional rules.
   ``axi_arready`` asserted for one cycle.
 * When an idle slave sees a read and a complete write in the same cycle, the read
   is taken first. The write is taken after the read response is transferred.
-* ``axi_awready`` and ``axi_arready`` stay 0 while ``axi_rst_n`` is asserted or
-  the core is in reset.
+* ``axi_awready`` and ``axi_arready`` stay 0 while the slave or the core is in
+  reset, as seen by the slave (section 9). They are asserted in response to
+  valids sampled at the previous edge.
 * Each accepted access takes effect in the core exactly once, before its
   response. Accesses take effect in the order in which they are accepted.
 * The response latency is set by the implementation. The master must wait for
@@ -331,8 +344,11 @@ error table has no reset, so its content is undefined after power-up and is kept
 across a reset of either domain.
 
 A context word holds the state of one adaptive context. CONTEXT[lane][i] is entry
-i of the half of lane's context memory that the next frame will use. Its fields
-are given below.
+i of the half of lane's context memory that the next frame will use. The index
+is ``{region, context kind[3:0], bin index[3:0]}`` (Specification, section 8).
+Time P, time L and sigma time share the contexts of pad P, pad L and sigma pad,
+and prefix bins from the fourth on share bin index 3, so the coder never uses
+context kinds 5, 7 and 11 or bin indexes 4 to 15. Its fields are given below.
 
 ========  ===============  ===========================================================
 Bits      Field            Meaning
@@ -362,9 +378,10 @@ Table write while not paused       SLVERR                           none, REJECT
 Any access to an unmapped address  DECERR                           none, data 0
 =================================  ===============================  ===================================================================
 
-A context write uses ``axi_wstrb[0]`` only. A table write with no strobe set is
-still answered OKAY and counted in LOADS. Paused means STATUS.PAUSED = 1 at the
-cycle in which the core acts on the access.
+A context write uses ``axi_wstrb[0]`` only. A table write with no strobe set, or
+a context write with ``axi_wstrb[0]`` at 0, is still answered OKAY and counted
+in LOADS, and changes nothing. Paused means STATUS.PAUSED = 1 at the cycle in
+which the core acts on the access.
 
 8  Frames and pause
 ===================
@@ -373,14 +390,16 @@ cycle in which the core acts on the access.
 ---------------------
 
 After ``rst_n`` is released, the block initializes both context halves of every
-lane for 1,024 cycles (STATUS = 0x2). CONTROL.PAUSE resets to 1, so the block
-then enters the paused state (STATUS = 0x1) with ``clu_ready`` at 0. Software
-loads the error table, and if it chooses, contexts for the first frame, and then
-writes CONTROL.PAUSE = 0.
+lane for 1,024 cycles (STATUS = 0x2). STATUS.INIT_BUSY falls 1,026 cycles after
+the first ``clk`` edge that samples ``rst_n`` high. CONTROL.PAUSE resets to 1,
+so the block enters the paused state (STATUS = 0x1) one cycle later, with
+``clu_ready`` at 0. Software loads the error table, and if it chooses, contexts
+for the first frame, and then writes CONTROL.PAUSE = 0.
 
 With the pause released and no frame open, the block takes cluster words and
-discards them, counting each in DISCARDED, until the first marker. The first
-marker closes no frame. Its header is sent and frame 0 is open.
+discards them, counting each in DISCARDED, until the first marker. Writing
+CONTROL.PAUSE = 1 in this state returns the block to the paused state at once.
+The first marker closes no frame. Its header is sent and frame 0 is open.
 
 While a frame is open, clusters are coded. A marker waits at the input until
 every earlier cluster is coded. The steps that follow are listed below, in order.
@@ -390,7 +409,8 @@ every earlier cluster is coded. The steps that follow are listed below, in order
 3. The block waits until the context half for the next frame is initialized.
 4. If CONTROL.PAUSE is 1, the block enters the paused state until PAUSE is
    written to 0.
-5. The header of the new frame is sent, and the marker is consumed.
+5. The header of the new frame is sent, and the marker is consumed when the
+   header enters the output register or skid buffer.
 
 A frame with no clusters is sent as a header and a trailer with a count of 0.
 
@@ -398,9 +418,11 @@ A frame with no clusters is sent as a header and a trailer with a count of 0.
 ---------------------
 
 A pause is requested by writing CONTROL.PAUSE = 1 and is taken at the next frame
-boundary, after the trailer, which is when STATUS.PAUSED rises. Software polls
-STATUS.PAUSED before it writes a table. Table access is open only while paused,
-and the block then codes nothing, so a table write never meets a cluster.
+boundary, after the trailer, which is when STATUS.PAUSED rises. The block leaves
+the paused state only when PAUSE is 0 and no register access is in progress in
+the core. Software polls STATUS.PAUSED before it writes a table. Table access is
+open only while paused, and the block then codes nothing, so a table write never
+meets a cluster.
 
 Error table entries stay until they are written again. Contexts loaded during a
 pause apply to the next frame only. The frame after it starts again from the
@@ -430,10 +452,14 @@ content. The effects at each port are listed below.
   the first marker after the release opens.
 * Cluster words taken before that marker are discarded and counted in
   DISCARDED.
-* ``axi_awready`` and ``axi_arready`` are 0 while the core is in reset. An
-  access in flight completes with SLVERR, or with its normal response if the
-  core had already completed it. A table write in flight may or may not have
-  landed.
+* The slave registers the core's reset at the first ``axi_clk`` edge after
+  ``clk`` edge 3 of the reset, which is ``clk`` edge 4 or 5 depending on the
+  phase. Until then it can still raise an address ready, and the address
+  transfer then completes up to ``clk`` edge 7. Such an access, and every access
+  in flight, completes with SLVERR, or with its normal response if the slave
+  had seen the core's acknowledge first. A table write in flight may or may not
+  have landed. From that edge until the release has passed, ``axi_awready`` and
+  ``axi_arready`` are 0.
 * The register port takes a new address within 4 ``axi_clk`` cycles after the
   first ``clk`` edge that samples ``rst_n`` high. Reads are then answered
   normally, and table accesses get SLVERR until the block is paused.
@@ -445,8 +471,11 @@ content. The effects at each port are listed below.
 handshake. CONTROL, the counters, the tables and the traffic are untouched, and
 the compressor runs on with its configuration. An access in flight is abandoned
 with no response. A write in flight may or may not have taken effect, and never
-takes effect twice. The slave takes a new address within 4 ``axi_clk`` cycles
-after the first edge that samples ``axi_rst_n`` high.
+takes effect twice. Counting the first edge that samples ``axi_rst_n`` high as
+edge 1, the address readies can rise at edge 5 and the address is taken at
+edge 6 at the earliest, so the slave takes a new address within 5 ``axi_clk``
+cycles after that edge. An address taken on edges 1 to 4 after ``axi_rst_n``
+falls is abandoned in the same way.
 
 9.3  Both resets
 ----------------
@@ -454,7 +483,7 @@ after the first edge that samples ``axi_rst_n`` high.
 When both resets are asserted, the effects of sections 9.1 and 9.2 apply
 together. Each reset must meet its own minimum length. They can be asserted and
 released in either order. The register port takes an address only when both
-releases have passed through, within 4 ``axi_clk`` cycles of the later one.
+releases have passed through, within 5 ``axi_clk`` cycles of the later one.
 
 10  Requests that meet
 ======================
@@ -481,5 +510,6 @@ AXI read and write in the same cycle        The read is served first.
 AXI access while the core is in reset       The address waits. An access in flight gets SLVERR or its normal response (section 9.1).
 AXI access while the slave is in reset      The address is not taken. An access in flight gets no response (section 9.2).
 Counter read and counter increment          The read returns the value in the ``clk`` cycle in which the core acts on it.
-CONTROL.PAUSE = 0 written during the sweep  The block skips the pause after the sweep and discards until the first marker.
+CONTROL.PAUSE = 0 written during the sweep  The block stays paused for one cycle after the sweep, then discards until the first marker.
+CONTROL.PAUSE = 1 written while discarding  The block returns to the paused state at once. A marker at the head stays there.
 ==========================================  =========================================================================================

@@ -31,7 +31,7 @@ Data flows west to east through the units below, in this order.
 =================  =======================  ==================================================================
 Unit               Memories                 Function
 =================  =======================  ==================================================================
-Front end          none                     input skid buffer, field unpack, frame markers, issue
+Front end          none                     port registers, three-entry input buffer, frame markers, issue head
 Track loop         track store, 3 x 512x32  scoreboard, state read, prediction, quantization, dequantization, state update, write-back, lossless reference
 Quantizer table    error table, 256x32      error table indexed by row region and crossing angle
 Dealer             none                     round-robin dealing of symbol records, per-lane credits
@@ -92,9 +92,12 @@ is an estimate.
 
 Both resets are active low and synchronous to their own clock, ``rst_n`` to
 ``clk`` and ``axi_rst_n`` to ``axi_clk``. Each is registered once at its port and
-then distributed through a pipelined tree to control registers only. The core
-tree has two stages after the port register, and the ``axi_clk`` tree has one.
-Datapath registers have no reset and are qualified by valid bits.
+then distributed through a pipelined tree to control registers only. Both trees
+have two stages after the port register, so each reset reaches its registers
+three edges after the port register. The core tree has 4 + N copies (front end,
+track loop, frame control with the register core, framer, and one per lane for
+its bin serializer and coder), and the ``axi_clk`` tree has one. Datapath
+registers have no reset and are qualified by valid bits.
 
 Every clock gate wrapper ORs its domain's reset into the enable. The reset term
 comes from the same tree output as the reset of the registers behind the gate.
@@ -102,19 +105,25 @@ The gate's latch passes it in the low phase, so a register behind a closed gate
 is cleared on the same edge as an ungated one.
 
 The AXI slave takes the core's reset through a register of its own on
-``axi_clk``. While it sees the core in reset it holds ``axi_awready`` and
-``axi_arready`` low, lowers its request, and answers an access in flight with
-SLVERR unless the core had already acknowledged it. The behaviour of each reset
-at the ports is given in the Interface Specification, section 9.
+``axi_clk``. While it sees the core in reset it accepts no new address, lowers
+its request, and answers an access in flight with SLVERR unless it had seen the
+core's acknowledge before. The behaviour of each reset at the ports is given in
+the Interface Specification, section 9.
 
 2.4  Minimum reset lengths
 --------------------------
 
-Each reset is held until every register that it must clear is in its reset
-state, including the handshake between the clocks. The release then finds a
-clean handshake whatever the phase of ``axi_clk``. The table below counts
-``clk`` edges from the first edge that samples ``rst_n`` low, with the
-``axi_clk`` edges falling at the worst phase.
+Each reset is held until every register that it clears is in its reset state,
+and until the other side of the handshake between the clocks has finished what
+it started, so that the first edge after the release finds the handshake idle
+whatever the phase of ``axi_clk``. A reset held low for L cycles is applied to
+its registers at edges 4 to L + 3, counting the first edge that samples it low
+as edge 1, and their first edge out of reset is L + 4.
+
+The worst case for ``rst_n`` is an address that the slave accepts on the last
+``axi_clk`` edge before it registers the core's reset. The table below counts
+``clk`` edges, with the ``axi_clk`` edges on the odd ``clk`` edges, which is the
+worse phase.
 
 =====  =========================================================================================
 Edge   Event in the reset of ``rst_n``
@@ -123,36 +132,46 @@ Edge   Event in the reset of ``rst_n``
 2      first tree stage
 3      second tree stage, which drives the resets and the clock-gate enables of the control registers
 4      every control register cleared, gated ones included, with the core's acknowledge at 0
-5      first ``axi_clk`` edge after edge 3 at the worst phase, where the slave registers the core's reset
-7      next ``axi_clk`` edge, where the slave lowers its request and marks an access in flight for SLVERR
-8      the core samples the request low
+5      the slave registers the core's reset, and can still raise an address ready on this edge
+7      the address handshake of that access completes
+9      the slave raises its request for it
+11     the slave lowers the request and answers SLVERR
+12     the core samples the request low
 =====  =========================================================================================
 
-``rst_n`` must therefore be held low for at least 8 ``clk`` cycles (96 ns). The
-clock-gate enables add no cycle, because each takes its reset term from the same
-tree stage as the registers behind it.
+The core must first sample the request at edge 12 or later, so L + 4 ≥ 12 and
+``rst_n`` must be held low for at least 8 ``clk`` cycles (96 ns). With the
+``axi_clk`` edges on the even ``clk`` edges every step above comes one edge
+earlier. The clock-gate enables add no cycle, because each takes its reset term
+from the same tree stage as the registers behind it.
 
-The table below counts ``axi_clk`` edges from the first edge that samples
-``axi_rst_n`` low.
+For ``axi_rst_n`` the worst case is a context read that the core starts on the
+``clk`` edge where the slave's request falls. The table below counts
+``axi_clk`` edges.
 
-=============  =========================================================================================
-Edge           Event in the reset of ``axi_rst_n``
-=============  =========================================================================================
-1              port register asserted
-2              tree stage, which drives the resets and the clock-gate enables of the slave
-3              every slave register cleared, with the request and both address readies at 0
-3 + 1 ``clk``  the core samples the request low and lowers its acknowledge if it was high
-4              the slave samples the acknowledge low, and the handshake is idle on both sides
-=============  =========================================================================================
+==============  =========================================================================================
+Edge            Event in the reset of ``axi_rst_n``
+==============  =========================================================================================
+1               port register asserted
+2               first tree stage
+3               second tree stage, which drives the resets and the clock-gate enables of the slave
+4               every slave register cleared, with the request and both address readies at 0; the core can still start an access on this edge
+4 + 1 ``clk``   the core samples the request low
+5 + 1 ``clk``   the context read ends and the core raises its acknowledge
+6               the core sees the request low and lowers its acknowledge, and the handshake is idle
+==============  =========================================================================================
 
-``axi_rst_n`` must therefore be held low for at least 4 ``axi_clk`` cycles
-(96 ns). When both resets are asserted together, each must meet its own length.
-A write that the core acted on before the request fell has landed once, and one
-that it did not see has not landed, so no access takes effect twice.
+The slave must first sample the acknowledge after edge 6, so L + 4 ≥ 7 and
+``axi_rst_n`` must be held low for at least 3 ``axi_clk`` cycles (72 ns). When
+both resets are asserted together, each must meet its own length. A write that
+the core acted on before the request fell has landed once, and one that it did
+not see has not landed, so no access takes effect twice.
 
 After ``rst_n`` is released, the core initializes both context halves of every
 lane, 1,024 writes per lane through port 0 with nothing else running, and then
-enters the paused state (section 12).
+enters the paused state (section 12). STATUS.INIT_BUSY falls 1,026 cycles after
+the first ``clk`` edge that samples ``rst_n`` high, and STATUS.PAUSED rises one
+cycle later.
 
 3  Cluster word
 ===============
@@ -363,6 +382,41 @@ by every earlier bin of its lane, at any distance (design review R2).
 The coding step closes in one 12.0 ns cycle beside the lane's macro. The select
 takes about 1.25 ns at ss.
 
+9.3  Bin intake and output path
+-------------------------------
+
+The fetch, read and coding stages never stall, so the forward always sees the
+spacing of section 9.2. Behind the coding step a six-entry step queue holds the
+bits of each step. A lane takes a bin into its fetch stage only while the step
+queue has room for it and for every bin already in the three stages, and the
+flush reserves two entries. Otherwise the lane's bin ready is low, and the bin
+serializer holds the bin at its output.
+
+The step queue feeds the carry resolution and the bit packer. The resolution
+holds the last 0 bit of the substream and the run of outstanding 1 bits after it
+until a later 0 bit or a carry makes them final, and it sends at most 16 bits per
+cycle. The packer fills 64-bit words MSB first into an eight-word output queue,
+from which the framer takes chunks. When the output queue is full, the packer
+and the resolution wait and the step queue fills.
+
+The held run is counted in 16 bits. A run of more than 65,535 outstanding bits
+wraps the count and corrupts the substream, so this is a limit of the design.
+Such a run needs 65,535 consecutive renormalization steps with ``codILow`` in
+its middle band (256 to 511). The statistics of real traffic make it negligible,
+but no rule on the input excludes it.
+
+9.4  Flush and restart
+----------------------
+
+The frame control asks every lane to flush in the same cycle. A lane that took
+bins in the frame queues the flush behind its last bin and takes no further bin
+until the restart. It codes the terminating bin, pads the substream to a
+multiple of 64 bits and then reports the flush done. A lane that took no bin
+reports it in the next cycle and sends nothing. The restart, in the cycle in
+which the new frame's header is sent, returns the coder to its start values,
+toggles the context half and starts the initialization of the idle half
+(section 12.2).
+
 10  Dealing
 ===========
 
@@ -370,18 +424,24 @@ Within a frame, cluster i, counted from 0 after the frame's marker, is dealt to
 lane ``i mod LANES``. The dealer restarts at lane 0 in every frame. A decoder
 therefore knows every lane's clusters from the frame's cluster count. The track
 loop hands each cluster to the dealer as a symbol record at C8, and each lane
-keeps its records in a queue in front of its bin serializer. A cluster waits at
-issue while its lane has no free record slot.
+keeps its records in a queue of four in front of its bin serializer. The track
+loop holds one credit per slot, and a cluster waits at issue while its lane has
+no credit. A slot's credit returns in the cycle after the bin serializer moves
+the record's last bin to its output.
 
 11  Output words
 ================
 
 Each lane packs its substream MSB first into 64-bit words and queues them. The
-framer sends the header of a frame, then chunks of 1 to 8 words taken from the
-lane queues, each behind a chunk header that names the lane and the chunk's
-sequence number, and then the trailer with the frame's cluster count. Chunks of
-one lane keep their order, and the order between lanes is free. The word formats
-are given in the Interface Specification, section 6.
+framer sends the header of a frame, then chunks taken from the lane queues, each
+behind a chunk header that names the lane and the chunk's sequence number, and
+then the trailer with the frame's cluster count. While the frame is coded, a
+lane is served when its queue holds eight words, and its chunk carries all
+eight. Once every lane has flushed, each lane's remaining words go out as one
+last chunk of 1 to 8 words, so only a lane's last chunk in a frame can be short.
+Lanes are served in turn, starting from the lane after the one served last. The
+trailer follows when every lane queue is empty. The word formats are given in
+the Interface Specification, section 6.
 
 12  Frames, pause and reset
 ===========================
@@ -389,14 +449,37 @@ are given in the Interface Specification, section 6.
 12.1  Frames
 ------------
 
-A marker is held at the input until every earlier cluster is coded. Each lane
-that coded clusters then flushes, and the framer sends the remaining payload and
-the trailer. The block waits until the context half of the next frame is
-initialized. If CONTROL.PAUSE is 1 it enters the paused state, with
+A marker is held at the head of the input buffer until every earlier cluster is
+coded. Each lane that coded clusters then flushes, and the framer sends the
+remaining payload and the trailer. The block waits until the context half of the
+next frame is initialized. If CONTROL.PAUSE is 1 it enters the paused state, with
 ``clu_ready`` at 0, until PAUSE is cleared. The header of the new frame is then
-sent, the valid flags and ``ref_valid`` are cleared, the context half toggles,
-every lane's coder restarts, the dealer restarts at lane 0, and the marker is
+sent. In the cycle in which the framer takes the header, the valid flags and
+``ref_valid`` are cleared, the context half toggles, every lane's coder
+restarts, the dealer restarts at lane 0, the frame's cluster count and the chunk
+sequence numbers return to 0, FRAMES counts the frame, and the marker is
 consumed.
+
+The frame control steps through the states below. Words behind a held marker
+enter the input buffer until it is full, and ``clu_ready`` then falls.
+
+============  ==============================================================  ==========================================
+State         Work                                                            Next
+============  ==============================================================  ==========================================
+INIT          initialization of both context halves after ``rst_n``           PAUSED when every lane is done
+PAUSED        table access open, input closed                                 after PAUSE = 0 with no access pending, HEADER if a frame has been opened since reset, else DISCARDING
+DISCARDING    clusters taken and discarded                                    PAUSED when PAUSE = 1, HEADER at a marker
+HEADER        header sent                                                     OPEN when the framer takes it
+OPEN          clusters issued                                                 DRAIN at a marker
+DRAIN         track loop and bin serializers empty out                        FLUSH when both are empty
+FLUSH         flush command to every lane, one cycle                          FLUSH_WAIT
+FLUSH_WAIT    lanes finish their substreams                                   TRAILER when every lane is done
+TRAILER       remaining chunks, then the trailer                              INIT_WAIT when the framer takes the trailer
+INIT_WAIT     background initialization ends                                  PAUSED if PAUSE = 1, else HEADER
+============  ==============================================================  ==========================================
+
+STATUS.FRAME_OPEN is 1 in the states OPEN to TRAILER, and STATUS.DISCARDING in
+DISCARDING. The input is closed only in INIT and PAUSED.
 
 12.2  Context halves
 --------------------
@@ -404,10 +487,13 @@ consumed.
 Frames use the two context halves in turn. While frame f codes with half
 ``f mod 2``, each lane writes 0x00 into all 512 entries of the other half through
 port 0, in cycles where port 0 is free. The write-back of the coding step has
-priority. The first frame after reset needs no such pass, because the reset
-initialized both halves. The background pass ends before a pause can be taken,
-so contexts that software loads during the pause are never overwritten before
-use.
+priority. The pass starts at the restart of each frame. The half bit resets so
+that frame 0 codes with half 0. Frame 0 needs no pass, because the reset
+initialized both halves, but its restart clears half 1 again, which is harmless.
+The background pass ends before a pause can be taken, so contexts that software
+loads during the pause are never overwritten before use. A context access from
+the register port waits while the lane's initialization runs, which never
+happens while the block is paused.
 
 12.3  Pause and tables
 ----------------------
@@ -449,17 +535,26 @@ are given below.
 ==========  ==========================================================================================
 Stage       Work
 ==========  ==========================================================================================
-C0          issue register at the head of the front end, scoreboard compare against C1 to C10, issue
-C1          track store read address (port 1, three macros), registered at the end of C0 and latched at the end of C1, valid flag read, lane and mode decided
-C2          SRAM data registered behind the 2:1 write-back forward mux, ``d`` and ``dd``, lossless reference read and update
-C3, C4      ``slope_pad * d``, ``curv * dd`` and ``slope_time * d`` in two-stage multipliers, error table read on port 0 (latched at the end of C3, registered at the end of C4)
-C5          predictions and residuals
-C6, C7      quantization, two-stage multiply and rounding
-C8          quantized residuals leave for the dealer as a symbol record, dequantization starts
-C9          dequantization ends
+C0          issue register at the head of the input buffer, scoreboard compare against C1 to C8 and C10, valid flag read, mode and lane decided, credit check, issue; the issue edge sets the track's valid flag
+C1          track store read address (port 1, three macros, mode P only) in the C1 register, latched by the macros at the end of C1; forward compare against C10
+C2          SRAM data registered at the end of C2 behind the 2:1 write-back forward mux and nothing else; lossless reference read and update
+C3          ``d`` and the rows of ``dd``, rows of ``slope_pad * d`` and ``slope_time * d``, error table index (registered at the end of C3); lossless subtraction of ``v_row``, ``v_pad`` and ``v_time``
+C4          ``dd`` finished, rows of ``curv * dd``, both slope residuals, which completes ``r_time``; error table address latched by the macro at the end of C4
+C5          ``r_pad`` completed with the curvature term; error table data registered at the end of C5
+C6, C7      quantization: rows of ``r * recip`` with the rounding constant, then the adder
+C8          symbol record leaves for the lane; rows of the dequantization
+C9          dequantization adder
 C10         state update
 C11         write-back register, track store write on port 0, latched at the end of C11
 ==========  ==========================================================================================
+
+The row distance moves to C3 because the SRAM data reaches its C2 register with
+only about 5 ns of the cycle left (an estimate), and only the 2:1 forward mux is
+allowed before it. Every multiply forms radix-4 Booth rows, reduces them by
+carry-save adders to two rows, and ends in one adder in the next stage, so each
+takes two stages. The slope products are formed negated with the position folded
+into their rows, so the residual needs only that one adder. The symbol record
+leaves at C8, eight cycles after issue.
 
 The track store reads on port 1 and writes on port 0, so reads and writes never
 compete and the loop can take a cluster every cycle (design review R1).
@@ -474,7 +569,9 @@ register. When the older is in C11 or gone, the younger reads the store, which
 already holds the write. A cluster that issued with the older in C10 would latch
 its read on the same edge as the older's write, which is why it waits. A read of
 a track therefore never meets that track's write on one edge. Issue is in input
-order, and a cluster also waits while its lane has no free record slot.
+order, and a cluster also waits while its lane has no credit. Every cycle in
+which the head cluster waits for an older cluster of its track is counted in
+STALLS.
 
 Two clusters of one track can thus issue 9 cycles apart, or 11 or more, but not
 10 or fewer than 9. A lone track runs at one cluster every 9 cycles.
@@ -482,18 +579,25 @@ Two clusters of one track can thus issue 9 cycles apart, or 11 or more, but not
 13.3  Throughput
 ----------------
 
-The block sustains one cluster every 20/N cycles at a mean of 20 bins per
+The requirements ask for one cluster every 20/N cycles at a mean of 20 bins per
 cluster, which is one bin per lane per cycle. The binarization gives every
-cluster at least 21 bins (25 in mode P and 31 in mode F), so the rate is judged
-per lane bin, as cycles per cluster times N over bins per cluster, which must be
-at most 1.0.
+cluster at least 21 bins (25 in mode P and 31 in mode F), and about 47 on
+realistic traffic. The reference model's workload case has 2,814 clusters and
+131,563 bins, of which 40.7% are context-coded. A mean of 20 bins cannot occur,
+so the rate is judged per lane bin, as cycles per cluster times N over bins per
+cluster, which must be at most 1.0. At 47 bins per cluster and N = 4 this allows
+about 11.7 cycles per cluster.
 
 A lane codes a context bin in one cycle and a pair of bypass bins in one cycle.
 With a share b of bins bypass-coded, in pairs, a bin takes ``1 - b/2`` cycles.
 At b = 1/3 that is 5/6 cycle, so a lane codes about 1.2 bins per cycle and
 needs about 0.83 cycles per lane bin against 1.0. This headroom of about 17% is
 what round-robin dealing of clusters of unequal length needs (design review R3).
-The rate rests on the traffic conditions listed below.
+On the workload case the reference model counts 97,069 coding steps for the
+131,563 bins, so a busy lane codes about 1.36 bins per cycle. The rate that the
+block reaches with its dealing, queues and markers is measured by the workload
+run of the top-level testbench. The rate rests on the traffic conditions listed
+below.
 
 * At least a third of the bins are bypass-coded.
 * Bin counts do not repeat with the lane period. At N = 4, clusters alternating
@@ -507,24 +611,25 @@ The rate rests on the traffic conditions listed below.
   adjacent clusters and 1 cycle for clusters two places apart at N = 4
   (design review R10).
 
-The record queue in front of each lane absorbs runs of long clusters, such as
-lossless clusters, on one lane while the other lanes are idle. Its depth is set
-by the implementation from a workload that includes such runs.
+The record queue of four in front of each lane absorbs runs of long clusters,
+such as lossless clusters, on one lane while the other lanes are idle.
 
-Each marker stops the input while the loop drains, the lanes flush, and the
-trailer and header are sent. This cost is set by the implementation. At N = 4
-the lanes gain about 0.83 cycles per cluster, so a drain of D cycles is made up
-within about 1.2 D clusters when the source can buffer them.
+Each marker stops issue while the loop drains, the lanes flush, and the trailer
+and header are sent, and the input stops once its buffer is full. The lanes'
+headroom makes up this time over the following clusters when the source can
+buffer them. The workload run, with markers at realistic spacing, measures the
+cost.
 
 13.4  Minimum frame length
 --------------------------
 
 A frame must last long enough for the background pass of section 12.2, which is
-512 port-0 writes per lane. At the full rate a lane receives 20 bins every 20
-cycles, of which at most two thirds are context-coded and write port 0. At least
+512 port-0 writes per lane. At the full rate a lane receives at most one bin per
+cycle, of which at most two thirds are context-coded and write port 0. At least
 a third of its cycles are therefore free, and 512 writes take at most 1,536
 cycles. The minimum frame length for the full rate is therefore 1,536 cycles,
-which is 308 clusters at N = 4 and 231 at N = 3.
+which is 1,536 bins per lane, or about 131 clusters of 47 bins at N = 4 and 98
+at N = 3.
 
 A shorter frame is coded correctly, but its closing marker waits until the pass
 ends. After the last bin of the frame every port-0 cycle is free, so the wait is
@@ -721,8 +826,8 @@ under the same limits.
 
 The base prepares for it in three ways, listed below.
 
-* Every port signal is registered at the boundary, so only wires and buffers
-  change.
+* Every port signal is registered at the boundary, and the three ready inputs
+  feed only registers, so only wires and buffers change.
 * The output registers stand near the middle of the east edge.
 * The base's port paths keep at least the revision's extra 1.2 ns and 1.3 ns of
   slack.
@@ -750,12 +855,12 @@ AXI paths                            24.0 - 11.0 - 0.36 = 12.64 ns
 Scan ports                           40.0 - 10.0 - 0.36 = 29.64 ns
 Clock tree                           skew at most 0.6 ns and insertion at most 3.5 ns, across both clocks and the SRAM clock pins
 Track loop                           12 cycles from issue register to write-back register
-Throughput                           at most 1.0 cycle per lane bin, 20/N cycles per cluster at 20 bins per cluster
-Minimum frame for full rate          1,536 cycles, 308 clusters at N = 4
+Throughput                           at most 1.0 cycle per lane bin (cycles per cluster times N over bins per cluster)
+Minimum frame for full rate          1,536 cycles, about 131 clusters of 47 bins at N = 4
 Spine density                        at most 65% after scan, tree and repair
 Starting utilization                 46% of core less macros, on the scan-inserted cell area
 Cells                                about 37,000 at the chosen N (estimate)
 IR drop                              36 mV per rail at 1.80 V, SRAMs at 4 mW each (estimate)
-Reset lengths                        ``rst_n`` 8 ``clk`` cycles, ``axi_rst_n`` 4 ``axi_clk`` cycles
+Reset lengths                        ``rst_n`` 8 ``clk`` cycles, ``axi_rst_n`` 3 ``axi_clk`` cycles
 Revision                             at most 3% of standard-cell instances added or moved
 ===================================  ======================================================================
