@@ -10,6 +10,10 @@ set srams     {sky130_sram_2kbyte_1rw1r_32x512_8
                sky130_sram_1kbyte_1rw1r_32x256_8
                sky130_sram_1kbyte_1rw1r_8x1024_8}
 
+# Signals route on met1 to met4, since met5 carries the supply straps.
+set signal_layers met1-met4
+set clock_layers  met3-met4
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ---------------------------------------------------------------------------
@@ -44,6 +48,8 @@ proc open_stage {source} {
     }
     read_sdc constraints/tcc_flow.sdc
     source $platform/setRC.tcl
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 }
 

@@ -76,9 +76,9 @@ set_io_pin_constraint -pin_names $east_pins -group -order \
 # North: register port
 # ---------------------------------------------------------------------------
 
-# Through the channel between the error table and lane 0, and over the
-# strips north of those two macros
-set axi_pins [concat axi_rst_n \
+# The register port and its clock pass through the channel between the error
+# table and lane 0, and over the strips north of those two macros.
+set axi_pins [concat axi_clk axi_rst_n \
     axi_awvalid axi_awready [bus axi_awaddr 15 0] \
     axi_wvalid axi_wready [bus axi_wdata 31 0] [bus axi_wstrb 3 0] \
     axi_bvalid axi_bready [bus axi_bresp 1 0] \

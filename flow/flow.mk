@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------------------
+# flow.mk    synthesis, floorplan and placement stages
+# ---------------------------------------------------------------------------
+
+FLOW_DIR      ?= build/flow
+FLOW_THREADS  ?= 8
+FLOW_LOGS     := $(FLOW_DIR)/logs
+ORFS_RESULTS  := $(FLOW_DIR)/orfs/results/sky130hd/tcc/base
+SYNTH_NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+SRAM_VIEWS    := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+OPENROAD      := FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init
+
+FLOORPLAN_STAGES := floorplan macros pins taps pdn
+PLACE_STAGES     := global repair detail
+
+.PHONY: views synth floorplan place flow-ci check-floorplan check-floorplan-fault layout-image
+
+# ---------------------------------------------------------------------------
+# Views and synthesis
+# ---------------------------------------------------------------------------
+
+views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS): flow/sram_views.sh
+	sh flow/sram_views.sh $(FLOW_DIR)/views
+
+synth: $(SRAM_VIEWS) | $(FLOW_LOGS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
+	    clean_synth synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+	$(OPENROAD) flow/synth_report.tcl > $(FLOW_LOGS)/synth_report.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/synth_report.log; exit 1; }
+	@head -n 7 $(FLOW_DIR)/reports/synth_cells.txt
+
+# ---------------------------------------------------------------------------
+# Floorplan and placement
+# ---------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own.
+define run_stage
+	$(OPENROAD) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@echo "stage $(1) done"
+
+endef
+
+floorplan: | $(FLOW_LOGS)
+	@test -f $(SYNTH_NETLIST) || { echo "no netlist: make synth first"; exit 1; }
+	$(foreach stage,$(FLOORPLAN_STAGES),$(call run_stage,$(stage)))
+
+place: | $(FLOW_LOGS)
+	$(foreach stage,$(PLACE_STAGES),$(call run_stage,$(stage)))
+	$(call run_stage,report)
+	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/3_place.def \
+	    -rd png_file=$(FLOW_DIR)/3_place.png > $(FLOW_LOGS)/layout_image.log 2>&1
+	@cat $(FLOW_DIR)/reports/3_place_summary.rpt
+
+# Through global placement, failing on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply
+flow-ci: synth floorplan
+	$(call run_stage,global)
+	@if grep -hE '\[WARNING STA-[0-9]+\] .* not found' $(FLOW_LOGS)/*.log; then \
+	    echo "FAIL constraints: a constraint matches nothing"; exit 1; fi
+	@echo "pass constraints: every constraint matches"
+	$(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL)' $(FLOW_LOGS)/ci_checks.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+CHECK_PLACED ?= $(FLOW_DIR)/3_place.odb
+
+check-floorplan:
+	CHECK_PLACED=$(CHECK_PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|note|floorplan check)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
+
+# The check must fail on a floorplan whose die is 10% too wide.
+check-floorplan-fault:
+	mkdir -p $(FLOW_DIR)/check
+	$(OPENROAD) tests/cases/floorplan_wide_outline/widen.tcl > $(FLOW_LOGS)/check_fault.log 2>&1
+	CHECK_PLACED=$(FLOW_DIR)/check/wide_outline.odb CHECK_FLOORPLAN=$(FLOW_DIR)/check/wide_outline.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW_LOGS)/check_fault.log 2>&1; \
+	    status=$$?; grep -E '^FAIL outline' $(FLOW_LOGS)/check_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL outline' $(FLOW_LOGS)/check_fault.log; then \
+	        echo "check-floorplan-fault: the check failed on the wide outline, as it must"; \
+	    else echo "check-floorplan-fault: the check passed a wide outline"; exit 1; fi
+
+$(FLOW_LOGS):
+	mkdir -p $@
