@@ -70,7 +70,17 @@ global_placement -skip_io -density 0.60
 source flow/scan_stitch.tcl
 
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density 0.60
+
+# Timing-driven placement keeps the resizer's changes unless told otherwise,
+# and CI places without timing to stay within its time.
+set placement_args {-density 0.60}
+if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
+    lappend placement_args -timing_driven
+    if {[info exists ::env(GPL_KEEP_RESIZE)] && !$::env(GPL_KEEP_RESIZE)} {
+        lappend placement_args -keep_resize_below_overflow 0
+    }
+}
+global_placement {*}$placement_args
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

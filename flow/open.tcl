@@ -2,10 +2,10 @@
 # open.tcl    views, design and constraints of a stage
 # ---------------------------------------------------------------------------
 
-set flow_dir  build/flow
+set flow_dir  [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set platform  $::env(FLOW_HOME)/platforms/sky130hd
 set kit_libs  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set views     $flow_dir/views
+set views     build/flow/views
 set srams     {sky130_sram_2kbyte_1rw1r_32x512_8
                sky130_sram_1kbyte_1rw1r_32x256_8
                sky130_sram_1kbyte_1rw1r_8x1024_8}
@@ -49,7 +49,9 @@ proc open_stage {source} {
     read_sdc constraints/tcc_flow.sdc
     source $platform/setRC.tcl
     global signal_layers clock_layers
-    set_routing_layers -signal $signal_layers -clock $clock_layers
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+    }
     set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 }
 
