@@ -55,8 +55,8 @@ place: | $(FLOW_LOGS)
 
 # Through global placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
+flow-ci: export GPL_TIMING_DRIVEN = 0
 flow-ci: synth floorplan
-	$(eval OPENROAD := GPL_TIMING_DRIVEN=0 $(OPENROAD))
 	$(call run_stage,global)
 	@if grep -hE '\[WARNING STA-[0-9]+\] .* not found' $(FLOW_LOGS)/*.log; then \
 	    echo "FAIL constraints: a constraint matches nothing"; exit 1; fi
