@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# Makefile    build, test and sign-off of the cluster compressor
+# ---------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+.PHONY: all unit ci signoff-function signoff-early clean
+
+all: model bench place
+
+include model/model.mk
+include tb/bench.mk
+include tb/unit/tcc_coder_lane.mk
+include scripts/checks.mk
+include flow/flow.mk
+
+# ---------------------------------------------------------------------------
+# Unit testbenches
+# ---------------------------------------------------------------------------
+
+unit:
+	tb/unit/run_track_loop.sh
+	tb/unit/run_control.sh
+	$(MAKE) --no-print-directory -f Makefile lane-bench
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/tcc.toml
+SIGNOFF_ONLY   ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global.odb --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci:
+	scripts/ci_steps.sh
+
+clean:
+	rm -rf build/*
