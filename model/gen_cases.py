@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tcc_model as model
 
-LANES        = 4
+LANES        = 3
 ROWS         = 152
 MIN_SPACING  = 3
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")

@@ -2,7 +2,7 @@
 // tcc.v    track-model cluster compressor top
 // ---------------------------------------------------------------------------
 module tcc #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,
