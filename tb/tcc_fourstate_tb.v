@@ -117,9 +117,12 @@ module tcc_fourstate_tb;
   // -------------------------------------------------------------------------
   // Control outputs
   // -------------------------------------------------------------------------
-  wire [20:0] control = {clu_ready, cod_valid, cod_last,
+  // scan_out is left out: in functional mode it shows the last flop of its
+  // chain, which may be a datapath flop without reset, so it is test data
+  // rather than a control output.
+  wire [11:0] control = {clu_ready, cod_valid, cod_last,
                          axi_awready, axi_wready, axi_bvalid, axi_bresp,
-                         axi_arready, axi_rvalid, axi_rresp, scan_out};
+                         axi_arready, axi_rvalid, axi_rresp};
 
   reg         judging;
   integer     unknown_edges;
@@ -143,7 +146,6 @@ module tcc_fourstate_tb;
       if (^axi_arready === 1'bx) $display("  axi_arready = %b", axi_arready);
       if (^axi_rvalid  === 1'bx) $display("  axi_rvalid  = %b", axi_rvalid);
       if (^axi_rresp   === 1'bx) $display("  axi_rresp   = %b", axi_rresp);
-      if (^scan_out    === 1'bx) $display("  scan_out    = %b", scan_out);
     end
   endtask
 
@@ -207,7 +209,7 @@ module tcc_fourstate_tb;
     judging = 1'b0;
 
     if (unknown_edges == 0 && checked_edges == 2 * cycles - 1)
-      $display("FOURSTATE PASS: 21 control output bits known on all %0d clk edges after reset",
+      $display("FOURSTATE PASS: 12 control output bits known on all %0d clk edges after reset",
                checked_edges);
     else
       $display("FOURSTATE FAIL: %0d of %0d clk edges with an unknown control output",
