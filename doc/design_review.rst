@@ -11,7 +11,7 @@ shown with a failing case, and the plan was then fixed or, where the cause is
 real, given a stated condition. The fixes are carried by the
 aardwolf-tcc Specification and the aardwolf-tcc Interface Specification. The
 cover column names the top-level bench run (``test=NAME``), the unit bench or the
-implementation run that must show each fix. Section 3 says which of them have
+implementation run that must show each fix. Section 4 says which of them have
 run.
 
 .. list-table::
@@ -81,14 +81,20 @@ run.
      - At N = 5 or 6 the macros need more row length than the outline gives, and
        there is no height for a third row.
      - serious
-     - N is 3 or 4. A cell count off 37,000 corrects the estimate.
-     - trial synthesis run, with the cell count at N = 4 and the outline check
+     - N is 3 or 4, whichever synthesizes nearest 37,000 cells, and a count that
+       stays off corrects the estimate. The trial synthesis gave 55,137
+       instances at N = 4 and 48,091 at N = 3, with 8 and 7 macros included, so
+       N = 3 is built and the estimate is now about 48,000.
+     - trial synthesis at N = 4 and N = 3, run records 01 (First synthesis and
+       outline) and 03 (Three lanes), with the outline derived from it
    * - R8
      - A north row of two track stores and two lanes left a 15 um gap for 115
        register port nets and a lane's write port.
      - serious
      - Error table moved north, a track store south, 35 um edge offsets, and a
-       75 um channel for the register port.
+       75 um channel for the register port. At N = 3 the north row holds two
+       track stores and the error table, and the register port uses its free
+       east end, about 310 um wide.
      - trial floorplan and placement runs, with pin and channel figures
    * - R9
      - Sized on the cell area before scan, the spine would reach 68 to 73%
@@ -101,7 +107,8 @@ run.
        each cluster waits for the previous cluster of its track.
      - minor
      - None in the design, because the dependence is real. The specification
-       states the traffic condition, three places apart at N = 4.
+       states the traffic condition, two places apart at N = 3 as built (three
+       at N = 4).
      - ``test=spacing``; track loop unit bench, alternating tracks close
        together
    * - R11
@@ -175,15 +182,57 @@ below. The specification now settles each of them.
        credits at issue.
      - ``test=workload`` with such runs
 
-3  Status of the covering runs
+3  Weaknesses found since
+=========================
+
+The weakness below was found by working the reset sequence of the RTL through
+edge by edge. It is not yet fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - ``rst_n`` is sampled low at ``clk`` edge 1 and the core's registers are
+       cleared at edge 4. The AXI slave registers the output of the core's reset
+       tree on ``axi_clk``, so it sees the core in reset only at edge 4 or 5 and
+       can still raise an address ready on that edge. The address transfer then
+       completes at edge 6 or 7, while the core is in reset, and the access ends
+       with SLVERR. The requirements allow no port to accept a transfer while
+       the logic behind it is in reset.
+     - serious
+     - Planned. The slave takes the core's reset from the port register, ahead
+       of the core's own tree, so the last address transfer completes by edge 3.
+       It must use that level without a register of its own on ``axi_clk``,
+       which is an ordinary path in the 12 ns window, because one more register
+       lets a ready raised at edge 3 complete at edge 5. The minimum length of
+       ``rst_n`` is then derived again.
+     - ``test=reset_core`` with an address offered in every cycle around the
+       fall of ``rst_n``, at both phases of ``axi_clk``, and no address
+       transfer after edge 3
+
+4  Status of the covering runs
 ==============================
 
 The unit testbenches under tb/unit exist for the bin serializer, the coder lane,
 the framer, the register port (AXI slave and register core) and the front end
 with the track loop, and every one of their runs passes. The self-checking
-top-level testbench is being written, so no ``test=NAME`` run named above has
-run yet. The reference model's generated vectors exist for the workload,
-spacing, contexts, reference, markers and tables runs. The run
-``test=backpressure`` covers the valid/ready rules of both streaming ports and
-is planned as well. No gate-level run, trial synthesis, floorplan or placement
-run, and no floorplan check has been run.
+top-level testbench has eleven runs, the nine named above, ``test=registers``
+for the register map and ``test=backpressure`` for the valid/ready rules of
+both streaming ports. Every one passes on the RTL at N = 3. The workload run
+measured 13.05 cycles per cluster at 46.75 bins per cluster, which is 0.84
+cycles per lane bin against the limit of 1.0 (R3, S1, S5).
+
+The trial synthesis has run at N = 4 and at N = 3 (R7). The first placement ran
+at N = 4 through detailed placement, where the floorplan check passed and the
+spine reached 67.8% before the clock tree, above the 65% of R9. That floorplan
+is no longer built. At N = 3 the floorplan stages have run with the redrawn
+rows, and placement is running. Its floorplan check, channel and pin figures and
+spine density (R8, R9) are added to run record 03 when it ends. No clock tree,
+routing or gate-level run has a run record yet, and the cover of W1 is not
+written.

@@ -9,8 +9,9 @@ The track-model cluster compressor (``tcc``) takes 80-bit cluster words on its
 west edge, codes them against a track model and sends 64-bit coded words on its
 east edge. Software loads the quantizer and context tables and reads the
 counters through a 32-bit AXI4-Lite port on the north edge. The lane count is
-the top-level parameter ``LANES`` (3 or 4, default 4). It can be read in a
-register and is carried in every frame header.
+the top-level parameter ``LANES``, which may be 3 or 4, and the block is built
+with ``LANES`` = 3. The lane count can be read in a register and is carried in
+every frame header.
 
 Every port is synchronous to ``clk`` or ``axi_clk``. Every output is driven by a
 register with no logic after it. Every input is captured by a port register,
@@ -294,7 +295,7 @@ Offset                                 Name                   Access            
 0x0000                                 ID                     RO                  0x5443_0100     identification
 0x0004                                 CONTROL                RW                  0x0000_0001     bit 0 PAUSE request
 0x0008                                 STATUS                 RO                  0x0000_0002     section 7.3
-0x000C                                 LANES                  RO                  ``LANES``       lane count
+0x000C                                 LANES                  RO                  ``LANES`` (3)   lane count
 0x0010                                 FRAMES                 RO                  0               frames opened (headers sent)
 0x0014                                 CLUSTERS               RO                  0               clusters coded
 0x0018                                 DISCARDED              RO                  0               clusters discarded before the first marker
@@ -303,12 +304,14 @@ Offset                                 Name                   Access            
 0x0024                                 LOADS                  RO                  0               table writes answered OKAY
 0x0028                                 REJECTS                RO                  0               table writes answered SLVERR because the block was not paused
 0x1000 + 4 i, i < 256                  ERRTAB[i]              RW while paused     none            error table entry (section 7.3)
-0x2000 + 0x800 lane + 4 i, i < 512     CONTEXT[lane][i]       RW while paused     0x00            context of the next frame (section 7.3)
+0x2000 + 0x800 lane + 4 i, i < 512     CONTEXT[lane][i]       RW while paused     0x00            context of the next frame, lane < ``LANES`` (section 7.3)
 =====================================  =====================  ==================  ==============  ================================================
 
-Every other address is unmapped. The unmapped ranges are 0x002C to 0x0FFF,
-0x1400 to 0x1FFF, and 0x2000 + 0x800 ``LANES`` to 0xFFFF, which includes the
-context windows of lanes that are not built.
+The context windows cover lanes 0 to ``LANES`` - 1, which is 0x2000 to 0x37FF
+as built. Every other address is unmapped and answered with DECERR. The
+unmapped ranges are 0x002C to 0x0FFF, 0x1400 to 0x1FFF, and 0x2000 + 0x800
+``LANES`` to 0xFFFF, which is 0x3800 to 0xFFFF as built and includes the context
+window of lane 3.
 
 7.3  Fields
 -----------
@@ -459,7 +462,9 @@ content. The effects at each port are listed below.
   in flight, completes with SLVERR, or with its normal response if the slave
   had seen the core's acknowledge first. A table write in flight may or may not
   have landed. From that edge until the release has passed, ``axi_awready`` and
-  ``axi_arready`` are 0.
+  ``axi_arready`` are 0. An address taken at ``clk`` edge 4 or later is taken
+  while the core's registers are in reset, which is a known weakness with a planned
+  fix (aardwolf-tcc Design Review, section 3).
 * The register port takes a new address within 4 ``axi_clk`` cycles after the
   first ``clk`` edge that samples ``rst_n`` high. Reads are then answered
   normally, and table accesses get SLVERR until the block is paused.

@@ -18,10 +18,13 @@ coder lanes, and the lane substreams are framed onto a 64-bit output with a
 header and a trailer per time frame. A 32-bit AXI4-Lite port loads the tables and
 reads the counters.
 
-The block is one flat level in sky130hd at 83.3 MHz, with about 37,000 cells
-(an estimate) and eight SRAM macros at N = 4. The lane count N is the top-level
-parameter ``LANES``, 3 or 4, default 4. The ports, word formats and registers
-are given in the aardwolf-tcc Interface Specification.
+The block is one flat level in sky130hd at 83.3 MHz. The lane count N is the
+top-level parameter ``LANES``, which may be 3 or 4, and the block is built with
+N = 3, which has seven SRAM macros and about 48,000 cells (an estimate). The
+plan estimated 37,000 cells and took the lane count whose trial synthesis came
+nearest that figure. Neither count came near it, so the estimate was corrected
+to the count at N = 3 (section 15.1). The ports, word formats and registers are
+given in the aardwolf-tcc Interface Specification.
 
 1.1  Data flow
 --------------
@@ -107,8 +110,12 @@ is cleared on the same edge as an ungated one.
 The AXI slave takes the core's reset through a register of its own on
 ``axi_clk``. While it sees the core in reset it accepts no new address, lowers
 its request, and answers an access in flight with SLVERR unless it had seen the
-core's acknowledge before. The behaviour of each reset at the ports is given in
-the Interface Specification, section 9.
+core's acknowledge before. That register samples the output of the core's tree,
+so the slave can still take an address for a few cycles after the core's
+registers are cleared (section 2.4). This breaks the rule that no port accepts
+a transfer while the logic behind it is in reset, and it is recorded with its
+planned fix in the aardwolf-tcc Design Review, section 3. The behaviour of each
+reset at the ports is given in the Interface Specification, section 9.
 
 2.4  Minimum reset lengths
 --------------------------
@@ -585,8 +592,8 @@ cluster at least 21 bins (25 in mode P and 31 in mode F), and about 47 on
 realistic traffic. The reference model's workload case has 2,814 clusters and
 131,563 bins, of which 40.7% are context-coded. A mean of 20 bins cannot occur,
 so the rate is judged per lane bin, as cycles per cluster times N over bins per
-cluster, which must be at most 1.0. At 47 bins per cluster and N = 4 this allows
-about 11.7 cycles per cluster.
+cluster, which must be at most 1.0. At N = 3 and the workload case's 46.75 bins
+per cluster this allows 15.6 cycles per cluster (11.7 at N = 4).
 
 A lane codes a context bin in one cycle and a pair of bypass bins in one cycle.
 With a share b of bins bypass-coded, in pairs, a bin takes ``1 - b/2`` cycles.
@@ -596,19 +603,24 @@ what round-robin dealing of clusters of unequal length needs (design review R3).
 On the workload case the reference model counts 97,069 coding steps for the
 131,563 bins, so a busy lane codes about 1.36 bins per cycle. The rate that the
 block reaches with its dealing, queues and markers is measured by the workload
-run of the top-level testbench. The rate rests on the traffic conditions listed
-below.
+run of the top-level testbench. On the RTL at commit d4ee529 (N = 3) that run
+measured 13.05 cycles per cluster at 46.75 bins per cluster, which is 0.84
+cycles per lane bin against the limit of 1.0. The rate rests on the traffic
+conditions listed below.
 
 * At least a third of the bins are bypass-coded.
-* Bin counts do not repeat with the lane period. At N = 4, clusters alternating
-  between 30 and 10 bins put every 30-bin cluster on lanes 0 and 2, which then
-  need 25 cycles per 20 and hold the block to 6.25 cycles per cluster.
-* Clusters of one track stand at least three places apart at N = 4 (two at
-  N = 3). At the full rate the input carries a cluster every 20/N cycles, so
+* Bin counts do not repeat with the lane period. At N = 3, clusters repeating
+  30, 15 and 15 bins put every 30-bin cluster on lane 0, which then needs 25
+  cycles per 20 and holds the block to 8.3 cycles per cluster against 6.7. At
+  N = 4, clusters alternating between 30 and 10 bins do the same to lanes 0
+  and 2.
+* Clusters of one track stand at least two places apart at N = 3 (three at
+  N = 4). At the full rate the input carries a cluster every 20/N cycles, so
   clusters k places apart issue 20k/N cycles apart. The issue rule of section
-  13.2 passes every gap of 11 cycles or more, so 20k/N ≥ 11 gives k ≥ 3 at N = 4
-  and k ≥ 2 at N = 3. Closer clusters stall the whole input, 4 cycles for
-  adjacent clusters and 1 cycle for clusters two places apart at N = 4
+  13.2 passes every gap of 11 cycles or more, so 20k/N ≥ 11 gives k ≥ 2 at N = 3
+  and k ≥ 3 at N = 4. Closer clusters stall the whole input. Adjacent clusters
+  of one track, 6 or 7 cycles apart at N = 3, wait 2 or 3 cycles. At N = 4
+  adjacent clusters wait 4 cycles and clusters two places apart 1 cycle
   (design review R10).
 
 The record queue of four in front of each lane absorbs runs of long clusters,
@@ -628,8 +640,8 @@ A frame must last long enough for the background pass of section 12.2, which is
 cycle, of which at most two thirds are context-coded and write port 0. At least
 a third of its cycles are therefore free, and 512 writes take at most 1,536
 cycles. The minimum frame length for the full rate is therefore 1,536 cycles,
-which is 1,536 bins per lane, or about 131 clusters of 47 bins at N = 4 and 98
-at N = 3.
+which is 1,536 bins per lane, or about 98 clusters of 47 bins at N = 3 (131 at
+N = 4).
 
 A shorter frame is coded correctly, but its closing marker waits until the pass
 ends. After the last bin of the frame every port-0 cycle is free, so the wait is
@@ -638,7 +650,8 @@ at most 512 cycles, which is also what an empty frame costs.
 14  Memories
 ============
 
-Eight kit SRAMs are used at N = 4, and seven at N = 3. They are given below.
+Seven kit SRAMs are used at N = 3, as built, and eight at N = 4. They are
+given below.
 
 ===============  ========================================  ================  =====  ====================================================
 Role             Macro                                     Size (um)         Count  Ports used
@@ -666,25 +679,35 @@ The outline is a 2:1 rectangle, long west to east, fixed at RTL freeze. Starting
 utilization is the standard-cell area at the start of placement, which is the
 synthesized netlist with its scan flops, over the core area less the macro
 footprints. It is 46%, so the core area is the macro area plus the cell area
-divided by 0.46. The die adds a margin of a few micrometres around the core for
-the pins, set by the floorplan stage, and the figures below are core figures.
+divided by 0.46. The die and the core are one rectangle, and the pins sit on
+its edges.
 
-The macros cover 1.857 mm² at N = 4 (1.654 mm² at N = 3). With the plan's
-estimate of 0.50 mm² of scan-inserted cells the core is sized as below. The
-figures are fixed again at RTL freeze from the measured cell area.
+The outline is sized from the trial synthesis at N = 3, whose netlist holds
+48,091 instances with the seven macros. Replacing every flip-flop by its scan
+twin brings its cells to the area given below. The core is then rounded down to
+whole rows and sites, which raises the utilization slightly.
 
-==============================  ========================================
-Item                            Value at 0.50 mm² of cells, N = 4
-==============================  ========================================
-Core area                       1.857 + 0.50 / 0.46 = 2.944 mm²
-Core width and height           2,427 um x 1,213 um
-Share covered by macros         63%
-Area left for cells             1.088 mm²
-==============================  ========================================
+==============================  ==============================================================
+Item                            Value at N = 3
+==============================  ==============================================================
+Macro area, seven macros        1,654,148 um²
+Cell area with scan flops       402,245 um²
+Core area at 46%                1,654,148 + 402,245 / 0.46 = 2,528,592 um²
+Core at 2:1                     2,248.8 x 1,124.4 um
+Fixed core                      2,246.64 x 1,123.36 um (4,884 sites of 0.46 um, 413 rows of 2.72 um)
+Fixed core area                 2,523,786 um²
+Area left for cells             869,638 um²
+Starting utilization            46.3%
+Share covered by macros         65.5%
+==============================  ==============================================================
 
-Sign-off's own utilization figure counts the macros and reads about 80% here,
+Sign-off's own utilization figure counts the macros and reads about 81% here,
 so the project's floorplan check computes the figure by the definition above
 (design review R11).
+
+The rows below are drawn for N = 3. A build at N = 4 has its own cell area and
+needs the outline and rows drawn again, and the macro stage stops when it finds
+a different number of lane macros.
 
 15.2  Macro rows
 ----------------
@@ -694,80 +717,111 @@ edge, so that the west-to-east datapath runs in the spine between them. In R0
 every macro has its port 0 data pins on the south side, its port 1 read data on
 the north side, its port 0 address and control on the west side and its port 1
 address and control on the east side, with a few address bits on the north and
-south sides. The orientations below turn every read port toward the spine. The
-positions are measured from the west core edge at the width above.
+south sides.
+
+The plan's north row of track store 0, the error table and lanes 0 and 1 holds
+2,073 um of macros. With four channels of 30 um and the 75 um register port
+channel it needs 2,268 um, more than the core's 2,247 um. At N = 3 the north row
+therefore holds track stores 0 and 1 and the error table, and the south row
+track store 2 and the three lanes. The orientations below turn every read port
+toward the spine. The positions are measured from the west core edge.
 
 =====  ===============  ===========  ====================  ============================================
 Row    Macro            Orient.      x (um)                Reason
 =====  ===============  ===========  ====================  ============================================
-North  track store 0    MX           30.0 to 713.1         read data faces the spine
-North  error table      R0           743.1 to 1,222.9      port 0 faces the spine, unused port 1 faces the edge
-North  lane 0           MX           1,297.9 to 1,753.2    read data faces the spine
-North  lane 1           MX           1,783.2 to 2,238.5    read data faces the spine
-South  track store 1    R0           30.0 to 713.1         read data faces the spine
-South  track store 2    R0           743.1 to 1,426.2      read data faces the spine
-South  lane 2           R0           1,456.2 to 1,911.5    read data faces the spine
-South  lane 3           R0           1,941.5 to 2,396.8    read data faces the spine
+North  track store 0    MX           30.36 to 713.46       read data faces the spine
+North  track store 1    MX           743.82 to 1,426.92    read data faces the spine
+North  error table      R0           1,457.28 to 1,937.06  port 0 faces the spine, unused port 1 faces the edge
+South  track store 2    R0           39.10 to 722.20       read data faces the spine
+South  lane 0           R0           761.30 to 1,216.60    read data faces the spine
+South  lane 1           R0           1,255.80 to 1,711.10  read data faces the spine
+South  lane 2           R0           1,750.30 to 2,205.60  read data faces the spine
 =====  ===============  ===========  ====================  ============================================
 
-The north row is 2,073 um of macros and the south row 2,277 um. Write data then
-faces the die edge, where it runs in the strip between the macro and the edge.
+The north row is 1,846 um of macros and ends 309.58 um short of the east edge.
+That free end carries the register port pins and logic. The south row is
+2,049 um of macros. Write data faces the die edge in every macro, where it runs
+in the strip between the macro and the edge. The three track stores stand at the
+west end, so that the track number reaches all three read ports within the
+track loop's part of the spine.
 
 15.3  Offsets and channels
 --------------------------
 
 The main margins are derived below.
 
-* Each macro stands 35 um off its die edge. The strip carries the macro's write
-  data and mask along its length, 36 nets for a track store. At the met3 pitch
-  of 0.68 um these fill 24.5 um, so 35 um keeps the strip near 70% of its tracks
-  and leaves room for the tie-offs.
-* Neighbouring macros, and the outer macros and the west and east core edges,
-  are separated by channels of at least 30 um. A channel carries one macro's
-  write bus to its edge strip (36 nets at most) and the side pins of both
-  neighbours (about 20). In 30 um there are 65 met2 and 32 met4 tracks, less the
-  met4 straps, against about 56 nets.
-* The channel between the error table and lane 0 is 75 um wide, because it also
-  carries the register port. Its 163 met2 tracks hold the 116 register port nets
-  and the side pins of its two neighbours.
+* Each macro stands at least 35 um off its die edge. The strip carries the
+  macro's write data and mask along its length, 36 nets for a track store. At
+  the met3 pitch of 0.68 um these fill 24.5 um, so 35 um keeps the strip near
+  70% of its tracks and leaves room for the tie-offs. The macro's top edge is
+  then moved onto the grid where its pins meet the routing tracks (0.8 um above
+  a multiple of 6.9 um). The offsets come out at 39.26 um for the north row,
+  39.66 um for track store 2 and 37.34 um for the lanes.
+* In the north row each macro has a channel of 30 um to its west, rounded up to
+  30.36 um on the site grid. A channel carries one macro's write bus to its edge
+  strip (36 nets at most) and the side pins of both neighbours (about 20). In
+  30 um there are 65 met2 and 32 met4 tracks, less one met4 strap, against
+  about 56 nets.
+* The south row shares its spare width, 2,246.64 - 2,049.00 = 197.64 um, among
+  five channels. Each macro has 39.10 um to its west, which is a fifth of the
+  spare width rounded down to the site grid, and 41.04 um remain between lane 2
+  and the east edge. A 39.10 um channel has 85 met2 and 42 met4 tracks. With
+  30 um channels the south row would need 2,199 um, so it fits with 48 um to
+  spare.
+* The register port needs no channel between macros, because it enters over
+  the free east end of the north row.
 
-The south row then needs 2,277 um of macros and five channels of 30 um, which is
-2,427 um. This is the tightest fit, and it is met when the scan-inserted cell
-area is at least 0.50 mm². Below that the south row is redrawn rather than the
-outline changed, for example as mirrored track stores that face one shared
-channel with their common read address. Five or six lanes cannot fit two rows
-in this outline (design review R7), so N is 3 or 4. The north row leaves a
-column free of macros at its east end, 188 um wide at this width.
+A soft blockage keeps global placement out of each channel narrower than 60 um,
+from the die edge to the spine. These are the three north channels and the five
+south channels, eight in all. The free east end of the north row is not
+blocked. Five or six lanes cannot fit two rows in this outline (design review
+R7), so N is 3 or 4.
 
-Vertical extents follow from the 35 um offsets. The spine between the rows is
-250.6 um tall at the lane columns, 310.4 um between the track stores and 329.5 um
-where the error table faces track store 2. Soft blockages cover the channel
-mouths.
+The spine between the rows is given below, from the bottom edges of the north
+macros (667.56 um for the track stores, 686.60 um for the error table) and the
+top edges of the south macros (456.20 um for track store 2, 483.80 um for the
+lanes).
+
+=======================  ===================================  ===========
+x (um)                   Between                              Height (um)
+=======================  ===================================  ===========
+39.10 to 713.46          track store 0 and track store 2      211.36
+761.30 to 1,426.92       track store 1 and lanes 0 and 1      183.76
+1,457.28 to 1,937.06     error table and lanes 1 and 2        202.80
+1,937.06 to 2,205.60     north edge and lane 2                639.56
+=======================  ===================================  ===========
+
+The west and east ends, and the channels, are open over the spine's full
+height. The spine is lowest between track store 1 and lanes 0 and 1.
 
 15.4  Pins
 ----------
 
-The pins are placed by interface, as given below.
+The pins are placed by interface, as given below. Pins stand two routing tracks
+apart, which is 1.36 um on met3 for the west and east edges and 0.92 um on met2
+for the north and south edges.
 
 =================  =====  ===========================================================================
 Interface          Edge   Placement
 =================  =====  ===========================================================================
-Cluster input      west   83 pins with ``clk`` and ``rst_n``, centred on the spine between track stores 0 and 1, which is 310 um tall. At the 0.68 um met3 pitch they take 58 um.
-Coded output       east   67 pins in the upper half, in the free column beside the framer, just above the midline at 606.7 um
-Register port      north  116 pins with ``axi_clk``, in the 75 um channel between the error table and lane 0. At the 0.46 um met2 pitch they take 53 um.
-Scan               south  19 pins in the south channels
+Cluster input      west   85 pins, the 83 of the cluster input with ``clk`` and ``rst_n`` in their middle, in the 211 um spine between track stores 0 and 2 and at least 10 um clear of both. They take 114 um, from 542.8 to 657.1 um.
+Coded output       east   67 pins in the upper half, from just above the midline at 561.7 um, beside the framer and the east end of the spine. They take 90 um, from 567.3 to 657.1 um.
+Register port      north  116 pins with ``axi_clk`` and ``axi_rst_n``, east of the error table and at least 20 um clear of it and of the north-east corner. They take 106 um, from 2,120.3 to 2,226.1 um.
+Scan               south  19 pins. Chain k (0 to 7) has its pair at the middle of the k-th eighth of the width, chain 8 below the middle of the north row's free east end, and ``scan_en`` at the middle of the edge.
 =================  =====  ===========================================================================
 
 15.5  Spine
 -----------
 
 The units follow the data along the spine. The front end occupies the west end,
-the track loop the spine between the track stores and the error table, and the
-dealer and bin serializers the middle. Each lane's coder sits in the spine beside
-its own macro's read port, and the framer at the east end below the free column.
-The register file sits below the register port channel. The track number drives
-the read address of all three track stores, and address bits on a macro's far
-side are driven from duplicated address registers placed beside them.
+and the track loop the spine between the three track stores, up to the error
+table's port 0. The dealer and the bin serializers sit in the middle. Each
+lane's coder sits in the spine beside its own macro's read port, and the framer
+at the east end beside the coded output pins. The register file sits in the
+free east end of the north row, below the register port pins. The track number
+drives the read address of all three track stores, and address bits on a
+macro's far side are driven from duplicated address registers placed beside
+them.
 
 Placed density in the spine must stay at or below 65% after scan, the clock tree
 and repair (design review R9). If it does not, the arrangement changes and the
@@ -785,18 +839,20 @@ Signals route on met1 to met4 only.
 Static IR drop is at most 2% of 1.80 V, which is 36 mV on each rail. The block
 is one level, so the whole 2% is its share from the strap ends to the cell and
 macro pins, and the drop of the concentrator up to its ring is not part of it.
-Each SRAM is taken at 4 mW (an estimate), which is 2.2 mA at 1.80 V and 17.8 mA
-for the eight. The cell current comes from the activity of the sustained
+Each SRAM is taken at 4 mW (an estimate), which is 2.2 mA at 1.80 V and 15.6 mA
+for the seven. The cell current comes from the activity of the sustained
 workload.
 
 The met5 straps carry the long path. A strap of width w every p, fed at both
 ends of its length L and loaded evenly with current density J, drops
-``J * rho * L² * p / (8 w)`` at its middle. With the met5 sheet resistance of
-0.0285 ohm per square, L = 2,427 um and the core area above, this is 7.1 uV per
-mA of block current for each unit of p/w. The strap width and pitch are set by
+``J * rho * L² * p / (8 w)`` at its middle. With the block current I spread
+over the core, J = I / (L H), so the drop is ``I * rho * (L / H) * p / (8 w)``
+and depends on the outline only through its 2:1 shape. With the met5 sheet
+resistance of 0.0285 ohm per square, L = 2,247 um and H = 1,123 um, this is
+7.1 uV per mA of block current for each unit of p/w. The strap width and pitch are set by
 the power grid stage. At 1.6 um every 27.2 um the met5 drop is 0.12 mV per mA,
 so half of the budget holds up to about 149 mA (270 mW). Against that stand the
-macros' 32 mW (an estimate) and the cell power of the workload, which the IR
+macros' 28 mW (an estimate) and the cell power of the workload, which the IR
 drop analysis at sign-off checks with the real grid.
 
 17  Test
@@ -832,9 +888,12 @@ The base prepares for it in three ways, listed below.
 * The base's port paths keep at least the revision's extra 1.2 ns and 1.3 ns of
   slack.
 
-The lower half of the east edge is free of macros only between the top of lane
-3, at 481.5 um, and the midline at 606.7 um. The revised pins go in this band of
-125 um, where the 67 pins take 46 um at the met3 pitch.
+Lane 2 stops 41.04 um short of the east edge, so the lower half of the edge
+faces the east channel up to the top of lane 2 at 483.8 um, and the open spine
+from there to the midline at 561.7 um. In that band of 78 um the 67 pins take
+46 um at the met3 pitch of 0.68 um, but 90 um at the two-track spacing of the
+base pins, so the revised pins need the single pitch or must continue down
+beside the east channel.
 
 19  Budgets
 ===========
@@ -856,10 +915,10 @@ Scan ports                           40.0 - 10.0 - 0.36 = 29.64 ns
 Clock tree                           skew at most 0.6 ns and insertion at most 3.5 ns, across both clocks and the SRAM clock pins
 Track loop                           12 cycles from issue register to write-back register
 Throughput                           at most 1.0 cycle per lane bin (cycles per cluster times N over bins per cluster)
-Minimum frame for full rate          1,536 cycles, about 131 clusters of 47 bins at N = 4
+Minimum frame for full rate          1,536 cycles, about 98 clusters of 47 bins at N = 3
 Spine density                        at most 65% after scan, tree and repair
 Starting utilization                 46% of core less macros, on the scan-inserted cell area
-Cells                                about 37,000 at the chosen N (estimate)
+Cells                                about 48,000 at N = 3 (estimate, corrected from 37,000 by trial synthesis)
 IR drop                              36 mV per rail at 1.80 V, SRAMs at 4 mW each (estimate)
 Reset lengths                        ``rst_n`` 8 ``clk`` cycles, ``axi_rst_n`` 3 ``axi_clk`` cycles
 Revision                             at most 3% of standard-cell instances added or moved
