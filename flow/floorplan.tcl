@@ -11,12 +11,11 @@ source flow/scan_replace.tcl
 # Outline
 # ---------------------------------------------------------------------------
 
-# Core = macro area + scan-inserted cell area / 0.46, at 2:1, from the first
-# synthesis (1,857,421 um2 of SRAM, 465,713 um2 of cells), rounded to 440
-# rows. The die and the core are one rectangle, and the rows stop short of
-# its east edge by less than a site.
-set die_width  2393.60
-set die_height 1196.80
+# Core = macro area + scan-inserted cell area / 0.46, at 2:1, from the
+# synthesis at three lanes (1,654,148 um2 of SRAM, 402,245 um2 of cells),
+# rounded to 413 rows and 4,884 sites. The die and the core are one rectangle.
+set die_width  2246.64
+set die_height 1123.36
 
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -17,8 +17,8 @@ set die_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
 
 # The placer would fill the narrow channels between SRAMs, whose mouths then
 # overflow in routing. A soft blockage keeps global placement out of each
-# channel under 60 um, from the die edge to the spine. The register port's
-# channel and the free east end of the north row stay open for logic.
+# channel under 60 um, from the die edge to the spine. The free east end of
+# the north row stays open for logic.
 foreach side {north south} {
     set row {}
     foreach inst [$block getInsts] {
@@ -81,6 +81,9 @@ if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
     }
 }
 global_placement {*}$placement_args
+
+# Supplies of the cells added since the power grid
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

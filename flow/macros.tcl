@@ -29,35 +29,33 @@ proc sram_instances {master count} {
 
 set track_stores [sram_instances sky130_sram_2kbyte_1rw1r_32x512_8 3]
 set error_table  [sram_instances sky130_sram_1kbyte_1rw1r_32x256_8 1]
-set lanes        [sram_instances sky130_sram_1kbyte_1rw1r_8x1024_8 4]
+set lanes        [sram_instances sky130_sram_1kbyte_1rw1r_8x1024_8 3]
 
 # ---------------------------------------------------------------------------
 # Rows
 # ---------------------------------------------------------------------------
 
 # Each row lists {instance orientation channel-to-the-west}, west to east.
-# North macros are mirrored about the x axis so that the read port (port 1)
-# faces the spine, except the error table, which reads and writes on port 0.
+# At three lanes the core is 2,247 um wide, too narrow for the track store,
+# the error table and two lanes in one row, so the north row holds two track
+# stores and the error table and the south row the third track store and
+# the three lanes. North macros are mirrored about the x axis so that the
+# read port (port 1) faces the spine, except the error table, which reads
+# and writes on port 0. The north row ends short, which leaves its east end
+# free for the register port and its pins.
 set edge_clearance 35.0
 set channel        30.0
-set axi_channel    75.0
 set least_channel  20.0
 set halo           5.0
 set site_width     0.46
 
 set north_row [list \
     [list [lindex $track_stores 0] MX $channel] \
-    [list $error_table             R0 $channel] \
-    [list [lindex $lanes 0]        MX $axi_channel] \
-    [list [lindex $lanes 1]        MX $channel]]
+    [list [lindex $track_stores 1] MX $channel] \
+    [list $error_table             R0 $channel]]
 
-# The south row is the longer, so its five channels share the spare width.
-# Where they come out under 30 um, mirrored pairs let one channel serve the
-# same port of both neighbours: the track stores' shared write address, the
-# read addresses of track store 2 and lane 2, and the write sides of lanes 2
-# and 3.
-set south_macros [list [lindex $track_stores 1] [lindex $track_stores 2] \
-                       [lindex $lanes 2] [lindex $lanes 3]]
+# The south row shares its spare width among its five channels.
+set south_macros [list [lindex $track_stores 2] [lindex $lanes 0] [lindex $lanes 1] [lindex $lanes 2]]
 set south_width 0.0
 foreach inst $south_macros {
     set south_width [expr {$south_width + double([[$inst getMaster] getWidth]) / $dbu}]
@@ -67,8 +65,8 @@ if {$south_channel < $least_channel} {
     utl::error FLW 112 [format "south row channels %.2f um, under %.0f um" $south_channel $least_channel]
 }
 set south_row {}
-foreach inst $south_macros orient {MY R0 MY R0} {
-    lappend south_row [list $inst $orient $south_channel]
+foreach inst $south_macros {
+    lappend south_row [list $inst R0 $south_channel]
 }
 
 # ---------------------------------------------------------------------------
@@ -117,6 +115,16 @@ if {$south_end > $die_width - $least_channel} {
 # Rows are cut around every macro, and no row shorter than the tap spacing
 # is left, because it would get no tap.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Global placement ignores rows, so hard blockages keep it out of the halos.
+foreach inst [concat $track_stores $error_table $lanes] {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {max(0.0, double([$box xMin]) / $dbu - $halo)}] \
+        [expr {max(0.0, double([$box yMin]) / $dbu - $halo)}] \
+        [expr {min($die_width, double([$box xMax]) / $dbu + $halo)}] \
+        [expr {min($die_height, double([$box yMax]) / $dbu + $halo)}]]
+}
 
 foreach inst [concat $track_stores $error_table $lanes] {
     set box [$inst getBBox]

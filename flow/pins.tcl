@@ -51,7 +51,6 @@ foreach inst [$block getInsts] {
 }
 
 set error_table_east [um [[[lindex [instances_of sky130_sram_1kbyte_1rw1r_32x256_8] 0] getBBox] xMax]]
-set lane0_west [um [[[lindex [instances_of sky130_sram_1kbyte_1rw1r_8x1024_8] 0] getBBox] xMin]]
 
 # ---------------------------------------------------------------------------
 # West: cluster input and core control
@@ -76,8 +75,8 @@ set_io_pin_constraint -pin_names $east_pins -group -order \
 # North: register port
 # ---------------------------------------------------------------------------
 
-# The register port and its clock pass through the channel between the error
-# table and lane 0, and over the strips north of those two macros.
+# The register port and its clock enter over the free east end of the north
+# row, east of the error table.
 set axi_pins [concat axi_clk axi_rst_n \
     axi_awvalid axi_awready [bus axi_awaddr 15 0] \
     axi_wvalid axi_wready [bus axi_wdata 31 0] [bus axi_wstrb 3 0] \
@@ -85,7 +84,7 @@ set axi_pins [concat axi_clk axi_rst_n \
     axi_arvalid axi_arready [bus axi_araddr 15 0] \
     axi_rvalid axi_rready [bus axi_rdata 31 0] [bus axi_rresp 1 0]]
 set_io_pin_constraint -pin_names $axi_pins -group -order \
-    -region [format "top:%.2f-%.2f" [expr {$error_table_east - 60}] [expr {$lane0_west + 60}]]
+    -region [format "top:%.2f-%.2f" [expr {$error_table_east + 20}] [expr {$die_width - 20}]]
 
 # ---------------------------------------------------------------------------
 # South: scan
@@ -98,7 +97,7 @@ set chain_x {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend chain_x [expr {$die_width * (2 * $chain + 1) / 16.0}]
 }
-lappend chain_x [expr {($error_table_east + $lane0_west) / 2.0}]
+lappend chain_x [expr {($error_table_east + $die_width) / 2.0}]
 
 set scan_pins {}
 foreach x $chain_x chain {0 1 2 3 4 5 6 7 8} {
