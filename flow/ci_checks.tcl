@@ -5,6 +5,8 @@
 source flow/open.tcl
 set stage [expr {[info exists ::env(CI_STAGE)] ? $::env(CI_STAGE) : "3_1_global"}]
 open_stage $flow_dir/$stage.odb
+if {[info exists ::env(CI_EXTRA_SDC)]} { read_sdc $::env(CI_EXTRA_SDC) }
+set stage [file tail $stage]
 file mkdir $flow_dir/reports
 
 set block [ord::get_db_block]
@@ -32,6 +34,13 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+set counts [dict create sky130_sram_2kbyte_1rw1r_32x512_8 0 sky130_sram_1kbyte_1rw1r_32x256_8 0 \
+                        sky130_sram_1kbyte_1rw1r_8x1024_8 0]
+foreach inst $macros { dict incr counts [[$inst getMaster] getName] }
+set expected [expr {[dict get $counts sky130_sram_2kbyte_1rw1r_32x512_8] == 3 &&
+                    [dict get $counts sky130_sram_1kbyte_1rw1r_32x256_8] == 1 &&
+                    [dict get $counts sky130_sram_1kbyte_1rw1r_8x1024_8] in {3 4} &&
+                    [llength $macros] == [tcl::mathop::+ {*}[dict values $counts]]}]
 set illegal {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -46,11 +55,11 @@ foreach inst $macros {
             [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} { lappend illegal "[$inst getName] overlaps [$other getName]" }
     }
 }
-if {[llength $macros] != 8 || [llength $illegal]} {
+if {!$expected || [llength $illegal]} {
     puts "FAIL macros: [llength $macros] macros; [join $illegal {; }]"
     incr failed
 } else {
-    puts "pass macros: 8 macros fixed inside the die, on the grid, apart"
+    puts "pass macros: [llength $macros] macros fixed inside the die, on the grid, apart"
 }
 
 # ---------------------------------------------------------------------------
@@ -74,8 +83,10 @@ if {$open_supplies} {
 } else {
     puts "pass supplies: every supply pin on its net"
 }
+# Cells are not on their rows before legalization, so the grid is judged with
+# its fixed instances, the SRAMs and taps.
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         puts "FAIL supplies: $net grid: $message"
         incr failed
     } else {

@@ -12,6 +12,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the cells added since the power grid
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

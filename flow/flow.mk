@@ -13,7 +13,7 @@ OPENROAD      := FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init
 FLOORPLAN_STAGES := floorplan macros pins taps pdn
 PLACE_STAGES     := global repair detail
 
-.PHONY: views synth floorplan place flow-ci check-floorplan check-floorplan-fault layout-image
+.PHONY: views synth floorplan place flow-ci flow-ci-fault check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------------------
 # Views and synthesis
@@ -58,11 +58,26 @@ place: | $(FLOW_LOGS)
 flow-ci: export GPL_TIMING_DRIVEN = 0
 flow-ci: synth floorplan
 	$(call run_stage,global)
-	@if grep -hE '\[WARNING STA-[0-9]+\] .* not found' $(FLOW_LOGS)/*.log; then \
-	    echo "FAIL constraints: a constraint matches nothing"; exit 1; fi
-	@echo "pass constraints: every constraint matches"
 	$(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL)' $(FLOW_LOGS)/ci_checks.log; exit $$status
+	    status=$$?; grep -E '^(pass|FAIL)' $(FLOW_LOGS)/ci_checks.log; \
+	    if grep -hE '$(UNMATCHED)' $(addprefix $(FLOW_LOGS)/,$(addsuffix .log,$(FLOORPLAN_STAGES) global ci_checks)); then \
+	        echo "FAIL constraints: a constraint matches nothing"; exit 1; fi; \
+	    echo "pass constraints: every constraint matches"; exit $$status
+
+UNMATCHED := \[WARNING STA-[0-9]+\] .* not found
+
+# The CI checks must fail on a placed design with an unclocked flop, two
+# overlapping SRAMs, an open supply pin and a constraint on a missing port.
+flow-ci-fault:
+	mkdir -p $(FLOW_DIR)/check
+	$(OPENROAD) tests/cases/flow_ci_faults/damage.tcl > $(FLOW_LOGS)/ci_fault.log 2>&1
+	CI_STAGE=check/ci_fault CI_EXTRA_SDC=tests/cases/flow_ci_faults/unmatched.sdc \
+	    $(OPENROAD) flow/ci_checks.tcl >> $(FLOW_LOGS)/ci_fault.log 2>&1; \
+	    grep -E '^(pass|FAIL)' $(FLOW_LOGS)/ci_fault.log; \
+	    for item in constraints macros supplies; do \
+	        grep -q "^FAIL $$item" $(FLOW_LOGS)/ci_fault.log || { echo "flow-ci-fault: $$item passed"; exit 1; }; done; \
+	    grep -qE '$(UNMATCHED)' $(FLOW_LOGS)/ci_fault.log || { echo "flow-ci-fault: the missing port passed"; exit 1; }; \
+	    echo "flow-ci-fault: every planted fault failed, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan check

@@ -9,6 +9,9 @@ estimate_parasitics -placement
 repair_design -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Supplies of the cells added since the power grid
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
