@@ -465,6 +465,11 @@ def case_tables():
     for frame in range(5):
         case.marker(0x600 + frame)
         case.clusters(traffic)
+
+    # Every track starts and is then predicted once, so each valid flag is set and read.
+    case.marker(0x605)
+    every_track = [minimal_cluster(1, track, 60 + track % 32, 3000 + 8 * track, 18000) for track in range(512)]
+    case.clusters(every_track + every_track)
     case.marker()
     return case
 
