@@ -695,10 +695,14 @@ module tcc_tb;
   // Inputs change on the falling edge of clk. Checks run a fifth of a cycle
   // later, when every input and output holds the value that the next rising
   // edge samples.
+  bit random_inputs = 1'b0;
+
   always begin : cycle_process
     @(negedge clk);
-    drive_input();
-    drive_ready();
+    if (!random_inputs) begin
+      drive_input();
+      drive_ready();
+    end
     #(period_ns * 0.2);
     check_input();
     check_output();
@@ -1129,7 +1133,7 @@ module tcc_tb;
   endtask
 
   // Starts a read of ID in the first axi_clk cycle after a release, checks
-  // that its address is taken within four axi_clk cycles of the edge that
+  // that its address is taken within `latency` clk cycles of the edge that
   // first samples the release, and returns after the response.
   task automatic access_after_release(input int unsigned release_edge, input int latency, input string what);
     int          response;
@@ -1147,11 +1151,12 @@ module tcc_tb;
   endtask
 
   // Both resets from time zero, or after random inputs when random_start is
-  // set, at their minimum lengths, released together.
+  // set, each at its minimum length.
   task automatic power_on(input bit random_start);
     if (random_start) begin
-      rst_n     = 1'b1;
-      axi_rst_n = 1'b1;
+      random_inputs = 1'b1;
+      rst_n         = 1'b1;
+      axi_rst_n     = 1'b1;
       repeat ($urandom_range(20, 3)) begin
         @(negedge clk);
         clu_valid   = 1'($urandom);
@@ -1170,7 +1175,8 @@ module tcc_tb;
       end
       axi_tick();
       axi_drop();
-      clu_valid = 1'b0;
+      clu_valid     = 1'b0;
+      random_inputs = 1'b0;
     end
     fork
       core_reset_pulse();
@@ -1291,6 +1297,11 @@ module tcc_tb;
 
   // After the release of rst_n: initialization, pause, tables, release.
   task automatic start_up(input string what);
+    start_up_paused(what);
+    expect_write(CONTROL_ADDRESS, 32'h0, 4'h1, OKAY, {what, ", release"});
+  endtask
+
+  task automatic start_up_paused(input string what);
     logic [31:0] status;
 
     restart_driver();
@@ -1307,7 +1318,6 @@ module tcc_tb;
     load_error_table();
     pause_work(0);
     expect_read(LOADS_ADDRESS, 32'(loads_count), OKAY, what);
-    expect_write(CONTROL_ADDRESS, 32'h0, 4'h1, OKAY, {what, ", release"});
   endtask
 
   // The driver waits at marker f; a pause is requested, the marker offered,
@@ -1846,14 +1856,15 @@ module tcc_tb;
   // Clock cycles from the address edge to the response edge of a write.
   int transfer_cycles = 0;
 
-  task automatic measure_transfer(input logic [31:0] control);
+  task automatic measure_transfer(input logic [15:0] address, input logic [31:0] value);
     int          response;
     int unsigned taken;
 
-    axi_write(CONTROL_ADDRESS, control, 4'h1, response);
+    axi_write(address, value, 4'hF, response);
     taken           = handshake_cycle;
     transfer_cycles = int'(cycle - taken);
-    note($sformatf("a register write takes %0d clk cycles from its address to its response", transfer_cycles));
+    note($sformatf("a write to %04h takes %0d clk cycles from its address to its response", address,
+                   transfer_cycles));
   endtask
 
   // A transfer is started and the reset asserted `offset` clk cycles after
@@ -1861,7 +1872,7 @@ module tcc_tb;
   // register port must take an address in the first cycles after the release.
   task automatic reset_during_transfer(input int kind, input int offset, input bit write,
                                        input logic [15:0] address, input logic [31:0] value, output int response,
-                                       output logic [31:0] data);
+                                       output logic [31:0] data, input logic [15:0] read_address = ID_ADDRESS);
     int unsigned release_edge;
 
     response = NO_REPLY;
@@ -1871,7 +1882,7 @@ module tcc_tb;
         if (write)
           axi_write(address, value, 4'hF, response);
         else
-          axi_read(ID_ADDRESS, data, response);
+          axi_read(read_address, data, response);
       end
       begin
         @(address_taken);
@@ -1950,7 +1961,7 @@ module tcc_tb;
       read_back_errtab(i * 17, "error table kept through rst_n");
 
     // every cycle of a transfer, with a table write in flight while paused
-    measure_transfer(32'h1);
+    measure_transfer(CONTROL_ADDRESS, 32'h1);
     for (int offset = -1; offset <= transfer_cycles + 1; offset++) begin
       index     = 100 + offset;
       old_value = model_errtab[index];
@@ -1997,7 +2008,9 @@ module tcc_tb;
     stream_from_case(0);
     prepare_stream();
     power_on(1'b0);
-    start_up("start-up");
+    start_up_paused("start-up");
+    paused_axi_resets();
+    expect_write(CONTROL_ADDRESS, 32'h0, 4'h1, OKAY, "start-up, release");
     done = 1'b0;
     fork
       begin
@@ -2007,7 +2020,7 @@ module tcc_tb;
       begin
         while (words_seen < 8)
           @(negedge clk);
-        measure_transfer(32'h0);
+        measure_transfer(CONTROL_ADDRESS, 32'h0);
         for (offset = -1; offset <= transfer_cycles / 2 + 1 && !done; offset++) begin
           reset_during_transfer(RESET_AXI, offset < 0 ? -1 : 2 * offset, offset % 2 == 0, CONTROL_ADDRESS, 32'h0,
                                 response, data);
@@ -2025,6 +2038,60 @@ module tcc_tb;
       end
     join
     finish_stream(discards_before);
+  endtask
+
+  // While paused, axi_rst_n at every cycle of an error table write or a
+  // context read. A write lands once or not at all, which LOADS and the entry
+  // must agree on.
+  task automatic paused_axi_resets();
+    int          response;
+    logic [31:0] data;
+    logic [31:0] loads_before;
+    logic [31:0] loads_after;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          base;
+    int          index;
+    int          lane;
+    bit          write;
+    string       kind;
+
+    base = loads_count;
+    measure_transfer(errtab_address(50), model_errtab[50]);
+    for (int offset = -1; offset <= transfer_cycles + 1; offset++) begin
+      write     = offset % 2 == 0;
+      index     = 60 + offset;
+      lane      = (offset + 1) % lanes;
+      old_value = model_errtab[index];
+      new_value = ~old_value;
+      read_register(LOADS_ADDRESS, loads_before);
+      reset_during_transfer(RESET_AXI, offset, write, errtab_address(index), new_value, response, data,
+                            context_address(lane, index));
+      kind = write ? "table write" : "context read";
+      note($sformatf("axi_rst_n %0d cycles after the address of a paused %s: %s", offset, kind,
+                     response_name(response)));
+      read_register(LOADS_ADDRESS, loads_after);
+      if (write) begin
+        read_register(errtab_address(index), data);
+        if (loads_after - loads_before > 1)
+          error($sformatf("axi_rst_n at offset %0d: LOADS grew by %0d for one write", offset, loads_after - loads_before));
+        else if (data != (loads_after == loads_before ? old_value : new_value))
+          error($sformatf("axi_rst_n at offset %0d: entry %0d holds %08h with LOADS grown by %0d", offset, index,
+                          data, loads_after - loads_before));
+        if (response == OKAY && loads_after == loads_before)
+          error($sformatf("axi_rst_n at offset %0d: write answered OKAY but not counted in LOADS", offset));
+        model_errtab[index] = data;
+        expect_write(errtab_address(index), old_value, 4'hF, OKAY, "entry restored loads_after axi_rst_n");
+      end else begin
+        if (loads_after != loads_before)
+          error($sformatf("axi_rst_n at offset %0d: LOADS grew by %0d for a read", offset, loads_after - loads_before));
+        if (response == OKAY && data != {24'h0, model_context[lane][index]})
+          error($sformatf("axi_rst_n at offset %0d: context read returned %08h", offset, data));
+      end
+    end
+    read_register(LOADS_ADDRESS, loads_after);
+    loads_count = loads_after;
+    extra_loads = loads_count - base;
   endtask
 
   // reset_both: random start, both resets mid-traffic and at every cycle of
@@ -2048,7 +2115,7 @@ module tcc_tb;
     poll_status(32'hF, PAUSED, 4 * INIT_CYCLES, "after both resets", status);
     check_counters_zero("after both resets");
 
-    measure_transfer(32'h1);
+    measure_transfer(CONTROL_ADDRESS, 32'h1);
     for (int offset = -1; offset <= transfer_cycles + 1; offset++) begin
       reset_during_transfer(RESET_BOTH, offset, offset % 2 == 0, errtab_address(200), $urandom, response, data);
       note($sformatf("both resets %0d cycles after the address of a %s: %s", offset,
