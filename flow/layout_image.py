@@ -27,10 +27,10 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# Cell outlines, pins and the met5 straps only
+# Cell outlines and the met5 straps only
 for layer in view.each_layer():
     name = layer.source_name
-    layer.visible = name.startswith("OUTLINE") or ".PIN" in name or name.startswith("met5")
+    layer.visible = name.startswith("OUTLINE") or name.startswith("met5")
     if name.startswith("OUTLINE"):
         layer.frame_color = 0x3060c0
         layer.dither_pattern = 1
@@ -40,5 +40,6 @@ for layer in view.each_layer():
         layer.dither_pattern = 9
 
 view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(png_file, 2000, 1000)
