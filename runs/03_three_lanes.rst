@@ -100,41 +100,9 @@ derivation of the margins is in the aardwolf-tcc Specification, section 15.
 Placement
 ---------
 
-The three-lane netlist ran from the floorplan to detailed placement (``make
-synth floorplan place FLOW_DIR=build/flow3`` at commit d4ee529 with the
-redrawn floorplan scripts, 6 threads), timing-driven, with the flow's
-constraints and ideal clocks. From ``build/flow3/reports/3_place_summary.rpt``::
-
-    setup WNS at ss_100C_1v60                 0.112 ns
-    setup TNS at ss_100C_1v60                 0.000 ns
-    hold WNS at ff_n40C_1v95                  0.085 ns
-    standard cells without taps              476261 um2
-    utilization, cells over core less macros         54.8 %
-    spine density, taps included               67.3 %
-    spine density, 95th percentile bin         90.4 %
-
-Global placement ended at an overflow of 0.097 with a worst slack of +0.129 ns.
-The floorplan check passed all 88 items on ``3_place.odb``. The table below
-compares the first placement at four lanes.
-
-==============================  ==============  ==============
-Item                            ``LANES`` = 4   ``LANES`` = 3
-==============================  ==============  ==============
-setup WNS at ss_100C_1v60       -1.299 ns       +0.112 ns
-setup TNS at ss_100C_1v60       -24.670 ns      0.000 ns
-hold WNS at ff_n40C_1v95        +0.074 ns       +0.085 ns
-placed standard-cell area       563,878 um2     476,261 um2
-spine density                   67.8%           67.3%
-==============================  ==============  ==============
-
-The placed design meets the 12.0 ns period at ss_100C_1v60 with ideal clocks,
-so the issue's placement target (WNS no worse than -0.6 ns) is met. The spine
-density of 67.3% is above the plan's 65%, before the clock tree, which adds
-more. The layout picture (``runs/placement_three_lanes.png``, cells coloured
-by unit) shows why: the coder logic of lanes 0 and 1 lies partly west and east
-of its own macro rather than beside it, and the densest bins are where lanes
-and the track loop meet in the spine. Fences or region constraints for the
-lanes are the next step to try. The figures rest on the SRAMs' typical-only
-timing view and are estimates.
-
-Not checked here: the clock tree, routing and whether the channels route.
+Placement at three lanes is recorded in record 05: WNS +0.112 ns at
+ss_100C_1v60 with ideal clocks, and a spine density of 67.3%, above the plan's
+65%. The layout picture coloured by unit (``runs/placement_three_lanes.png``)
+shows part of the coder logic of lanes 0 and 1 west and east of its own macro
+rather than beside it, with the densest bins where the lanes and the track
+loop meet in the spine. Region constraints for the lanes are the next step.

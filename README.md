@@ -25,7 +25,7 @@ The design is **not signed off**. It is at placement: the RTL, its testbench,
 reference model, constraints, and the flow from synthesis through detailed
 placement are in place, and CI runs the function checks and the flow through
 global placement. The clock tree, routing, GDS, the whole `signoff run` and
-the east-bus revision are open. Figures below come from commit f7f5ee9 and the
+the east-bus revision are open. Figures below come from commit bf50b4e and the
 runs it records (runs/).
 
 ## Targets and results
@@ -35,10 +35,10 @@ yet.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | placed WNS +0.112 ns at ss_100C_1v60, ideal clocks (estimate) | runs/03_three_lanes.rst |
-| Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock; placed paths met | runs/03_three_lanes.rst |
+| Core clock | 83.3 MHz (12.0 ns) | placed WNS +0.112 ns at ss_100C_1v60, ideal clocks (estimate) | runs/05_placement_three_lanes.rst |
+| Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock; placed paths met | runs/05_placement_three_lanes.rst |
 | Scan shift | 25 MHz | constrained (mode `shift`); not timed after placement | open |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | placed hold WNS +0.085 ns at ff_n40C_1v95 | runs/03_three_lanes.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | placed hold WNS +0.085 ns at ff_n40C_1v95 | runs/05_placement_three_lanes.rst |
 | Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes in the early run | CI `signoff-early` |
 | West cluster port | 4.2 ns in/out | in the SDC; slack after routing open | open |
 | East coded output | 5.0 ns in/out | in the SDC; slack after routing open | open |
@@ -46,13 +46,13 @@ yet.
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | no tree built yet | open |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains (8 x 971 flops on clk, 170 on axi_clk), 147 clock gates; shift simulation passes on every chain of the placed netlist | `make scan-shift` on build/flow3/3_place.odb |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.3% by the plan's definition | runs/03_three_lanes.rst |
-| Spine density | at most 65% after scan, tree and repair | 67.3% after placement (miss) | runs/03_three_lanes.rst |
+| Spine density | at most 65% after scan, tree and repair | 67.3% after placement (miss) | runs/05_placement_three_lanes.rst |
 | Layers | signals met1 to met4, met5 power | set in every stage; not routed yet | open |
 | Static IR drop | 2% per rail, 4 mW per SRAM | not analysed yet | open |
 | Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | bench `test=workload` |
 | Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL | CI `signoff-function` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20; six survivors open | CI `signoff-function` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; five survivors open | `signoff run --only mutants` at commit 35ed123 |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -65,9 +65,12 @@ per lane bin, as the specification's goal is stated.
   equivalence, IR drop, DRC and LVS.
 - Spine density 67.3% against the plan's 65%: lane logic spreads away from its
   macros; region constraints for the lanes are next.
-- Six surviving mutants (a 32-bit counter's top bit, a clock-gate enable, one
-  track valid flag, the lane output queue count when a word is pushed and taken
-  in one cycle, and the AXI slave's wait state) need better tests.
+- Five surviving mutants need better tests: the top bit of the 32-bit STALLS
+  counter, the enable of one lane's result clock gate stuck at 1, the output
+  queue count of lanes 0 and 1 when a word is pushed and taken in one cycle
+  (no bench run makes the two coincide in those lanes), and the AXI slave's
+  wait state. The survivor in track valid flag 401 was answered by a frame
+  that uses every track.
 - Review weakness W1: after `rst_n` falls the AXI slave can still accept an
   address while the core enters reset (answered with SLVERR).
 - The locked limits give `cells = 74000`, twice the requirements' estimate of
