@@ -51,7 +51,7 @@ yet.
 | Static IR drop | 2% per rail, 4 mW per SRAM | not analysed yet | open |
 | Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | bench `test=workload` |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL | CI `signoff-function` |
+| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL; all 11 pass on the synthesized netlist from three random starts and all ones | CI `signoff-function`; `signoff run --only gatesim` (final netlist not built yet) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; five survivors open | `signoff run --only mutants` at commit 35ed123 |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
