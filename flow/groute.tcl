@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# groute.tcl    global route, repair on its parasitics, antennas
+# ---------------------------------------------------------------------------
+
+source flow/open.tcl
+source flow/cts_clock.tcl
+source flow/route_report.tcl
+open_stage $flow_dir/4_cts.odb
+
+# A tie cell beside some cells breaks the n-well rule npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Capacity held back from the router, by layer. met1 carries the rails and
+# most cell pins, and more room on the lower layers shortens detailed routing.
+# Set here rather than before placement, where the placer would read them
+# and inflate the cells.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Constraints on routed estimates
+# ---------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/tcc_flow.sdc
+estimate_parasitics -global_routing
+stage_summary 5_1_groute_before_repair
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 300
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_1_groute_electrical.rpt
+report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $flow_dir/reports/5_1_groute_setup_ss.rpt
+report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 5 -digits 3 > $flow_dir/reports/5_1_groute_hold_ff.rpt
+stage_summary 5_1_groute
+
+finish_stage 5_1_groute
