@@ -16,9 +16,11 @@ set die_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
 # ---------------------------------------------------------------------------
 
 # The placer would fill the narrow channels between SRAMs, whose mouths then
-# overflow in routing. A soft blockage keeps global placement out of each
-# channel under 60 um, from the die edge to the spine. The free east end of
-# the north row stays open for logic.
+# overflow in routing. A soft blockage keeps global placement out of the
+# mouth of each channel under 60 um, the 50 um next to the spine, and leaves
+# the rest of the channel to the registers beside the far-side SRAM pins. The
+# free east end of the north row stays open for logic.
+set mouth 50.0
 foreach side {north south} {
     set row {}
     foreach inst [$block getInsts] {
@@ -41,14 +43,14 @@ foreach side {north south} {
             }
             if {$side eq "north"} {
                 set y0 [tcl::mathfunc::min {*}$spine_edges]
-                set y1 [expr {round($die_height * $dbu)}]
+                set y1 [expr {$y0 + round($mouth * $dbu)}]
             } else {
-                set y0 0
                 set y1 [tcl::mathfunc::max {*}$spine_edges]
+                set y0 [expr {$y1 - round($mouth * $dbu)}]
             }
             set region [lmap value [list $west_x $y0 $east_x $y1] { expr {double($value) / $dbu} }]
             create_blockage -soft -region $region
-            puts [format "blockage %s channel %.2f %.2f %.2f %.2f" $side {*}$region]
+            puts [format "blockage %s channel mouth %.2f %.2f %.2f %.2f" $side {*}$region]
         }
         if {$box ne ""} {
             set west_x [$box xMax]
