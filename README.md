@@ -25,7 +25,7 @@ The design is **not signed off**. It is at placement: the RTL, its testbench,
 reference model, constraints, and the flow from synthesis through detailed
 placement are in place, and CI runs the function checks and the flow through
 global placement. The clock tree, routing, GDS, the whole `signoff run` and
-the east-bus revision are open. Figures below come from commit bf50b4e and the
+the east-bus revision are open. Figures below come from commit e9bffaf and the
 runs it records (runs/).
 
 ## Targets and results
@@ -35,10 +35,10 @@ yet.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | placed WNS +0.112 ns at ss_100C_1v60, ideal clocks (estimate) | runs/05_placement_three_lanes.rst |
+| Core clock | 83.3 MHz (12.0 ns) | placed WNS +0.093 ns at ss_100C_1v60, ideal clocks (estimate) | runs/06_channel_mouths.rst |
 | Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock; placed paths met | runs/05_placement_three_lanes.rst |
 | Scan shift | 25 MHz | constrained (mode `shift`); not timed after placement | open |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | placed hold WNS +0.085 ns at ff_n40C_1v95 | runs/05_placement_three_lanes.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | placed hold WNS +0.084 ns at ff_n40C_1v95 | runs/06_channel_mouths.rst |
 | Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes in the early run | CI `signoff-early` |
 | West cluster port | 4.2 ns in/out | in the SDC; slack after routing open | open |
 | East coded output | 5.0 ns in/out | in the SDC; slack after routing open | open |
@@ -46,7 +46,7 @@ yet.
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | not built on the three-lane design; four-lane development tree 0.387 ns spread, 4.87 ns insertion at ss (miss) | open |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains (8 x 971 flops on clk, 170 on axi_clk), 147 clock gates; shift simulation passes on every chain of the placed netlist | `make scan-shift` on build/flow3/3_place.odb |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.3% by the plan's definition | runs/03_three_lanes.rst |
-| Spine density | at most 65% after scan, tree and repair | 67.3% after placement (miss) | runs/05_placement_three_lanes.rst |
+| Spine density | at most 65% after scan, tree and repair | 65.5% after placement, before the tree (miss) | runs/06_channel_mouths.rst |
 | Layers | signals met1 to met4, met5 power | set in every stage; not routed yet | open |
 | Static IR drop | 2% per rail, 4 mW per SRAM | not analysed yet | open |
 | Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
@@ -66,8 +66,8 @@ per lane bin, as the specification's goal is stated.
   insertion at ss_100C_1v60 against the 3.5 ns target, with 0.387 ns spread.
 - The whole `signoff run signoff/tcc.toml`, coverage, gate-level simulation,
   equivalence, IR drop, DRC and LVS.
-- Spine density 67.3% against the plan's 65%: lane logic spreads away from its
-  macros; region constraints for the lanes are next.
+- Spine density 65.5% after placement against the plan's 65% after the tree
+  and repair; the plan then asks for another arrangement.
 - Five surviving mutants need better tests: the top bit of the 32-bit STALLS
   counter, the enable of one lane's result clock gate stuck at 1, the output
   queue count of lanes 0 and 1 when a word is pushed and taken in one cycle
