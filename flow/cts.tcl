@@ -28,6 +28,20 @@ foreach iterm $sram_pins { $iterm disconnect }
 # Clock gate split
 # ---------------------------------------------------------------------------
 
+# Half perimeter of the terminals' bounding box, in um
+proc terminal_spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 # kmeans {{item x y} ...} count: {members centres}, seeded along x
 proc kmeans {points count} {
     set points  [lsort -real -index 1 $points]
@@ -62,11 +76,13 @@ proc kmeans {points count} {
 }
 
 # A gate with a few hundred registers gets a subtree two levels deeper than
-# the rest, and every other branch would then be padded to its latency. A gate
-# with more than 80 registers is cloned, and each copy, placed at the centre
-# of its cluster, takes one cluster of at most about 70 registers.
-set split_limit 80
-set split_size  70
+# the rest, and one whose registers spread over a macro gets long subtree
+# wires, and every other branch would then be padded to its latency. Such a
+# gate is cloned, and each copy, placed at the centre of its cluster, takes
+# one cluster of at most about 70 registers and 400 um of half perimeter.
+set split_size   70
+set split_span   400.0
+set split_least  8
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
@@ -78,9 +94,11 @@ foreach gate [$block getInsts] {
             lappend sinks [list $iterm $x $y]
         }
     }
-    if {[llength $sinks] <= $split_limit} continue
+    set span  [terminal_spread [lmap sink $sinks {lindex $sink 0}]]
+    set count [expr {max(int(ceil(double([llength $sinks]) / $split_size)), int(ceil($span / $split_span)))}]
+    set count [expr {min($count, [llength $sinks] / $split_least)}]
+    if {$count < 2} continue
 
-    set count [expr {int(ceil(double([llength $sinks]) / $split_size))}]
     lassign [kmeans $sinks $count] members centres
     for {set i 1} {$i < $count} {incr i} {
         set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$i"]
@@ -99,7 +117,7 @@ foreach gate [$block getInsts] {
         $clone setPlacementStatus PLACED
         incr clones
     }
-    puts [format "split %s: %d registers over %d gates" [$gate getName] [llength $sinks] $count]
+    puts [format "split %s: %d registers over %.0f um, %d gates" [$gate getName] [llength $sinks] $span $count]
 }
 global_connect
 detailed_placement
@@ -112,9 +130,11 @@ puts "clock gates added by splitting: $clones"
 # The builder's own latency balancing padded the shallow gated branches up to
 # 1.5 ns past the deep ones at ss, so its insertion delays are off and the
 # branches are balanced below instead. Dummy loads added 950 cells and
-# 10,000 um2 and changed no latency.
+# 10,000 um2 and changed no latency. Double-spaced clock wires cost tracks
+# that the spine lacks, and the global router, failing to fit them, dropped
+# them one net at a time in rounds of 50 iterations.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -no_insertion_delay -dont_use_dummy_load
+    -no_insertion_delay -dont_use_dummy_load -apply_ndr none
 
 # ---------------------------------------------------------------------------
 # Port buffers
@@ -221,20 +241,6 @@ puts "SRAM clock buffers: [llength $sram_buffers]"
 # Branch balancing
 # ---------------------------------------------------------------------------
 
-# Half perimeter of the terminals' bounding box, in um
-proc terminal_spread {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] - x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-}
-
 # pad_clock terminals count: count buffers in front of terminals on one net,
 # at their centre
 proc pad_clock {iterms count} {
@@ -279,6 +285,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set groups [clock_groups [clock_arrivals] $slow]
     set means  [dict map {key group} $groups { mean [dict get $group times] }]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest_key [lindex [lsort -real -stride 2 -index 1 $means] end-1]
     set spread [expr {($latest - [tcl::mathfunc::min {*}[dict values $means]]) * 1e9}]
     set padded 0
 
@@ -330,8 +337,8 @@ for {set round 1} {$round <= 8} {incr round} {
         }
     }
     incr total $padded
-    puts [format "round %d: %d groups, latest %.3f ns, group spread %.3f ns, %d buffers added" \
-              $round [dict size $groups] [expr {$latest * 1e9}] $spread $padded]
+    puts [format "round %d: %d groups, latest %.3f ns (%s), group spread %.3f ns, %d buffers added" \
+              $round [dict size $groups] [expr {$latest * 1e9}] $latest_key $spread $padded]
     if {$round > 2 && !$padded} break
 }
 puts "clock pad buffers: $total"

@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
+source flow/slew_repair.tcl
 open_stage $flow_dir/4_1_tree.odb
 
 # A tie cell beside some cells breaks the n-well rule npc.2.
@@ -36,8 +37,10 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 estimate_parasitics -placement
 
 repair_design
+repair_load_slew $flow_dir/reports/4_cts_slew.rpt
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin 0.05
+repair_load_slew $flow_dir/reports/4_cts_slew.rpt
 
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
+source flow/slew_repair.tcl
 open_stage $flow_dir/4_cts.odb
 
 # A tie cell beside some cells breaks the n-well rule npc.2.
@@ -23,8 +24,17 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
+# The route is kept even when it overflows, so that the congestion can be
+# read, but the stage then stops.
+set congestion $flow_dir/reports/5_1_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+set file [open $congestion]
+set overflow [regexp -all {overflow:} [read $file]]
+close $file
+if {$overflow} {
+    write_db $flow_dir/5_1_groute_congested.odb
+    error "groute: $overflow global routing cells overflow, see $congestion"
+}
 
 # ---------------------------------------------------------------------------
 # Constraints on routed estimates
@@ -43,6 +53,7 @@ stage_summary 5_1_groute_before_repair
 
 global_route -start_incremental
 repair_design
+repair_load_slew $flow_dir/reports/5_1_groute_slew.rpt -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin 0.05
 detailed_placement

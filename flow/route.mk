@@ -32,7 +32,7 @@ define route_stage
 	@echo "stage $(1) done"
 endef
 
-ROUTE_COMMON := flow/open.tcl flow/cts_clock.tcl flow/route_report.tcl constraints/tcc_flow.sdc
+ROUTE_COMMON := flow/open.tcl flow/cts_clock.tcl flow/route_report.tcl flow/slew_repair.tcl constraints/tcc_flow.sdc
 
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_COMMON)
 	$(call route_stage,cts)
@@ -78,6 +78,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_LOGS)/gds.log 2>&1 || { tail -n 30 $(ROUTE_LOGS)/gds.log; exit 1; }
 	@if grep -E 'ERROR|WARNING' $(ROUTE_LOGS)/gds.log; then echo "gds: the stream has errors or warnings"; exit 1; fi
-	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/6_final.def \
+	klayout -b -r flow/route_image.py -rd def_file=$(FLOW_DIR)/6_final.def \
 	    -rd png_file=$(FLOW_DIR)/6_final.png > $(ROUTE_LOGS)/final_image.log 2>&1
 	@echo "gds written: $@"
