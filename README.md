@@ -43,7 +43,7 @@ yet.
 | West cluster port | 4.2 ns in/out | in the SDC; slack after routing open | open |
 | East coded output | 5.0 ns in/out | in the SDC; slack after routing open | open |
 | North AXI4-Lite port | 11 ns in/out | in the SDC; slack after routing open | open |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | not built on the three-lane design; four-lane development tree 0.387 ns spread, 4.87 ns insertion at ss (miss) | open |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | 0.314 ns spread, 4.54 ns insertion at ss_100C_1v60 (insertion miss); WNS +0.020 ns, hold +0.050 ns after repair | runs/07_route_first.rst |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains (8 x 971 flops on clk, 170 on axi_clk), 147 clock gates; shift simulation passes on every chain of the placed netlist | `make scan-shift` on build/flow3/3_place.odb |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.3% by the plan's definition | runs/03_three_lanes.rst |
 | Spine density | at most 65% after scan, tree and repair | 65.5% after placement, before the tree (miss) | runs/06_channel_mouths.rst |
@@ -62,8 +62,9 @@ per lane bin, as the specification's goal is stated.
 
 - Clock tree, routing, antenna repair, fill and GDS: the stages (flow/cts*.tcl,
   groute, droute, fill, final, flow/route.mk) are in development and not yet in
-  the Makefile. A first tree on the four-lane development placement gave 4.87 ns
-  insertion at ss_100C_1v60 against the 3.5 ns target, with 0.387 ns spread.
+  the Makefile. Global routing overflows on both three-lane placements (record 07): the
+  signal wire does not fit met1 to met4 outside the SRAMs, so placement, the
+  macro arrangement or the cell count must change before detailed routing.
 - The whole `signoff run signoff/tcc.toml`, coverage, gate-level simulation,
   equivalence, IR drop, DRC and LVS.
 - Spine density 65.5% after placement against the plan's 65% after the tree
