@@ -186,7 +186,8 @@ below. The specification now settles each of them.
 =========================
 
 The weakness below was found by working the reset sequence of the RTL through
-edge by edge. It is not yet fixed.
+edge by edge. It is fixed in the RTL, and the testbench case that covers it
+is not yet written.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +207,11 @@ edge by edge. It is not yet fixed.
        with SLVERR. The requirements allow no port to accept a transfer while
        the logic behind it is in reset.
      - serious
-     - Planned. The slave takes the core's reset from the port register, ahead
-       of the core's own tree, so the last address transfer completes by edge 3.
-       It must use that level without a register of its own on ``axi_clk``,
-       which is an ordinary path in the 12 ns window, because one more register
-       lets a ready raised at edge 3 complete at edge 5. The minimum length of
-       ``rst_n`` is then derived again.
+     - Fixed. The slave takes the core's reset from the port register, ahead
+       of the core's own tree, without a register of its own on ``axi_clk``
+       (an ordinary path in the 12 ns window), so the last address transfer
+       completes by edge 3. The handshake alone now needs 4 cycles of
+       ``rst_n``, and the specified minimum stays at 8.
      - ``test=reset_core`` with an address offered in every cycle around the
        fall of ``rst_n``, at both phases of ``axi_clk``, and no address
        transfer after edge 3

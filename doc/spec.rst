@@ -128,29 +128,32 @@ its registers at edges 4 to L + 3, counting the first edge that samples it low
 as edge 1, and their first edge out of reset is L + 4.
 
 The worst case for ``rst_n`` is an address that the slave accepts on the last
-``axi_clk`` edge before it registers the core's reset. The table below counts
-``clk`` edges, with the ``axi_clk`` edges on the odd ``clk`` edges, which is the
-worse phase.
+``axi_clk`` edge before it sees the core's port reset register. The slave reads
+that register directly, without a register of its own, so no ready is raised
+once the port register is set. The table below counts ``clk`` edges, with the
+``axi_clk`` edges on the odd ``clk`` edges, which is the worse phase.
 
 =====  =========================================================================================
 Edge   Event in the reset of ``rst_n``
 =====  =========================================================================================
-1      port register asserted
+1      port register asserted; the slave can still raise an address ready on this edge
 2      first tree stage
-3      second tree stage, which drives the resets and the clock-gate enables of the control registers
+3      second tree stage, which drives the resets and the clock-gate enables of the control
+       registers; the address handshake of that access completes, and the slave raises no
+       further ready
 4      every control register cleared, gated ones included, with the core's acknowledge at 0
-5      the slave registers the core's reset, and can still raise an address ready on this edge
-7      the address handshake of that access completes
-9      the slave raises its request for it
-11     the slave lowers the request and answers SLVERR
-12     the core samples the request low
+5      the slave registers the core's reset and raises its request for the accepted access
+7      the slave lowers the request and answers SLVERR
+8      the core samples the request low
 =====  =========================================================================================
 
-The core must first sample the request at edge 12 or later, so L + 4 ≥ 12 and
-``rst_n`` must be held low for at least 8 ``clk`` cycles (96 ns). With the
-``axi_clk`` edges on the even ``clk`` edges every step above comes one edge
-earlier. The clock-gate enables add no cycle, because each takes its reset term
-from the same tree stage as the registers behind it.
+The core must first sample the request at edge 8 or later, so L + 4 ≥ 8, and
+this handshake alone needs ``rst_n`` low for 4 ``clk`` cycles. The minimum stays
+at 8 ``clk`` cycles (96 ns), which leaves 4 cycles of margin and keeps the
+figure that the integration notes and the testbench use. With the ``axi_clk``
+edges on the even ``clk`` edges every step above comes one edge earlier. The
+clock-gate enables add no cycle, because each takes its reset term from the
+same tree stage as the registers behind it.
 
 For ``axi_rst_n`` the worst case is a context read that the core starts on the
 ``clk`` edge where the slave's request falls. The table below counts

@@ -60,6 +60,7 @@ module tcc #(
     localparam RESET_COPIES    = RESET_LANE + LANES;
 
     wire [RESET_COPIES-1:0] core_reset;
+    wire                    core_port_reset;
     wire [0:0]              axi_reset;
 
     tcc_reset_pipe #(
@@ -68,6 +69,7 @@ module tcc #(
     ) u_core_reset (
         .clk        (clk),
         .reset_n_in (rst_n),
+        .port_reset (core_port_reset),
         .reset      (core_reset)
     );
 
@@ -77,6 +79,7 @@ module tcc #(
     ) u_axi_reset (
         .clk        (axi_clk),
         .reset_n_in (axi_rst_n),
+        .port_reset (),
         .reset      (axi_reset)
     );
 
@@ -409,7 +412,8 @@ module tcc #(
         .acknowledge        (acknowledge),
         .response_code      (response_code),
         .response_data      (response_data),
-        .core_reset         (core_reset[RESET_CONTROL])
+        .core_reset         (core_reset[RESET_CONTROL]),
+        .core_reset_early   (core_port_reset)
     );
 
 endmodule

@@ -34,7 +34,8 @@ module tcc_axi_slave (
     input  wire        acknowledge,
     input  wire [1:0]  response_code,
     input  wire [31:0] response_data,
-    input  wire        core_reset
+    input  wire        core_reset,
+    input  wire        core_reset_early
 );
 
     localparam [1:0] SLVERR = 2'b10;
@@ -101,7 +102,11 @@ module tcc_axi_slave (
     reg [2:0] state;
     reg       access_write;
 
-    wire accept_allowed = core_active_seen && !acknowledge_seen;
+    // The core's port reset register stops new addresses two cycles before
+    // its tree clears the core. It is read here without a register of its
+    // own, an ordinary clk to axi_clk path, so that no address transfer
+    // completes once the core is in reset.
+    wire accept_allowed = core_active_seen && !core_reset_early && !acknowledge_seen;
     wire read_start     = (state == IDLE) && accept_allowed && arvalid_port;
     wire write_start    = (state == IDLE) && accept_allowed && !arvalid_port && awvalid_port && wvalid_port;
     wire core_done      = (state == WAIT_CORE) && (acknowledge_seen || !core_active_seen);

@@ -2,7 +2,8 @@
 // tcc_reset_pipe.v    reset port register and distribution tree
 // ---------------------------------------------------------------------------
 
-// Each copy asserts and releases STAGES + 1 clock cycles after the port does.
+// Each copy asserts and releases STAGES + 1 clock cycles after the port does,
+// and port_reset one cycle after it.
 
 module tcc_reset_pipe #(
   parameter COPIES = 4,
@@ -10,11 +11,11 @@ module tcc_reset_pipe #(
 ) (
   input                   clk,
   input                   reset_n_in,
+  output reg              port_reset,
   output [COPIES - 1 : 0] reset
 );
 
   // Port register
-  reg port_reset;
 
   always @(posedge clk) begin
     port_reset <= ~reset_n_in;

@@ -65,9 +65,10 @@ module tcc_register_port_tb;
     logic        word_event = 1'b0;
 
     logic [0:0]  core_reset;
+    logic        core_port_reset;
     logic [0:0]  axi_reset;
 
-    tcc_reset_pipe #(.COPIES(1), .STAGES(2)) u_core_reset (.clk(clk), .reset_n_in(rst_n), .reset(core_reset));
+    tcc_reset_pipe #(.COPIES(1), .STAGES(2)) u_core_reset (.clk(clk), .reset_n_in(rst_n), .port_reset(core_port_reset), .reset(core_reset));
     tcc_reset_pipe #(.COPIES(1), .STAGES(2)) u_axi_reset (.clk(axi_clk), .reset_n_in(axi_rst_n), .reset(axi_reset));
 
     tcc_axi_slave u_slave (
@@ -80,7 +81,8 @@ module tcc_register_port_tb;
         .request (request), .request_write (request_write), .request_address (request_address),
         .request_write_data (request_write_data), .request_strobe (request_strobe),
         .acknowledge (acknowledge), .response_code (response_code), .response_data (response_data),
-        .core_reset (core_reset[0])
+        .core_reset (core_reset[0]),
+        .core_reset_early (core_port_reset)
     );
 
     tcc_register_core #(.LANES(LANES)) u_core (
