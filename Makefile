@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all unit ci signoff-function signoff-early clean
+.PHONY: all unit ci signoff signoff-function signoff-early clean
 
 all: model bench place
 
@@ -13,6 +13,7 @@ include tb/bench.mk
 include tb/unit/tcc_coder_lane.mk
 include scripts/checks.mk
 include flow/flow.mk
+include flow/route.mk
 
 # ---------------------------------------------------------------------------
 # Unit testbenches
@@ -29,6 +30,11 @@ unit:
 
 SIGNOFF_CONFIG ?= signoff/tcc.toml
 SIGNOFF_ONLY   ?= lock,design,bench,mutants
+
+# Full build from the RTL to GDS, the sign-off command in every mode and
+# corner, and the project's own checks on the final netlist and database
+signoff:
+	scripts/signoff_steps.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function

@@ -185,9 +185,10 @@ below. The specification now settles each of them.
 3  Weaknesses found since
 =========================
 
-The weakness below was found by working the reset sequence of the RTL through
-edge by edge. It is fixed in the RTL, and the testbench case that covers it
-is not yet written.
+W1 was found by working the reset sequence of the RTL through edge by edge. It
+is fixed in the RTL, and the testbench case that covers it is not yet written.
+W2 was found by global routing of the three-lane placement and changed the
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,18 @@ is not yet written.
      - ``test=reset_core`` with an address offered in every cycle around the
        fall of ``rst_n``, at both phases of ``axi_clk``, and no address
        transfer after edge 3
+   * - W2
+     - At N = 3 the 46% outline is 1,123 um high, and the two macro rows with
+       35 um edge strips leave a spine of 184 to 211 um. The placer filled the
+       edge strips with track loop and lane logic (the north strip held
+       6,300 cells), whose nets reached the spine across the SRAMs. Global
+       routing overflowed in 21,788 routing cells, 18,903 of them over SRAMs.
+     - serious
+     - The edge strips shrink to 20 um and lose their rows, so they carry only
+       the far-side buses, and the channels are kept free of placement from
+       the spine to the die edge. The spine grows to 211 to 239 um, and the
+       same netlist routed globally with 81 overflowing cells.
+     - Run records 08 and 09
 
 4  Status of the covering runs
 ==============================

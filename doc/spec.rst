@@ -753,13 +753,18 @@ track loop's part of the spine.
 
 The main margins are derived below.
 
-* Each macro stands at least 35 um off its die edge. The strip carries the
+* Each macro stands at least 20 um off its die edge. The strip carries the
   macro's write data and mask along its length, 36 nets for a track store. At
-  the met3 pitch of 0.68 um these fill 24.5 um, so 35 um keeps the strip near
-  70% of its tracks and leaves room for the tie-offs. The macro's top edge is
-  then moved onto the grid where its pins meet the routing tracks (0.8 um above
-  a multiple of 6.9 um). The offsets come out at 39.26 um for the north row,
-  39.66 um for track store 2 and 37.34 um for the lanes.
+  the met3 pitch of 0.68 um these fill 24.5 um of met3 alone, and the strip
+  has met1 to met4 free, because it holds no rows and no cells. The macro's top
+  edge is then moved onto the grid where its pins meet the routing tracks
+  (0.8 um above a multiple of 6.9 um). The offsets come out at 25.46 um for
+  the north row, 25.86 um for track store 2 and 23.54 um for the lanes.
+* The edge strips hold no cells. With 35 um strips open to placement, the
+  placer put much of the track loop into the north strip and much of the lane
+  logic into the south one, and global routing then crossed the SRAMs with
+  their nets (18,903 of 21,788 overflowing routing cells lay over SRAMs). The
+  rows of each strip are removed between the first and last macro of its row.
 * In the north row each macro has a channel of 30 um to its west, rounded up to
   30.36 um on the site grid. A channel carries one macro's write bus to its edge
   strip (36 nets at most) and the side pins of both neighbours (about 20). In
@@ -781,17 +786,17 @@ blocked. Five or six lanes cannot fit two rows in this outline (design review
 R7), so N is 3 or 4.
 
 The spine between the rows is given below, from the bottom edges of the north
-macros (667.56 um for the track stores, 686.60 um for the error table) and the
-top edges of the south macros (456.20 um for track store 2, 483.80 um for the
+macros (681.36 um for the track stores, 700.40 um for the error table) and the
+top edges of the south macros (442.40 um for track store 2, 470.00 um for the
 lanes).
 
 =======================  ===================================  ===========
 x (um)                   Between                              Height (um)
 =======================  ===================================  ===========
-39.10 to 713.46          track store 0 and track store 2      211.36
-761.30 to 1,426.92       track store 1 and lanes 0 and 1      183.76
-1,457.28 to 1,937.06     error table and lanes 1 and 2        202.80
-1,937.06 to 2,205.60     north edge and lane 2                639.56
+39.10 to 713.46          track store 0 and track store 2      238.96
+761.30 to 1,426.92       track store 1 and lanes 0 and 1      211.36
+1,457.28 to 1,937.06     error table and lanes 1 and 2        230.40
+1,937.06 to 2,205.60     north edge and lane 2                653.36
 =======================  ===================================  ===========
 
 The west and east ends, and the channels, are open over the spine's full
@@ -810,7 +815,7 @@ Interface          Edge   Placement
 Cluster input      west   85 pins, the 83 of the cluster input with ``clk`` and ``rst_n`` in their middle, in the 211 um spine between track stores 0 and 2 and at least 10 um clear of both. They take 114 um, from 542.8 to 657.1 um.
 Coded output       east   67 pins in the upper half, from just above the midline at 561.7 um, beside the framer and the east end of the spine. They take 90 um, from 567.3 to 657.1 um.
 Register port      north  116 pins with ``axi_clk`` and ``axi_rst_n``, east of the error table and at least 20 um clear of it and of the north-east corner. They take 106 um, from 2,120.3 to 2,226.1 um.
-Scan               south  19 pins. Chain k (0 to 7) has its pair at the middle of the k-th eighth of the width, chain 8 below the middle of the north row's free east end, and ``scan_en`` at the middle of the edge.
+Scan               south  19 pins in the gaps of the south row, since the south strip holds no cells for their buffers. Chain k (0 to 7) has its pair in the gap nearest the middle of the k-th eighth of the width, chain 8 in the gap nearest the middle of the north row's free east end, and ``scan_en`` in the gap nearest the middle of the edge.
 =================  =====  ===========================================================================
 
 15.5  Spine
@@ -822,9 +827,9 @@ table's port 0. The dealer and the bin serializers sit in the middle. Each
 lane's coder sits in the spine beside its own macro's read port, and the framer
 at the east end beside the coded output pins. The register file sits in the
 free east end of the north row, below the register port pins. The track number
-drives the read address of all three track stores, and address bits on a
-macro's far side are driven from duplicated address registers placed beside
-them.
+drives the read address of all three track stores. Address bits on a macro's
+far side are driven from the address registers in the spine, through the
+channel beside the macro, since a 12 ns cycle leaves room for that wire.
 
 Placed density in the spine must stay at or below 65% after scan, the clock tree
 and repair (design review R9). If it does not, the arrangement changes and the

@@ -55,7 +55,6 @@ place: | $(FLOW_LOGS)
 
 # Through global placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
-flow-ci: export GPL_TIMING_DRIVEN = 0
 flow-ci: synth floorplan
 	$(call run_stage,global)
 	$(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1; \

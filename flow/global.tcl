@@ -15,12 +15,10 @@ set die_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
 # Channel blockages
 # ---------------------------------------------------------------------------
 
-# The placer would fill the narrow channels between SRAMs, whose mouths then
-# overflow in routing. A soft blockage keeps global placement out of the
-# mouth of each channel under 60 um, the 50 um next to the spine, and leaves
-# the rest of the channel to the registers beside the far-side SRAM pins. The
-# free east end of the north row stays open for logic.
-set mouth 50.0
+# The placer would fill the narrow channels between SRAMs, whose nets then
+# all leave through the channel mouth. A soft blockage over each channel under
+# 60 um, from the spine to the die edge, keeps global placement out, and
+# leaves it to repair buffers and to the wires of the SRAMs' side pins.
 foreach side {north south} {
     set row {}
     foreach inst [$block getInsts] {
@@ -43,14 +41,14 @@ foreach side {north south} {
             }
             if {$side eq "north"} {
                 set y0 [tcl::mathfunc::min {*}$spine_edges]
-                set y1 [expr {$y0 + round($mouth * $dbu)}]
+                set y1 [expr {round($die_height * $dbu)}]
             } else {
+                set y0 0
                 set y1 [tcl::mathfunc::max {*}$spine_edges]
-                set y0 [expr {$y1 - round($mouth * $dbu)}]
             }
             set region [lmap value [list $west_x $y0 $east_x $y1] { expr {double($value) / $dbu} }]
             create_blockage -soft -region $region
-            puts [format "blockage %s channel mouth %.2f %.2f %.2f %.2f" $side {*}$region]
+            puts [format "blockage %s channel %.2f %.2f %.2f %.2f" $side {*}$region]
         }
         if {$box ne ""} {
             set west_x [$box xMax]
@@ -73,16 +71,10 @@ source flow/scan_stitch.tcl
 
 buffer_ports -inputs -outputs
 
-# Timing-driven placement keeps the resizer's changes unless told otherwise,
-# and CI places without timing to stay within its time.
-set placement_args {-density 0.60}
-if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
-    lappend placement_args -timing_driven
-    if {[info exists ::env(GPL_KEEP_RESIZE)] && !$::env(GPL_KEEP_RESIZE)} {
-        lappend placement_args -keep_resize_below_overflow 0
-    }
-}
-global_placement {*}$placement_args
+# Timing-driven placement kept 18% of cell area in the resizer's changes
+# (76,000 um2) and left 4.9 m of global route against 3.9 m without it, so
+# placement goes by wire length and timing is repaired afterwards.
+global_placement -density 0.60
 
 # Supplies of the cells added since the power grid
 global_connect

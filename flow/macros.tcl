@@ -43,7 +43,7 @@ set lanes        [sram_instances sky130_sram_1kbyte_1rw1r_8x1024_8 3]
 # read port (port 1) faces the spine, except the error table, which reads
 # and writes on port 0. The north row ends short, which leaves its east end
 # free for the register port and its pins.
-set edge_clearance 35.0
+set edge_clearance 20.0
 set channel        30.0
 set least_channel  20.0
 set halo           5.0
@@ -115,6 +115,61 @@ if {$south_end > $die_width - $least_channel} {
 # Rows are cut around every macro, and no row shorter than the tap spacing
 # is left, because it would get no tap.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# ---------------------------------------------------------------------------
+# Edge strips
+# ---------------------------------------------------------------------------
+
+# The strip between each row of macros and its die edge carries the SRAMs'
+# far-side buses. Cells placed there pulled their logic out of the spine, and
+# its nets then crossed the SRAMs in global routing, so the strip has no rows.
+proc remove_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set least [expr {14 * [$block getDbUnitsPerMicron]}]
+    set removed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site    [$row getSite]
+        set orient  [$row getOrient]
+        set name    [$row getName]
+        set pitch   [$row getSpacing]
+        set start   [$box xMin]
+        set end     [$box xMax]
+        set y       [$box yMin]
+        odb::dbRow_destroy $row
+        incr removed
+        set west_sites [expr {($x0 - $start) / $pitch}]
+        if {$west_sites * $pitch >= $least} {
+            odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $west_sites $pitch
+        }
+        set east_start [expr {$start + (($x1 - $start + $pitch - 1) / $pitch) * $pitch}]
+        set east_sites [expr {($end - $east_start) / $pitch}]
+        if {$east_sites * $pitch >= $least} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $pitch
+        }
+    }
+    return $removed
+}
+
+foreach side {north south} {
+    set boxes {}
+    foreach inst [concat $track_stores $error_table $lanes] {
+        set box [$inst getBBox]
+        if {([$box yMin] > [$die yMax] / 2) == ($side eq "north")} { lappend boxes $box }
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    if {$side eq "north"} {
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMax }]]
+        set y1 [$die yMax]
+    } else {
+        set y0 [$die yMin]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMin }]]
+    }
+    set removed [remove_rows $x0 $y0 $x1 $y1]
+    puts [format "edge strip %s: %d rows cut over %.2f um" $side $removed [expr {double($y1 - $y0) / $dbu}]]
+}
 
 # Global placement ignores rows, so hard blockages keep it out of the halos.
 foreach inst [concat $track_stores $error_table $lanes] {

@@ -90,22 +90,51 @@ set_io_pin_constraint -pin_names $axi_pins -group -order \
 # South: scan
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 7 cover the die in eighths from west to east, each with its
-# ports at the middle of its eighth. Chain 8 holds the register port's flops
-# and has its ports below the register port.
+# Chains 0 to 7 cover the die in eighths from west to east, and chain 8 holds
+# the register port's flops. The south edge strip holds no cells, so each
+# chain's ports stand in the gap of the south row nearest the middle of its
+# eighth (chain 8: of the register port), where their buffers can be placed.
 set chain_x {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend chain_x [expr {$die_width * (2 * $chain + 1) / 16.0}]
 }
 lappend chain_x [expr {($error_table_east + $die_width) / 2.0}]
 
-set scan_pins {}
-foreach x $chain_x chain {0 1 2 3 4 5 6 7 8} {
-    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -group -order \
-        -region [format "bottom:%.2f-%.2f" [expr {$x - 5}] [expr {$x + 5}]]
+set south_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[um [$box yMax]] < $die_height / 2} {
+        lappend south_boxes [list [um [$box xMin]] [um [$box xMax]]]
+    }
 }
-set_io_pin_constraint -pin_names scan_en \
-    -region [format "bottom:%.2f-%.2f" [expr {$die_width / 2 - 20}] [expr {$die_width / 2 + 20}]]
+set gaps {}
+set west 0.0
+foreach box [concat [lsort -real -index 0 $south_boxes] [list [list $die_width $die_width]]] {
+    lassign $box x0 x1
+    if {$x0 - $west > 10} { lappend gaps [expr {($west + $x0) / 2.0}] }
+    set west $x1
+}
+
+proc nearest_gap {x} {
+    global gaps
+    set best [lindex $gaps 0]
+    foreach gap $gaps {
+        if {abs($gap - $x) < abs($best - $x)} { set best $gap }
+    }
+    return $best
+}
+
+set pins_by_gap {}
+foreach x $chain_x chain {0 1 2 3 4 5 6 7 8} {
+    dict lappend pins_by_gap [nearest_gap $x] "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+dict lappend pins_by_gap [nearest_gap [expr {$die_width / 2}]] scan_en
+dict for {gap pins} $pins_by_gap {
+    set_io_pin_constraint -pin_names $pins -group -order \
+        -region [format "bottom:%.2f-%.2f" [expr {$gap - 12}] [expr {$gap + 12}]]
+    puts [format "scan pins at %.2f um: %s" $gap [join $pins]]
+}
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 

@@ -9,6 +9,9 @@ estimate_parasitics -placement
 repair_design -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_iterations 300
+
 # Supplies of the cells added since the power grid
 global_connect
 

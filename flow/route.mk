@@ -8,7 +8,7 @@ ROUTE_LOGS    := $(FLOW_DIR)/logs
 ROUTE_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
-SRAM_VIEWS    := build/flow/views
+ROUTE_VIEWS   := build/flow/views
 SRAM_NAMES    := sky130_sram_2kbyte_1rw1r_32x512_8 \
                  sky130_sram_1kbyte_1rw1r_32x256_8 \
                  sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -63,10 +63,10 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb flow/final.tcl $(ROUTE_COMMON)
 # KLayout finds them from there. A DEF streamed against LEF paths that miss
 # loses its signal vias with warnings only. The platform's file leaves fill
 # shapes on no layer, so they are mapped to the kit's fill datatype.
-$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(ROUTE_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.tmp \
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	                $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/$(sram).lef) \
+	                $(foreach sram,$(SRAM_NAMES),$(ROUTE_VIEWS)/$(sram).lef) \
 	    --reference-dir $(FLOW_DIR)
 	sed "s/layer_map('areaid.analog/layer_map('met1.FILL : 68\/28';'met2.FILL : 69\/28';'met3.FILL : 70\/28';'met4.FILL : 71\/28';'met5.FILL : 72\/28';'areaid.analog/" \
 	    $@.tmp > $@
@@ -81,3 +81,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	klayout -b -r flow/route_image.py -rd def_file=$(FLOW_DIR)/6_final.def \
 	    -rd png_file=$(FLOW_DIR)/6_final.png > $(ROUTE_LOGS)/final_image.log 2>&1
 	@echo "gds written: $@"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Abstract LEF, a timing view of each corner, netlist, parasitics,
+# constraints and GDS, in one folder for integration.
+.PHONY: handoff
+
+handoff: $(FLOW_DIR)/handoff/tcc_ss_100C_1v60.lib $(FLOW_DIR)/handoff/tcc_ff_n40C_1v95.lib $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/handoff/tcc.gds
+	@ls $(FLOW_DIR)/handoff
+
+$(FLOW_DIR)/handoff/tcc_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(ROUTE_OPENROAD) flow/views.tcl > $(ROUTE_LOGS)/views_$*.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/views_$*.log; exit 1; }

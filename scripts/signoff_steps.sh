@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_steps.sh    full build, sign-off run and own checks
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=build/flow
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Sign-off ends OPEN while every miss stands in signoff/pending, and only
+# PASS is signed off, so the verdict line is reported as it stands.
+signoff_run() {
+    signoff run signoff/tcc.toml "$@" > build/signoff_run.log 2>&1
+    local status=$?
+    grep -E '^SIGNOFF ' build/signoff_run.log | tail -n 1
+    return $status
+}
+
+mkdir -p build
+
+# Build from the RTL to GDS and the hand-off views
+step build      make --no-print-directory synth floorplan place FLOW_DIR=$flow
+step route      make --no-print-directory handoff FLOW_DIR=$flow
+
+# The sign-off command, every mode and corner
+step signoff    signoff_run
+
+# Own checks on the final netlist and database
+spef_ss=build/signoff/tcc/parasitics/ss_100C_1v60.spef
+spef_ff=build/signoff/tcc/parasitics/ff_n40C_1v95.spef
+step scan-shift          make --no-print-directory scan-shift NETLIST=$flow/6_final.v CHAIN_REPORT=$flow/reports/scan_chains.txt
+step scan-shift-fault    make --no-print-directory scan-shift-fault NETLIST=$flow/6_final.v CHAIN_REPORT=$flow/reports/scan_chains.txt
+step fourstate           make --no-print-directory fourstate NETLIST=$flow/6_final.v
+step fourstate-fault     make --no-print-directory fourstate-fault
+step clock-tree          make --no-print-directory clock-tree CLOCK_ODB=$flow/6_final.odb CLOCK_SPEF_SS=$spef_ss CLOCK_SPEF_FF=$spef_ff
+step clock-tree-fault    make --no-print-directory clock-tree-fault CLOCK_ODB=$flow/6_final.odb
+step clock-gating        make --no-print-directory clock-gating GATING_INPUT=$flow/6_final.odb
+step clock-gating-fault  make --no-print-directory clock-gating-fault
+step check-floorplan     make --no-print-directory check-floorplan CHECK_PLACED=$flow/6_final.odb
+step check-floorplan-fault make --no-print-directory check-floorplan-fault
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff steps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
