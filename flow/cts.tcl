@@ -119,6 +119,11 @@ foreach gate [$block getInsts] {
     }
     puts [format "split %s: %d registers over %.0f um, %d gates" [$gate getName] [llength $sinks] $span $count]
 }
+# The strongest gate drives its subtree's root buffer.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate [$block getInsts] {
+    if {[string match *sdlclkp_* [[$gate getMaster] getName]]} { $gate swapMaster $strong }
+}
 global_connect
 detailed_placement
 puts "clock gates added by splitting: $clones"
@@ -132,8 +137,11 @@ puts "clock gates added by splitting: $clones"
 # branches are balanced below instead. Dummy loads added 950 cells and
 # 10,000 um2 and changed no latency. Double-spaced clock wires cost tracks
 # that the spine lacks, and the global router, failing to fit them, dropped
-# them one net at a time in rounds of 50 iterations.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# them one net at a time in rounds of 50 iterations. Clusters of up to 30
+# sinks within 150 um took the tree from one leaf buffer for every three
+# gates to one for about seven.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 150 -repair_clock_nets \
     -no_insertion_delay -dont_use_dummy_load -apply_ndr none
 
 # ---------------------------------------------------------------------------
@@ -153,6 +161,24 @@ foreach port {clk axi_clk} {
                     -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_root]
     set port_buffer($port) [$block findInst [get_full_name $buffer]]
     puts "port buffer [get_full_name $buffer] at [$port_buffer($port) getLocation]"
+
+    # The tree's root buffer stands at the centre of the die and only drives
+    # the first level, so the port buffer drives that level itself, which
+    # takes one buffer delay (0.45 to 0.6 ns at ss) out of every branch.
+    set root_net [[$port_buffer($port) findITerm X] getNet]
+    set loads [lmap iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1 && [string match *clkbuf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set root [[lindex $loads 0] getInst]
+        set below [[$root findITerm X] getNet]
+        foreach iterm [$below getITerms] {
+            if {[$iterm getInst] eq $root} continue
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+        puts "root buffer [$root getName] removed"
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $below
+    }
 }
 
 # ---------------------------------------------------------------------------
