@@ -404,6 +404,12 @@ def case_reference():
     # frame 2: first cluster after the marker untagged on the last reference row
     case.cluster(untagged(0, 0, 0))
     case.marker()
+
+    # frame 3: one track long enough for its hit count to saturate at 255 and stay there
+    for index in range(264):
+        case.cluster(minimal_cluster(1, 77, 20 + index % 200, 20000 + 3 * index + rng.integer(0, 80),
+                                     30000 + rng.integer(0, 80)))
+    case.marker()
     return case
 
 
@@ -432,7 +438,49 @@ def case_markers():
     case.clusters([noise_cluster(rng), helix.next_cluster(skip=0.0)])
     case.marker()
     case.marker()
+
+    # clusters with every field drawn, until a lane flushes with its low register at 1016 or above
+    while True:
+        trial = [model.Cluster(rng.integer(0, 1), rng.integer(0, 511), rng.integer(0, 255), rng.integer(0, 0xFFFF),
+                               rng.integer(0, 0xFFFF), rng.integer(0, 0xFFF), rng.integer(0, 0x3FF),
+                               rng.integer(0, 15), rng.integer(0, 15)) for _ in range(2 * LANES)]
+        words = case.words + [(0, model.pack_cluster(cluster)) for cluster in trial] + [(1, case.frame_number)]
+        frame = model.encode(words, case.error_table, case.updates, LANES, trace=True).frames[-2]
+        if max(flush_low(trace) for trace in frame.traces) >= 1016:
+            break
+    case.clusters(trial)
+    case.marker()
     return case
+
+
+def flush_low(trace):
+    """Low register of a lane's coder when its flush starts, ten bits with the carries gone, from zero contexts."""
+    contexts = {}
+    coder_range = 510
+    low = 0
+    for bypass, value, address in trace:
+        if bypass:
+            low = ((low << 1) + (coder_range if value else 0)) & 0x3FF
+            continue
+        word = contexts.get(address, 0)
+        state = word & 0x3F
+        mps = (word >> 6) & 1
+        range_lps = model.RANGE_TAB_LPS[state][(coder_range >> 6) & 3]
+        coder_range -= range_lps
+        if value != mps:
+            low += coder_range
+            coder_range = range_lps
+            if state == 0:
+                mps = 1 - mps
+            state = model.TRANS_IDX_LPS[state]
+        else:
+            state = model.trans_idx_mps(state)
+        contexts[address] = (mps << 6) | state
+        while coder_range < 256:
+            coder_range <<= 1
+            low <<= 1
+        low &= 0x3FF
+    return low
 
 
 def case_tables():

@@ -43,7 +43,7 @@ module tcc_coder_lane #(
   // -------------------------------------------------------------------------
   // Sizes
   // -------------------------------------------------------------------------
-  localparam STEP_DEPTH  = 6;
+  localparam STEP_DEPTH  = 7;
   localparam WORD_DEPTH  = 8;
   localparam RUN_WIDTH   = 16;
 
@@ -524,7 +524,32 @@ module tcc_coder_lane #(
   // Step queue
   // =========================================================================
   // Entry: last, carry, bit count, bits (MSB first, up to seven)
-  wire         step_write = code_valid || flush_tail;
+  // The coding step ends in one register beside the coder, and the queue
+  // takes the entry a cycle later, so the step does not drive every slot.
+  // The credits cover that cycle with one more slot.
+  reg          step_write;
+  reg [11 : 0] step_entry;
+  wire         step_entry_clk;
+
+  tcc_clock_gate u_step_entry_gate (
+    .clk         (clk),
+    .enable      (code_valid || flush_tail),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (step_entry_clk)
+  );
+
+  always @(posedge clk) begin
+    if (reset || restart)
+      step_write <= 1'b0;
+    else
+      step_write <= code_valid || flush_tail;
+  end
+
+  always @(posedge step_entry_clk) begin
+    step_entry <= {flush_tail, step_carry, step_count, step_bits};
+  end
+
   reg  [2 : 0] step_write_pointer;
   reg  [2 : 0] step_read_pointer;
   wire [12 * STEP_DEPTH - 1 : 0] step_entries;
@@ -545,7 +570,7 @@ module tcc_coder_lane #(
       );
 
       always @(posedge slot_clk) begin
-        entry <= {flush_tail, step_carry, step_count, step_bits};
+        entry <= step_entry;
       end
 
       assign step_entries[12 * slot +: 12] = entry;

@@ -70,20 +70,27 @@ module tcc_front_end (
   wire arrived = port_valid & port_ready;
 
   // ------------------------------------------------------------------------
-  // Shift buffer, entry 0 is the head
+  // Buffer with read and write pointers
   // ------------------------------------------------------------------------
 
+  // Words stay in their entry until taken, so the late pop from the frame
+  // control and the track loop reaches only the pointers and the count, not
+  // the enables of every entry.
   reg  [COUNT_WIDTH - 1 : 0] count;
-  wire [81 * DEPTH - 1 : 0]  entry_bus;
+  reg  [COUNT_WIDTH - 1 : 0] read_pointer;
+  reg  [COUNT_WIDTH - 1 : 0] write_pointer;
   wire                       pop = head_consume | head_discard | head_issue;
   wire                       head_present = (count != 0);
-  wire [COUNT_WIDTH - 1 : 0] count_kept = count - {{(COUNT_WIDTH - 1){1'b0}}, pop & head_present};
+  wire                       take = pop & head_present;
+  wire [COUNT_WIDTH - 1 : 0] count_kept = count - {{(COUNT_WIDTH - 1){1'b0}}, take};
   wire [COUNT_WIDTH - 1 : 0] count_next = count_kept + {{(COUNT_WIDTH - 1){1'b0}}, arrived};
+  wire [COUNT_WIDTH - 1 : 0] read_next  = (read_pointer == DEPTH - 1) ? {COUNT_WIDTH{1'b0}} : read_pointer + 1'b1;
+  wire [COUNT_WIDTH - 1 : 0] write_next = (write_pointer == DEPTH - 1) ? {COUNT_WIDTH{1'b0}} : write_pointer + 1'b1;
   wire                       buffer_clk;
 
   tcc_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (arrived | pop),
+    .enable      (arrived),
     .test_enable (test_enable),
     .reset       (reset),
     .gated_clk   (buffer_clk)
@@ -93,43 +100,44 @@ module tcc_front_end (
   // capture register and one more taken at the next edge.
   always @(posedge clk) begin
     if (reset) begin
-      count <= {COUNT_WIDTH{1'b0}};
-      ready <= 1'b0;
+      count         <= {COUNT_WIDTH{1'b0}};
+      read_pointer  <= {COUNT_WIDTH{1'b0}};
+      write_pointer <= {COUNT_WIDTH{1'b0}};
+      ready         <= 1'b0;
     end else begin
       count <= count_next;
       ready <= input_enable & ({1'b0, count_next} + {2'b00, ready} < DEPTH);
+      if (take) begin
+        read_pointer <= read_next;
+      end
+      if (arrived) begin
+        write_pointer <= write_next;
+      end
     end
   end
 
   genvar index;
 
+  wire [80 : 0] entries [0 : DEPTH - 1];
+
   generate
     for (index = 0; index < DEPTH; index = index + 1) begin : slot
-      reg  [80 : 0] entry;
-      wire          load  = arrived & (count_kept == index);
+      reg [80 : 0] entry;
 
-      if (index == DEPTH - 1) begin : top
-        always @(posedge buffer_clk) begin
-          if (load) begin
-            entry <= {port_frame, port_data};
-          end
-        end
-      end else begin : below
-        always @(posedge buffer_clk) begin
-          if (load) begin
-            entry <= {port_frame, port_data};
-          end else if (pop & head_present) begin
-            entry <= entry_bus[81 * (index + 1) +: 81];
-          end
+      always @(posedge buffer_clk) begin
+        if (write_pointer == index) begin
+          entry <= {port_frame, port_data};
         end
       end
 
-      assign entry_bus[81 * index +: 81] = entry;
+      assign entries[index] = entry;
     end
   endgenerate
 
+  wire [80 : 0] head = entries[read_pointer];
+
   assign head_valid = head_present;
-  assign head_frame = entry_bus[80];
-  assign head_data  = entry_bus[79 : 0];
+  assign head_frame = head[80];
+  assign head_data  = head[79 : 0];
 
 endmodule

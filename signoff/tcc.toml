@@ -69,3 +69,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces every flop by its scan twin and stitches nine chains after synthesis"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tcc_frame_control"
+text   = ["default:"]
+reason = "the state register only ever takes the ten named codes, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "tcc_track_loop"
+text   = ["end else if (flag_set & (head_track[8 : 5] == group)) begin"]
+reason = "a flag group's clock runs only when reset, frame_start or a flag set in that group opens its gate, so the arm with neither is reached in scan shift alone"

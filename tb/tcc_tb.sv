@@ -474,10 +474,16 @@ module tcc_tb;
   // Output ready
   // ===========================================================================
 
-  int ready_mode    = 0;
-  int ready_percent = 100;
+  int ready_mode     = 0;
+  int ready_percent  = 100;
+  int ready_boundary = -1;
 
+  // ready_boundary, when set, gives the percentage outside the stop phases
   task automatic drive_ready();
+    if (ready_boundary >= 0 && ready_mode != 2) begin
+      cod_ready = ($urandom_range(99, 0) < ready_boundary);
+      return;
+    end
     case (ready_mode)
       0:       cod_ready = 1'b1;
       1:       cod_ready = ($urandom_range(99, 0) < ready_percent);
@@ -687,6 +693,10 @@ module tcc_tb;
   // clu_ready must be 0 while this is set or before init_until
   bit          paused_known = 1'b1;
   int unsigned init_until   = 0;
+
+  // first clk edge that samples rst_n high, and the last STALLS read since
+  int unsigned release_cycle = 0;
+  logic [31:0] last_stalls   = '0;
 
   // ===========================================================================
   // Per-cycle drive and check
@@ -1104,6 +1114,8 @@ module tcc_tb;
   endtask
 
   task automatic core_reset_released();
+    release_cycle = cycle + 1;
+    last_stalls   = '0;
     init_until    = cycle + 1 + INIT_CYCLES;
     loads_count   = 0;
     rejects_count = 0;
@@ -1284,11 +1296,21 @@ module tcc_tb;
       note($sformatf("%0d table writes before frame %0d", applied, f));
   endtask
 
+  // STALLS counts clk cycles since the release, so it can neither exceed
+  // them nor fall.
+  task automatic check_stalls(input logic [31:0] value, input string what);
+    if (value > cycle - release_cycle || value < last_stalls)
+      error($sformatf("%s: STALLS reads %08h after %08h, %0d cycles after the release", what, value, last_stalls,
+                      cycle - release_cycle));
+    last_stalls = value;
+  endtask
+
   // Work done in every pause, before frame f opens.
   task automatic pause_work(input int f);
     logic [31:0] value;
 
     read_register(STALLS_ADDRESS, value);
+    check_stalls(value, $sformatf("pause before frame %0d", f));
     stalls_at_pause[f] = value;
     read_register(CLUSTERS_ADDRESS, value);
     clusters_at_pause[f] = value;
@@ -1375,6 +1397,7 @@ module tcc_tb;
   task automatic finish_stream(input int discards);
     int          clusters;
     int unsigned start;
+    logic [31:0] stalls;
 
     start = cycle;
     while (!(monitor_frame == markers - 1 && monitor_state == MON_FRAME)) begin
@@ -1394,6 +1417,8 @@ module tcc_tb;
     expect_read(WORDS_ADDRESS,     32'(words_seen),      OKAY, "end of stream");
     expect_read(LOADS_ADDRESS,     32'(loads_count),     OKAY, "end of stream");
     expect_read(REJECTS_ADDRESS,   32'(rejects_count),   OKAY, "end of stream");
+    read_register(STALLS_ADDRESS, stalls);
+    check_stalls(stalls, "end of stream");
     note($sformatf("%0d frames, %0d clusters, %0d output words in %0d chunks", markers, clusters, words_seen,
                    chunks_seen));
   endtask
@@ -1602,7 +1627,7 @@ module tcc_tb;
   task automatic run_backpressure();
     bit done;
 
-    stream_from_case(1);
+    stream_from_case(0);
     prepare_stream();
     driver_mode = 1;
     power_on(1'b0);
@@ -1613,9 +1638,23 @@ module tcc_tb;
         stream_all();
         done = 1'b1;
       end
+
+      // Low ready from each closing marker until the next header is out, so
+      // the trailer and header meet a full skid buffer.
+      for (int f = 1; f < markers; f++) begin
+        wait_for_driver(marker_position[f] + 1);
+        ready_boundary = 25;
+        while (monitor_frame < f || monitor_state == MON_HEADER)
+          @(negedge clk);
+        ready_boundary = -1;
+      end
+
+      // At 10% ready a chunk drains over about as many cycles as a lane
+      // takes to fill a word, so lanes push words in cycles where the framer
+      // takes one.
       while (!done) begin
         ready_mode = 1; ready_percent = 50; repeat (600) @(negedge clk);
-        ready_mode = 1; ready_percent = 10; repeat (600) @(negedge clk);
+        ready_mode = 1; ready_percent = 10; repeat (6000) @(negedge clk);
         if (!done) begin
           ready_mode = 2;
           repeat (4000) @(negedge clk);
@@ -1983,6 +2022,10 @@ module tcc_tb;
       end
     end
 
+    // a read response that waits for axi_rready through rst_n
+    read_held_through_core_reset();
+    poll_status(32'hF, PAUSED, 4 * INIT_CYCLES, "after a held read", status);
+
     // the case again
     note("case again after the resets");
     stream_from_case(0);
@@ -1991,6 +2034,55 @@ module tcc_tb;
     start_up("restart");
     stream_all();
     finish_stream(discards_before);
+  endtask
+
+  // The core answers a read of ID, and the master holds axi_rready low while
+  // rst_n passes. The response was given before the reset, so it must stay
+  // OKAY with the ID until the transfer.
+  task automatic read_held_through_core_reset();
+    int waited;
+
+    axi_claim(1'b0);
+    axi_araddr  = ID_ADDRESS;
+    axi_arvalid = 1'b1;
+    waited      = 0;
+    while (!axi_arready && waited < AXI_TIMEOUT) begin
+      axi_tick();
+      waited++;
+    end
+    if (!axi_arready) begin
+      error("held read: address not taken");
+      axi_drop();
+      return;
+    end
+    read_open = 1'b1;
+    axi_tick();
+    axi_arvalid = 1'b0;
+    waited      = 0;
+    while (!axi_rvalid && waited < AXI_TIMEOUT) begin
+      axi_tick();
+      waited++;
+    end
+    if (!axi_rvalid || axi_rresp != 2'b00 || axi_rdata != ID_VALUE) begin
+      error($sformatf("held read: rvalid %0b, %s with %08h before the reset", axi_rvalid,
+                      response_name(int'(axi_rresp)), axi_rdata));
+      axi_drop();
+      return;
+    end
+
+    fork
+      core_reset_pulse();
+      repeat (CORE_RESET_CYCLES + 8)
+        axi_tick();
+    join
+    if (!axi_rvalid || axi_rresp != 2'b00 || axi_rdata != ID_VALUE)
+      error($sformatf("held read: rvalid %0b, %s with %08h after rst_n", axi_rvalid, response_name(int'(axi_rresp)),
+                      axi_rdata));
+    axi_rready = 1'b1;
+    axi_tick();
+    axi_rready = 1'b0;
+    read_open  = 1'b0;
+    axi_busy   = 1'b0;
   endtask
 
   task automatic core_reset_pulse_at_negedge();

@@ -29,6 +29,7 @@ lane-cases:
 	$(PYTHON) tb/unit/tcc_coder_lane_cases.py
 
 $(LANE_BENCH): $(LANE_SOURCES)
+	@mkdir -p $(LANE_BUILD)/obj
 	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tcc_coder_lane_tb -Mdir $(LANE_BUILD)/obj $(LANE_SOURCES)
 
