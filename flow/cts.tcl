@@ -299,6 +299,11 @@ proc pad_clock {iterms count} {
 # round starts from a legal placement, since legalizing moved a buffer by up to
 # 240 um. The target stays fixed, because each buffer loads its leaf net and would
 # otherwise pull the target along.
+# From the fourth round each group takes one buffer at most, because a
+# step learned from a few buffers overshot by up to 0.9 ns, and padding stops
+# once the group means lie within 0.4 ns, which leaves the spread inside
+# groups within the 0.6 ns budget.
+set spread_goal 0.4
 set tolerance  0.05e-9
 set first_step 0.30e-9
 set shared_step 0.35e-9
@@ -357,6 +362,7 @@ for {set round 1} {$round <= 8} {incr round} {
             set count [expr {int($deficit / $step)}]
             if {$count == 0 && $deficit > 0.6 * $step} { set count 1 }
             if {$count == 0} continue
+            if {$round > 3} { set count 1 }
             pad_clock [dict get $group pad] $count
             dict set last $key [list $mean $count]
             incr padded $count
@@ -366,6 +372,7 @@ for {set round 1} {$round <= 8} {incr round} {
     puts [format "round %d: %d groups, latest %.3f ns (%s), group spread %.3f ns, %d buffers added" \
               $round [dict size $groups] [expr {$latest * 1e9}] $latest_key $spread $padded]
     if {$round > 2 && !$padded} break
+    if {$round > 3 && $spread < $spread_goal} break
 }
 puts "clock pad buffers: $total"
 

@@ -31,7 +31,9 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 \
+# The router stops after 30 rounds, because with global overflow left its
+# later rounds fix a few markers an hour.
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 30 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -14,6 +14,9 @@ set srams     {sky130_sram_2kbyte_1rw1r_32x512_8
 set signal_layers met1-met4
 set clock_layers  met3-met4
 
+# The constraints relax the scan enable's setup in the flow's stages only.
+set ::flow_stage 1
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ---------------------------------------------------------------------------

@@ -35,6 +35,7 @@ puts "timing view written: $handoff/tcc_$corner.lib"
 
 if {$corner eq "ss_100C_1v60"} {
     write_abstract_lef -bloat_occupied_layers $handoff/tcc.lef
-    file copy -force $flow_dir/6_final.v $flow_dir/6_final.spef $flow_dir/6_final.sdc $handoff
+    file copy -force $flow_dir/6_final.v $flow_dir/6_final.spef constraints/tcc_func.sdc \
+        constraints/tcc_shift.sdc constraints/tcc_flow.sdc $handoff
     puts "abstract written: $handoff/tcc.lef"
 }
