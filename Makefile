@@ -51,3 +51,13 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# ---------------------------------------------------------------------------
+# Generated sign-off settings
+# ---------------------------------------------------------------------------
+
+# The [power] table of signoff/tcc.toml: feed points at both ends of every
+# met5 strap of the floorplan's power grid
+power-sources:
+	@POWER_ODB=$(FLOW_DIR)/2_floorplan.odb openroad -exit -no_init scripts/power/power_sources.tcl 2>/dev/null \
+	    | sed -n '/^# Generated/,$$p'
