@@ -38,8 +38,8 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_
 detailed_route {*}$route_args
 
 # Nets rerouted by the detailed router can break the antenna rules again,
-# and each repair needs another detailed route.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# and each repair needs another detailed route, so one round is made here.
+for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_args
 }
