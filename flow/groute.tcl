@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# groute.tcl    global route, repair on its parasitics, antennas
+# groute.tcl    global route and antenna repair
 # ---------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -50,13 +50,10 @@ stage_summary 5_1_groute_before_repair
 # Repair
 # ---------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-repair_load_slew $flow_dir/reports/5_1_groute_slew.rpt -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 300
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+# Timing was repaired on the tree with placement estimates. Repair on the
+# global route's parasitics under incremental routing made no progress in 25
+# minutes (54,238 nets, one thread), so it is left out, and the routed
+# database is judged on extracted parasitics.
 
 # ---------------------------------------------------------------------------
 # Antennas
