@@ -186,7 +186,7 @@ below. The specification now settles each of them.
 =========================
 
 W1 was found by working the reset sequence of the RTL through edge by edge. It
-is fixed in the RTL, and the testbench case that covers it is not yet written.
+is fixed in the RTL and covered by a case of the ``test=reset_core`` run.
 W2 was found by global routing of the three-lane placement and changed the
 floorplan.
 
@@ -247,5 +247,13 @@ spine reached 67.8% before the clock tree, above the 65% of R9. That floorplan
 is no longer built. At N = 3 the floorplan stages have run with the redrawn
 rows, and placement is running. Its floorplan check, channel and pin figures and
 spine density (R8, R9) are added to run record 03 when it ends. No clock tree,
-routing or gate-level run has a run record yet, and the cover of W1 is not
-written.
+routing or gate-level run has a run record yet.
+
+W1 is covered in ``test=reset_core``. A master keeps a read or a write address
+offered in every ``axi_clk`` cycle, and ``rst_n`` falls for 8 cycles at every
+``clk`` cycle of its access sequence, nine times at each phase of ``axi_clk``.
+The last address is taken at edge 3 with edge 1 on an ``axi_clk`` edge and at
+edge 2 with the other phase. Every run of the bench fails on an address transfer
+while the core's registers are in reset. Accesses in flight end with OKAY or
+SLVERR, and the first address after the release is taken within 8 cycles and
+served normally.

@@ -455,16 +455,13 @@ content. The effects at each port are listed below.
   the first marker after the release opens.
 * Cluster words taken before that marker are discarded and counted in
   DISCARDED.
-* The slave registers the core's reset at the first ``axi_clk`` edge after
-  ``clk`` edge 3 of the reset, which is ``clk`` edge 4 or 5 depending on the
-  phase. Until then it can still raise an address ready, and the address
-  transfer then completes up to ``clk`` edge 7. Such an access, and every access
-  in flight, completes with SLVERR, or with its normal response if the slave
-  had seen the core's acknowledge first. A table write in flight may or may not
-  have landed. From that edge until the release has passed, ``axi_awready`` and
-  ``axi_arready`` are 0. An address taken at ``clk`` edge 4 or later is taken
-  while the core's registers are in reset, which is a known weakness with a planned
-  fix (aardwolf-tcc Design Review, section 3).
+* The slave stops taking addresses once the core's port reset register is
+  set, so the last address transfer completes by ``clk`` edge 3 (edge 2 when
+  edge 1 falls between ``axi_clk`` edges), before the core's registers are
+  cleared at edge 4. That access, and every access in flight, completes with
+  SLVERR, or with its normal response if the slave had seen the core's
+  acknowledge first. A table write in flight may or may not have landed. From
+  then until the release has passed, ``axi_awready`` and ``axi_arready`` are 0.
 * The register port takes a new address within 4 ``axi_clk`` cycles after the
   first ``clk`` edge that samples ``rst_n`` high. Reads are then answered
   normally, and table accesses get SLVERR until the block is paused.

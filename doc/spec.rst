@@ -107,15 +107,13 @@ comes from the same tree output as the reset of the registers behind the gate.
 The gate's latch passes it in the low phase, so a register behind a closed gate
 is cleared on the same edge as an ungated one.
 
-The AXI slave takes the core's reset through a register of its own on
-``axi_clk``. While it sees the core in reset it accepts no new address, lowers
-its request, and answers an access in flight with SLVERR unless it had seen the
-core's acknowledge before. That register samples the output of the core's tree,
-so the slave can still take an address for a few cycles after the core's
-registers are cleared (section 2.4). This breaks the rule that no port accepts
-a transfer while the logic behind it is in reset, and it is recorded with its
-planned fix in the aardwolf-tcc Design Review, section 3. The behaviour of each
-reset at the ports is given in the Interface Specification, section 9.
+The AXI slave reads the core's port reset register directly, without a
+register of its own, and accepts no new address once that register is set, so
+the last address transfer completes by ``clk`` edge 3 (section 2.4). It also
+registers the output of the core's tree on ``axi_clk``. While that register
+shows the core in reset it lowers its request and answers an access in flight
+with SLVERR, unless it had seen the core's acknowledge before. The behaviour of
+each reset at the ports is given in the Interface Specification, section 9.
 
 2.4  Minimum reset lengths
 --------------------------
@@ -396,10 +394,11 @@ takes about 1.25 ns at ss.
 -------------------------------
 
 The fetch, read and coding stages never stall, so the forward always sees the
-spacing of section 9.2. Behind the coding step a six-entry step queue holds the
-bits of each step. A lane takes a bin into its fetch stage only while the step
-queue has room for it and for every bin already in the three stages, and the
-flush reserves two entries. Otherwise the lane's bin ready is low, and the bin
+spacing of section 9.2. The coding step ends in a step register, and a cycle
+later a seven-entry step queue takes the bits of each step. A lane takes a bin
+into its fetch stage only while the step queue has room for it and for every
+bin already in the three stages and the step register, and the flush reserves
+two entries. Otherwise the lane's bin ready is low, and the bin
 serializer holds the bin at its output.
 
 The step queue feeds the carry resolution and the bit packer. The resolution

@@ -172,11 +172,18 @@ module tcc_tb;
   bit         core_acted      = 1'b0;
   bit         axi_acted       = 1'b0;
   int         core_generation = 0;
+  int         core_fall_edge  = 0;
 
+  // core_fall_edge numbers the clk edges from the last fall of rst_n, the
+  // first edge that samples it low being edge 1
   always @(posedge clk) begin
     core_history <= {core_history[2:0], ~rst_n};
     if (core_history[2])
       core_acted <= 1'b1;
+    if (!rst_n && !core_history[0])
+      core_fall_edge <= 1;
+    else
+      core_fall_edge <= core_fall_edge + 1;
     if (!rst_n) begin
       core_low_edges  <= core_low_edges + 1;
       core_high_edges <= 0;
@@ -761,6 +768,15 @@ module tcc_tb;
     if (axi_history[3] && (axi_awready || axi_arready || axi_bvalid || axi_rvalid || axi_bresp != 2'b00
                            || axi_rresp != 2'b00))
       error("register port outputs are not at their reset values during axi_rst_n");
+
+    // The core's registers are reset on the edge three after each edge that
+    // samples rst_n low, so no address transfer may complete on such an edge.
+    if (core_history[2] && axi_arvalid && axi_arready)
+      error($sformatf("read address transfer at clk edge %0d of rst_n, while the core is in reset",
+                      core_fall_edge + 1));
+    else if (core_history[2] && axi_awvalid && axi_awready)
+      error($sformatf("write address transfer at clk edge %0d of rst_n, while the core is in reset",
+                      core_fall_edge + 1));
     core_blocked = core_low_edges >= CORE_RESET_CYCLES
                 || (core_acted && core_high_edges >= 1 && core_high_edges <= 3);
     if (core_blocked && (axi_awready || axi_arready))
@@ -2026,6 +2042,9 @@ module tcc_tb;
     read_held_through_core_reset();
     poll_status(32'hF, PAUSED, 4 * INIT_CYCLES, "after a held read", status);
 
+    // an address offered in every axi_clk cycle as rst_n falls, at both phases
+    addresses_through_core_reset();
+
     // the case again
     note("case again after the resets");
     stream_from_case(0);
@@ -2083,6 +2102,258 @@ module tcc_tb;
     axi_rready = 1'b0;
     read_open  = 1'b0;
     axi_busy   = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Addresses offered through rst_n
+  // ---------------------------------------------------------------------------
+
+  // Accesses that the master has finished, with the clk edges (values of
+  // cycle) of their address and response transfers
+  bit          offer_stop        = 1'b0;
+  int unsigned offer_last_taken  = 0;
+  event        offer_taken;
+  bit          offer_write    [$];
+  int unsigned offer_address  [$];
+  int unsigned offer_response [$];
+  int          offer_code     [$];
+  logic [31:0] offer_data     [$];
+
+  // Keeps an address offered in every axi_clk cycle, a read of ID and a
+  // write of CONTROL by turns, and takes every response at once. Each new
+  // address is offered after the previous one is taken, while its access is
+  // still in progress.
+  task automatic offer_addresses();
+    bit          write;
+    bit          taken;
+    bit          answered;
+    bit          pending_write;
+    int unsigned pending_edge;
+    int          waited;
+
+    axi_claim(1'b0);
+    write      = 1'b0;
+    axi_rready = 1'b1;
+    axi_bready = 1'b1;
+    present_offer(write);
+    waited = 0;
+    forever begin
+      taken    = (axi_arvalid && axi_arready) || (axi_awvalid && axi_awready);
+      answered = (axi_rvalid && axi_rready) || (axi_bvalid && axi_bready);
+      if (taken) begin
+        pending_write    = axi_awvalid && axi_awready;
+        pending_edge     = cycle + 1;
+        handshake_cycle  = cycle + 1;
+        offer_last_taken = cycle + 1;
+        read_open        = read_open || !pending_write;
+        write_open       = write_open || pending_write;
+        -> offer_taken;
+      end
+      if (answered) begin
+        offer_write.push_back(pending_write);
+        offer_address.push_back(pending_edge);
+        offer_response.push_back(cycle + 1);
+        offer_code.push_back(axi_rvalid ? int'(axi_rresp) : int'(axi_bresp));
+        offer_data.push_back(axi_rvalid ? axi_rdata : 32'h0);
+      end
+      if (taken || answered)
+        waited = 0;
+      else if (waited++ == AXI_TIMEOUT) begin
+        error($sformatf("addresses offered through rst_n: nothing taken or answered for %0d axi_clk cycles",
+                        AXI_TIMEOUT));
+        break;
+      end
+      if (offer_stop && !axi_arvalid && !axi_awvalid && !read_open && !write_open)
+        break;
+
+      axi_tick();
+      if (answered) begin
+        read_open  = 1'b0;
+        write_open = 1'b0;
+      end
+      if (taken) begin
+        write = !write;
+        if (offer_stop) begin
+          axi_arvalid = 1'b0;
+          axi_awvalid = 1'b0;
+          axi_wvalid  = 1'b0;
+        end else begin
+          present_offer(write);
+        end
+      end
+      last_progress = cycle;
+    end
+    axi_drop();
+  endtask
+
+  task automatic present_offer(input bit write);
+    axi_arvalid = !write;
+    axi_araddr  = ID_ADDRESS;
+    axi_awvalid = write;
+    axi_wvalid  = write;
+    axi_awaddr  = CONTROL_ADDRESS;
+    axi_wdata   = 32'h1;
+    axi_wstrb   = 4'h1;
+  endtask
+
+  // Judges the finished accesses against a fall of rst_n in clk cycle fall,
+  // so that edge k of the reset is cycle fall + k. An access in flight at
+  // edge 1 may end with SLVERR, every other one is served normally. Returns
+  // the latest address edge up to the release and the earliest after it.
+  task automatic judge_offers(input bit in_trial, input int unsigned fall, input bit aligned, output int latest,
+                              output int earliest, output bit idle_seen, inout int okay, inout int slverr);
+    int    taken;
+    int    answered;
+    bit    in_flight;
+    string what;
+
+    latest    = -1000;
+    earliest  = 1000;
+    idle_seen = 1'b0;
+    while (offer_write.size() > 0) begin
+      taken     = int'(offer_address[0] - fall);
+      answered  = int'(offer_response[0] - fall);
+      in_flight = in_trial && taken <= 3 && answered >= 1;
+      what      = offer_write[0] ? "write of CONTROL" : "read of ID";
+      if (in_trial)
+        what = $sformatf("%s taken at clk edge %0d of rst_n", what, taken);
+      if (in_trial && taken <= CORE_RESET_CYCLES && taken > latest)
+        latest = taken;
+      if (in_trial && taken > CORE_RESET_CYCLES && taken < earliest)
+        earliest = taken;
+
+      // slave idle, an address waiting, at the first axi_clk edge after edge 1
+      if (in_trial && answered == (aligned ? 1 : 0))
+        idle_seen = 1'b1;
+
+      if (in_flight && offer_code[0] == SLVERR) begin
+        slverr++;
+        if (offer_data[0] != 32'h0)
+          error($sformatf("%s: SLVERR with data %08h", what, offer_data[0]));
+      end else if (offer_code[0] != OKAY || (!offer_write[0] && offer_data[0] != ID_VALUE)) begin
+        error($sformatf("%s: answered %s with %08h%s", what, response_name(offer_code[0]), offer_data[0],
+                        in_flight ? "" : ", expected OKAY"));
+      end else if (in_flight) begin
+        okay++;
+      end
+      void'(offer_write.pop_front());
+      void'(offer_address.pop_front());
+      void'(offer_response.pop_front());
+      void'(offer_code.pop_front());
+      void'(offer_data.pop_front());
+    end
+  endtask
+
+  // rst_n at its minimum length, falling at every clk cycle of the access
+  // sequence, so that edge 1 meets each step of the slave at both phases of
+  // axi_clk. No address may be taken after edge 3, and the first address
+  // after the release must be served normally.
+  task automatic addresses_through_core_reset();
+    int unsigned previous;
+    int unsigned fall;
+    int unsigned started;
+    int          longest;
+    int          latest;
+    int          earliest;
+    bit          aligned;
+    bit          idle_seen;
+    bit          done;
+    int          trials        [2];
+    int          latest_all    [2];
+    int          earliest_low  [2];
+    int          earliest_high [2];
+    int          idle_count    [2];
+    int          last_count    [2];
+    int          okay          [2];
+    int          slverr        [2];
+    string       phase_name    [2];
+
+    phase_name[0] = "edge 1 between axi_clk edges";
+    phase_name[1] = "edge 1 on an axi_clk edge";
+    for (int p = 0; p < 2; p++) begin
+      trials[p]        = 0;
+      latest_all[p]    = -1000;
+      earliest_low[p]  = 1000;
+      earliest_high[p] = -1000;
+      idle_count[p]    = 0;
+      last_count[p]    = 0;
+      okay[p]          = 0;
+      slverr[p]        = 0;
+    end
+    offer_stop = 1'b0;
+
+    fork
+      offer_addresses();
+      begin
+        // access period with no reset
+        @(offer_taken);
+        previous = offer_last_taken;
+        longest  = 0;
+        repeat (6) begin
+          @(offer_taken);
+          if (int'(offer_last_taken - previous) > longest)
+            longest = int'(offer_last_taken - previous);
+          previous = offer_last_taken;
+        end
+        judge_offers(1'b0, 0, 1'b0, latest, earliest, idle_seen, okay[0], slverr[0]);
+        note($sformatf("addresses offered in every axi_clk cycle: one taken every %0d clk cycles at most",
+                       longest));
+
+        // fall of rst_n 0 to longest + 1 clk cycles after an address
+        for (int delay = 0; delay <= longest + 1; delay++) begin
+          @(offer_taken);
+          repeat (delay)
+            @(negedge clk);
+          aligned = (axi_clk == 1'b0);
+          fall    = cycle;
+          core_reset_pulse();
+
+          started = cycle;
+          done    = 1'b0;
+          while (!done) begin
+            foreach (offer_address[i])
+              if (offer_address[i] > fall + CORE_RESET_CYCLES)
+                done = 1'b1;
+            if (!done && cycle - started > 2 * AXI_TIMEOUT) begin
+              error($sformatf("rst_n %0d cycles after an address: no access served after the release", delay));
+              done = 1'b1;
+            end
+            if (!done)
+              @(negedge clk);
+          end
+
+          judge_offers(1'b1, fall, aligned, latest, earliest, idle_seen, okay[aligned], slverr[aligned]);
+          trials[aligned]++;
+          if (latest > latest_all[aligned])
+            latest_all[aligned] = latest;
+          if (latest == (aligned ? 3 : 2))
+            last_count[aligned]++;
+          if (idle_seen)
+            idle_count[aligned]++;
+          if (earliest < earliest_low[aligned])
+            earliest_low[aligned] = earliest;
+          if (earliest > earliest_high[aligned])
+            earliest_high[aligned] = earliest;
+          if (earliest - (CORE_RESET_CYCLES + 1) > CORE_LATENCY)
+            error($sformatf("rst_n %0d cycles after an address: first address after the release at edge %0d",
+                            delay, earliest));
+        end
+        offer_stop = 1'b1;
+      end
+    join
+    judge_offers(1'b0, 0, 1'b0, latest, earliest, idle_seen, okay[0], slverr[0]);
+
+    // Each phase must have reached the last edge that may take an address,
+    // and the first blocked axi_clk edge with the slave idle.
+    for (int p = 1; p >= 0; p--) begin
+      note($sformatf("%s, falls: %0d; addresses taken up to edge %0d, first after the release at edges %0d to %0d",
+                     phase_name[p], trials[p], latest_all[p], earliest_low[p], earliest_high[p]));
+      note($sformatf("%s: falls with an address taken at edge %0d: %0d; with the slave idle there: %0d; in flight OKAY %0d, SLVERR %0d",
+                     phase_name[p], p != 0 ? 3 : 2, last_count[p], idle_count[p], okay[p], slverr[p]));
+      if (last_count[p] == 0 || idle_count[p] == 0)
+        error($sformatf("%s: the falls of rst_n missed edge %0d with an address taken or with the slave idle",
+                        phase_name[p], p != 0 ? 3 : 2));
+    end
   endtask
 
   task automatic core_reset_pulse_at_negedge();
