@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# groute.tcl    global route and antenna repair
+# groute.tcl    global route
 # ---------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -59,7 +59,9 @@ stage_summary 5_1_groute_before_repair
 # Antennas
 # ---------------------------------------------------------------------------
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing. Repaired here, 2,096 diodes
+# went into the spine, and the incremental route of the 9,213 nets they
+# touched had not ended after 35 minutes.
 check_placement -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
 
