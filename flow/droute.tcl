@@ -33,7 +33,8 @@ check_placement -verbose
 
 # The router stops after 30 rounds, because with global overflow left its
 # later rounds fix a few markers an hour.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 30 \
+# The layers, met1 to met4, come from set_routing_layers in flow/open.tcl.
+set route_args [list -droute_end_iter 30 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
