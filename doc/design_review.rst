@@ -244,10 +244,11 @@ cycles per lane bin against the limit of 1.0 (R3, S1, S5).
 The trial synthesis has run at N = 4 and at N = 3 (R7). The first placement ran
 at N = 4 through detailed placement, where the floorplan check passed and the
 spine reached 67.8% before the clock tree, above the 65% of R9. That floorplan
-is no longer built. At N = 3 the floorplan stages have run with the redrawn
-rows, and placement is running. Its floorplan check, channel and pin figures and
-spine density (R8, R9) are added to run record 03 when it ends. No clock tree,
-routing or gate-level run has a run record yet.
+is no longer built. At N = 3 the floorplan check passes on every placement since
+(R8, R11), and the channel and pin figures are in the specification, section 15.
+The spine stands at 70.8% after placement in run record 09, above the 65% of R9,
+since the edge strips of W2 no longer take cells. Run records 09 and 10 give the
+first clock tree and routed pass.
 
 W1 is covered in ``test=reset_core``. A master keeps a read or a write address
 offered in every ``axi_clk`` cycle, and ``rst_n`` falls for 8 cycles at every

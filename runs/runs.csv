@@ -5,3 +5,9 @@ placement-no-kept-resize,detailed placement,4,-6.915,-9076.188,0.103,,,548191,04
 three-lane-placement,detailed placement,3,0.112,0.000,0.085,0.097,,476261,05_placement_three_lanes.rst
 channel-mouths,detailed placement,3,0.093,0.000,0.084,,,484147,06_channel_mouths.rst
 route-first,global route (overflow),3,0.020,0.000,0.050,102810,,535366,07_route_first.rst
+probe-strips-open,global route probe (overflow),3,-4.728,,,21788,,475361,08_edge_strips.rst
+probe-strips-open-repaired,global route probe (overflow),3,-0.443,-47.578,,21811,,477239,08_edge_strips.rst
+probe-strips-cut,global route probe,3,-0.140,-10.520,,81,,467252,08_edge_strips.rst
+routed-pass-placement,detailed placement,3,-0.134,-1.502,0.108,,,453555,09_route_full.rst
+routed-pass-tree,clock tree and repair,3,-0.019,-0.019,0.050,,,497825,09_route_full.rst
+routed-pass-groute,global route (overflow),3,,,,5983,,497825,09_route_full.rst

@@ -14,73 +14,52 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Placed design, cells coloured by unit](runs/placement_three_lanes.png)
+![Placed design, cells coloured by unit](runs/placement_routed_pass.png)
 
-The picture shows the placed design (SRAMs grey; track loop orange, lanes 0,
-1 and 2 green, blue and purple, framer yellow, register port magenta).
+The picture shows the placed design of the first routed pass (SRAMs grey;
+track loop orange, front end red, lanes 0, 1 and 2 green, blue and purple,
+framer yellow, register port magenta). The edge strips between the SRAM rows
+and the die edges hold no cells, and the channels between SRAMs are kept free
+of placement.
 
 ## Status
 
-The design is **not signed off**. It is at placement: the RTL, its testbench,
-reference model, constraints, and the flow from synthesis through detailed
-placement are in place, and CI runs the function checks and the flow through
-global placement. The clock tree, routing, GDS, the whole `signoff run` and
-the east-bus revision are open. Figures below come from commit e9bffaf and the
-runs it records (runs/).
+The design is **not signed off**. The whole flow, from the RTL through
+placement, clock tree, global and detailed routing, fill and GDS, runs from
+`make signoff`, and the first routed pass has been built (records 09 and 10).
+Figures below come from commit STATUS_COMMIT and the runs it records (runs/).
+RTL freeze is declared at commit 518217b (see below).
 
 ## Targets and results
 
-Each figure names the run that gave it. "Open" means no run has measured it
-yet.
+Each figure names the run that gave it. Figures from placement or from the
+clock tree stage rest on estimated parasitics; the SRAMs have a typical view
+only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | placed WNS +0.093 ns at ss_100C_1v60, ideal clocks (estimate) | runs/06_channel_mouths.rst |
-| Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock; placed paths met | runs/05_placement_three_lanes.rst |
-| Scan shift | 25 MHz | constrained (mode `shift`); not timed after placement | open |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | placed hold WNS +0.084 ns at ff_n40C_1v95 | runs/06_channel_mouths.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes in the early run | CI `signoff-early` |
-| West cluster port | 4.2 ns in/out | in the SDC; slack after routing open | open |
-| East coded output | 5.0 ns in/out | in the SDC; slack after routing open | open |
-| North AXI4-Lite port | 11 ns in/out | in the SDC; slack after routing open | open |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | 0.314 ns spread, 4.54 ns insertion at ss_100C_1v60 (insertion miss); WNS +0.020 ns, hold +0.050 ns after repair | runs/07_route_first.rst |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains (8 x 971 flops on clk, 170 on axi_clk), 147 clock gates; shift simulation passes on every chain of the placed netlist | `make scan-shift` on build/flow3/3_place.odb |
-| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.3% by the plan's definition | runs/03_three_lanes.rst |
-| Spine density | at most 65% after scan, tree and repair | 65.5% after placement, before the tree (miss) | runs/06_channel_mouths.rst |
-| Layers | signals met1 to met4, met5 power | set in every stage; not routed yet | open |
-| Static IR drop | 2% per rail, 4 mW per SRAM | not analysed yet | open |
-| Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | bench `test=workload` |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL; all 11 pass on the synthesized netlist from three random starts and all ones | CI `signoff-function`; `signoff run --only gatesim` (final netlist not built yet) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; five survivors open | `signoff run --only mutants` at commit 35ed123 |
+TARGET_ROWS
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
 per lane bin, as the specification's goal is stated.
 
+## RTL freeze
+
+The RTL is frozen at commit 518217b. The last changes before it came from the
+placed timing: the front end's input buffer moved to read and write pointers,
+and the lane's coding step gained a step register ahead of a seven-entry step
+queue (record 09); the AXI slave reads the core's port reset register (review
+weakness W1). From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The outline that 46% starting
+utilization gives from the frozen netlist (403,348 um2 of cells with scan
+flops, 1,654,148 um2 of SRAMs) is a core of 2,530,991 um2, 2,249.9 x 1,124.9 um
+at 2:1. The fixed outline is 2,246.64 x 1,123.36 um (2,523,786 um2, die and
+core one rectangle), which gives 46.4% by the plan's definition.
+
 ## Open items
 
-- Clock tree, routing, antenna repair, fill and GDS: the stages (flow/cts*.tcl,
-  groute, droute, fill, final, flow/route.mk) are in development and not yet in
-  the Makefile. Global routing overflows on both three-lane placements (record 07): the
-  signal wire does not fit met1 to met4 outside the SRAMs, so placement, the
-  macro arrangement or the cell count must change before detailed routing.
-- The whole `signoff run signoff/tcc.toml`, coverage, gate-level simulation,
-  equivalence, IR drop, DRC and LVS.
-- Spine density 65.5% after placement against the plan's 65% after the tree
-  and repair; the plan then asks for another arrangement.
-- Five surviving mutants need better tests: the top bit of the 32-bit STALLS
-  counter, the enable of one lane's result clock gate stuck at 1, the output
-  queue count of lanes 0 and 1 when a word is pushed and taken in one cycle
-  (no bench run makes the two coincide in those lanes), and the AXI slave's
-  wait state. The survivor in track valid flag 401 was answered by a frame
-  that uses every track.
-- Review weakness W1: after `rst_n` falls the AXI slave can still accept an
-  address while the core enters reset (answered with SLVERR).
-- The locked limits give `cells = 74000`, twice the requirements' estimate of
-  37,000 (signoff/pending).
-- The east-bus revision (ECO) has not started.
-- RTL freeze is not declared.
+OPEN_ITEMS
 
 ## Building
 
@@ -96,6 +75,10 @@ sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 | `make bench [TEST=name]` | top-level testbench runs |
 | `make unit` | unit testbenches of the track loop, lanes, serializer, framer and register port |
 | `make synth floorplan place` | synthesis and the placement stages into build/flow |
+| `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, GDS) in build/flow/handoff |
+| `make signoff` | the whole build from the RTL, `signoff run signoff/tcc.toml`, and the own checks on the final netlist and database, each with its failing case |
+| `make clock-tree`, `make clock-gating` | own checks: insertion and skew of both clocks at ss and ff; the share of registers behind clock gates |
+| `make power-sources` | prints the generated `[power]` table of signoff/tcc.toml |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make fourstate [NETLIST=...]`, `make scan-shift NETLIST=...` | own checks |
 
