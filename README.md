@@ -27,7 +27,7 @@ of placement.
 The design is **not signed off**. The whole flow, from the RTL through
 placement, clock tree, global and detailed routing, fill and GDS, runs from
 `make signoff`, and the first routed pass has been built (records 09 and 10).
-Figures below come from commit STATUS_COMMIT and the runs it records (runs/).
+Figures below come from commit 1230143 and the runs it records (runs/); the first routed pass was built from the RTL of commit 518217b.
 RTL freeze is declared at commit 518217b (see below).
 
 ## Targets and results
@@ -38,7 +38,25 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-TARGET_ROWS
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS -0.134 ns at ss_100C_1v60 after placement, ideal clocks; -0.019 ns after the clock tree and its repair, placement estimates | runs/09_route_full.rst |
+| Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock of clk; met in the same runs | runs/09_route_full.rst |
+| Scan shift | 25 MHz | constrained (mode `shift`); not timed on the routed design yet | open |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.050 ns at ff_n40C_1v95 after the tree and repair | runs/09_route_full.rst |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes in the early run | CI `signoff-early` |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | in the SDC; routed slack open | open |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | in the SDC; routed slack open | open |
+| North AXI4-Lite port | 11 ns in/out | in the SDC; routed slack open | open |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | 0.311 ns and 3.741 ns at ss on placement estimates; 1.389 ns and 5.025 ns on the global route's parasitics (miss) | runs/09_route_full.rst, `make clock-tree` |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains (8 on clk, 1 of 170 flops on axi_clk); 7,672 of 7,938 registers (96.6%) behind 147 clock gates in the synthesized netlist | `make clock-gating`; scan shift on the final netlist open |
+| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.4% by the plan's definition | build/flow/logs/floorplan.log, run of record 09 |
+| Spine density | at most 65% after scan, tree and repair | 70.8% after placement (miss) | runs/09_route_full.rst |
+| Layers | signals met1 to met4, met5 power | set in every stage; global route 5,983 overflowing cells | runs/09_route_full.rst |
+| Static IR drop | 2% per rail, 4 mW per SRAM | the flow's own analysis read 0.02% on VDD at ss, fed over every met5 strap; sign-off's check with both strap ends fed open | build/flow/logs/droute.log |
+| Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | `signoff run --only bench` |
+| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL | `signoff run --only bench`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one survivor that changes no output | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 100% of 1,179 lines and 764 branches, two written exclusions | `signoff run --only coverage` |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -59,7 +77,15 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-OPEN_ITEMS
+- Routing: detailed routing of the first pass is running; its result, the
+  extraction, GDS and the whole `signoff run` are to be recorded (record 10).
+- The clock tree misses insertion and skew on the global route's parasitics:
+  its top-level nets are long, and its balancing uses placement estimates.
+- Spine density 70.8% after placement against the plan's 65%, and 5,983
+  overflowing cells in the global route after the clock tree.
+- The locked limits give `cells = 74000`, twice the requirements' estimate of
+  37,000 (signoff/pending).
+- The east-bus revision (ECO) has not started.
 
 ## Building
 
