@@ -97,7 +97,23 @@ balancing in the tree stage judged arrivals on placement estimates and so did
 not see this. The tree needs shorter top-level nets (buffers along the trunk
 and more levels), and its balancing needs parasitics nearer the routed ones.
 
+Detailed route
+--------------
+
+With the overflow left, the detailed router's first round took 17 minutes
+and ended with 127,154 markers; the second took 25 minutes and left
+111,595 (``logs/droute.log``)::
+
+    [INFO DRT-0199]   Number of violations = 127154.
+    [INFO DRT-0199]   Number of violations = 111595.
+
+The first pass therefore stops after four rounds, without antenna repair, so
+that the routed database, its extraction and the sign-off run show what
+closure must remove. A first start of the stage stopped at once on the
+router's dropped layer options (DRT-0509).
+
 Not run or unchecked
 --------------------
 
-The results of detailed routing, extraction and sign-off are in record 10.
+The results of the later rounds, extraction and sign-off are in record 10
+where they have run.

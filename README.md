@@ -26,9 +26,13 @@ of placement.
 
 The design is **not signed off**. The whole flow, from the RTL through
 placement, clock tree, global and detailed routing, fill and GDS, runs from
-`make signoff`, and the first routed pass has been built (records 09 and 10).
-Figures below come from commit 1230143 and the runs it records (runs/); the first routed pass was built from the RTL of commit 518217b.
-RTL freeze is declared at commit 518217b (see below).
+`make signoff`. The first routed pass (record 09) reached global routing with
+5,983 overflowing routing cells and a clock tree that misses its skew and
+insertion targets on routed parasitics; its detailed routing, stopped after
+four rounds, extraction and the sign-off run are recorded in record 10 where
+they have run. Figures below come from the runs that records 08 and 09 describe, built with the flow scripts of commit 95ca050
+(runs/); the first routed pass was built from the RTL of commit 518217b. RTL
+freeze is declared at commit 518217b (see below).
 
 ## Targets and results
 
@@ -77,8 +81,11 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: detailed routing of the first pass is running; its result, the
-  extraction, GDS and the whole `signoff run` are to be recorded (record 10).
+- Routing: the first pass's detailed routing left 127,154 markers after its
+  first round and 111,595 after its second (record 09); the global overflow
+  must go before detailed routing can finish clean. Its extraction, GDS and
+  the whole `signoff run` are recorded in record 10 where they have run.
+- Antennas are reported, not yet repaired, in the first pass.
 - The clock tree misses insertion and skew on the global route's parasitics:
   its top-level nets are long, and its balancing uses placement estimates.
 - Spine density 70.8% after placement against the plan's 65%, and 5,983
