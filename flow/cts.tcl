@@ -287,7 +287,7 @@ proc pad_clock {iterms count} {
         set net_args {}
         if {[llength $iterms] > 1} { set net_args [list -net [[[lindex $iterms 0] getNet] getName]] }
         insert_buffer {*}$net_args -load_pins $pins -buffer_cell $cell -location [list $x $y] \
-            -buffer_name clock_pad -net_name clock_pad
+            -buffer_name clock_pad -net_name clock_pad_net
     }
 }
 

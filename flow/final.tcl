@@ -13,6 +13,18 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 global_connect
+
+# A net that has an instance's name stops every Verilog reader of the final
+# netlist, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 finish_stage 6_final
 
 # The netlist leaves out cells without logic: taps, filler and decap.
