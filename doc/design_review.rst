@@ -248,7 +248,9 @@ is no longer built. At N = 3 the floorplan check passes on every placement since
 (R8, R11), and the channel and pin figures are in the specification, section 15.
 The spine stands at 70.8% after placement in run record 09, above the 65% of R9,
 since the edge strips of W2 no longer take cells. Run records 09 and 10 give the
-first clock tree and routed pass.
+first clock tree and routed pass and its sign-off: the function, logic, power
+and IR checks pass, and routing, timing and the decks fail on congestion and
+on the clock tree.
 
 W1 is covered in ``test=reset_core``. A master keeps a read or a write address
 offered in every ``axi_clk`` cycle, and ``rst_n`` falls for 8 cycles at every

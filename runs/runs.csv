@@ -11,3 +11,4 @@ probe-strips-cut,global route probe,3,-0.140,-10.520,,81,,467252,08_edge_strips.
 routed-pass-placement,detailed placement,3,-0.134,-1.502,0.108,,,453555,09_route_full.rst
 routed-pass-tree,clock tree and repair,3,-0.019,-0.019,0.050,,,497825,09_route_full.rst
 routed-pass-groute,global route (overflow),3,,,,5983,,497825,09_route_full.rst
+routed-pass-final,detailed route (5 rounds) and sign-off,3,-3.378,-710.9,-0.868,,18588,497825,10_signoff_first.rst

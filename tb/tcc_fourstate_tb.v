@@ -200,10 +200,14 @@ module tcc_fourstate_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // Judged from the first clk edge that samples rst_n high
-    judging = 1'b1;
+    // Judged from the first clk edge that samples rst_n high. Judging starts
+    // 1 ns after the falling edge, since at the edge itself the sampling
+    // process may or may not see it, which counted one edge more in a
+    // gate-level run than in the RTL.
     $display("fourstate: judged from the rising clk edge of cycle %0d (%0t) for %0d clk cycles", edge_count + 1,
              $realtime + CLK_HALF_NS, cycles);
+    #1;
+    judging = 1'b1;
     repeat (cycles) @(posedge clk);
     #(CLK_HALF_NS / 2);
     judging = 1'b0;

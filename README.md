@@ -14,25 +14,27 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Placed design, cells coloured by unit](runs/placement_routed_pass.png)
+![Routed first pass](runs/routed_pass.png)
 
-The picture shows the placed design of the first routed pass (SRAMs grey;
-track loop orange, front end red, lanes 0, 1 and 2 green, blue and purple,
-framer yellow, register port magenta). The edge strips between the SRAM rows
-and the die edges hold no cells, and the channels between SRAMs are kept free
-of placement.
+The picture shows the routed first pass: seven SRAMs in two rows, the spine
+between them, and the free east end of the north row with the register port.
+The edge strips between the rows and the die edges hold no cells. A picture of
+the placement coloured by unit is in runs/placement_routed_pass.png.
 
 ## Status
 
 The design is **not signed off**. The whole flow, from the RTL through
 placement, clock tree, global and detailed routing, fill and GDS, runs from
-`make signoff`. The first routed pass (record 09) reached global routing with
-5,983 overflowing routing cells and a clock tree that misses its skew and
-insertion targets on routed parasitics; its detailed routing, stopped after
-four rounds, extraction and the sign-off run are recorded in record 10 where
-they have run. Figures below come from the runs that records 08 and 09 describe, built with the flow scripts of commit 95ca050
-(runs/); the first routed pass was built from the RTL of commit 518217b. RTL
-freeze is declared at commit 518217b (see below).
+`make signoff`, and the first routed pass has been built and judged by the
+sign-off command in both modes at every corner (records 09 and 10). That pass
+is dirty, as expected of a first pass: global routing overflows after the
+clock tree, detailed routing was stopped after five rounds with 18,588
+markers, and setup, hold, slew, DRC and LVS fail. The function, logic, power,
+IR and floorplan checks pass. Every miss stands in signoff/pending. Figures
+come from the runs that records 09 and 10 describe, built from the RTL of
+commit 518217b with the flow scripts of commit 95ca050 (the final stage's net
+renaming and the four-state check's fix followed it, record 10). Sign-off ran
+as eight `--only` groups side by side, not as one whole run (record 10).
 
 ## Targets and results
 
@@ -42,25 +44,26 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS -0.134 ns at ss_100C_1v60 after placement, ideal clocks; -0.019 ns after the clock tree and its repair, placement estimates | runs/09_route_full.rst |
-| Register port clock | 41.7 MHz, clk / 2 | constrained as a generated clock of clk; met in the same runs | runs/09_route_full.rst |
-| Scan shift | 25 MHz | constrained (mode `shift`); not timed on the routed design yet | open |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.050 ns at ff_n40C_1v95 after the tree and repair | runs/09_route_full.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes in the early run | CI `signoff-early` |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | in the SDC; routed slack open | open |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | in the SDC; routed slack open | open |
-| North AXI4-Lite port | 11 ns in/out | in the SDC; routed slack open | open |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | 0.311 ns and 3.741 ns at ss on placement estimates; 1.389 ns and 5.025 ns on the global route's parasitics (miss) | runs/09_route_full.rst, `make clock-tree` |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains (8 on clk, 1 of 170 flops on axi_clk); 7,672 of 7,938 registers (96.6%) behind 147 clock gates in the synthesized netlist | `make clock-gating`; scan shift on the final netlist open |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS -3.378 ns at ss_100C_1v60 routed (683 endpoints), +1.610 ns at tt, +2.834 ns at ff; -0.134 ns after placement (miss) | runs/10_signoff_first.rst |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/10_signoff_first.rst |
+| Scan shift | 25 MHz | mode `shift`: setup +13.162 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/10_signoff_first.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS -0.868 ns at ss, -0.338 ns at ff, on axi_clk to clk paths (miss) | runs/10_signoff_first.rst |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/10_signoff_first.rst |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | inputs +1.930 ns, clu_ready +0.890 ns at ss (flow extraction); clu_ready 0.310 ns short of the revision's margin, and -0.197 ns in sign-off | runs/10_signoff_first.rst |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | cod_ready +2.400 ns, outputs +3.332 ns at ss; lower half of the east edge reachable | runs/10_signoff_first.rst |
+| North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/10_signoff_first.rst |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 5.471 ns, skew 1.885 ns at ss on extracted parasitics (3.741 and 0.311 ns on placement estimates) (miss) | `make clock-tree`, runs/10_signoff_first.rst |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,017 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,744 of 8,017 registers (96.6%) behind 241 gates | `make scan-shift`, `make clock-gating` |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.4% by the plan's definition | build/flow/logs/floorplan.log, run of record 09 |
 | Spine density | at most 65% after scan, tree and repair | 70.8% after placement (miss) | runs/09_route_full.rst |
-| Layers | signals met1 to met4, met5 power | set in every stage; global route 5,983 overflowing cells | runs/09_route_full.rst |
-| Static IR drop | 2% per rail, 4 mW per SRAM | the flow's own analysis read 0.02% on VDD at ss, fed over every met5 strap; sign-off's check with both strap ends fed open | build/flow/logs/droute.log |
+| Layers | signals met1 to met4, met5 power | no net above met4; 18,588 router markers, 15,948 shorts, 15,361 DRC markers (miss) | runs/10_signoff_first.rst |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.23% (4.17 mV) on the workload, 75.8 mW, met5 straps fed at both ends | runs/10_signoff_first.rst |
 | Cells | about 37,000 (estimate) | 48,091 at three lanes, 55,137 at four; estimate corrected | runs/03_three_lanes.rst |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | `signoff run --only bench` |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL | `signoff run --only bench`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one survivor that changes no output | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 100% of 1,179 lines and 764 branches, two written exclusions | `signoff run --only coverage` |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | goal in runs/10_signoff_first.rst |
+| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/10_signoff_first.rst |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/10_signoff_first.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one survivor that changes no output | runs/10_signoff_first.rst |
+| Coverage | 90% of lines and branches | 100% of 1,179 lines and 764 branches, two written exclusions | runs/10_signoff_first.rst |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -81,15 +84,17 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: the first pass's detailed routing left 127,154 markers after its
-  first round and 111,595 after its second (record 09); the global overflow
-  must go before detailed routing can finish clean. Its extraction, GDS and
-  the whole `signoff run` are recorded in record 10 where they have run.
-- Antennas are reported, not yet repaired, in the first pass.
-- The clock tree misses insertion and skew on the global route's parasitics:
-  its top-level nets are long, and its balancing uses placement estimates.
-- Spine density 70.8% after placement against the plan's 65%, and 5,983
-  overflowing cells in the global route after the clock tree.
+- Congestion: the global route overflows in 5,983 routing cells after the
+  clock tree (81 before it), and detailed routing leaves shorts and spacing
+  faults, so routing, DRC, LVS and antennas fail. The spine stands at 70.8%
+  after placement against the plan's 65%.
+- The clock tree misses insertion and skew on routed parasitics: its
+  top-level nets are long, and its balancing uses placement estimates.
+- Setup at ss (-3.378 ns) and hold on the axi_clk to clk paths; slew limits.
+- clu_ready keeps 0.890 ns beyond its budget, 0.310 ns short of the revision's.
+- The whole `signoff run` in one piece, with `--record` into runs/signoff.csv.
+- `make bench` takes about 30 minutes to build the testbench (sign-off builds
+  it in about 90 s with its own settings).
 - The locked limits give `cells = 74000`, twice the requirements' estimate of
   37,000 (signoff/pending).
 - The east-bus revision (ECO) has not started.
