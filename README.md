@@ -92,7 +92,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
   top-level nets are long, and its balancing uses placement estimates.
 - Setup at ss (-3.378 ns) and hold on the axi_clk to clk paths; slew limits.
 - clu_ready keeps 0.890 ns beyond its budget, 0.310 ns short of the revision's.
-- The whole `signoff run` in one piece, with `--record` into runs/signoff.csv.
+- The whole `signoff run` in one piece, with `--record` into runs/signoff.csv,
+  and `make handoff` (the hand-off views), which has not run yet.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 - The locked limits give `cells = 74000`, twice the requirements' estimate of
