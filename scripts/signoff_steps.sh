@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=build/flow
+SIGNOFF_CORES=${SIGNOFF_CORES:-8}
 passed=0
 failed=0
 failures=()
@@ -28,7 +29,7 @@ step() {
 # Sign-off ends OPEN while every miss stands in signoff/pending, and only
 # PASS is signed off, so the verdict line is reported as it stands.
 signoff_run() {
-    signoff run signoff/tcc.toml "$@" > build/signoff_run.log 2>&1
+    signoff run signoff/tcc.toml --record -j "$SIGNOFF_CORES" "$@" > build/signoff_run.log 2>&1
     local status=$?
     grep -E '^SIGNOFF ' build/signoff_run.log | tail -n 1
     return $status
@@ -38,7 +39,8 @@ mkdir -p build
 
 # Build from the RTL to GDS and the hand-off views
 step build      make --no-print-directory synth floorplan place FLOW_DIR=$flow
-step route      make --no-print-directory handoff FLOW_DIR=$flow
+step route      make --no-print-directory gds FLOW_DIR=$flow
+step handoff    make --no-print-directory handoff FLOW_DIR=$flow
 
 # The sign-off command, every mode and corner
 step signoff    signoff_run
