@@ -752,13 +752,15 @@ track loop's part of the spine.
 
 The main margins are derived below.
 
-* Each macro stands at least 20 um off its die edge. The strip carries the
-  macro's write data and mask along its length, 36 nets for a track store. At
-  the met3 pitch of 0.68 um these fill 24.5 um of met3 alone, and the strip
-  has met1 to met4 free, because it holds no rows and no cells. The macro's top
-  edge is then moved onto the grid where its pins meet the routing tracks
-  (0.8 um above a multiple of 6.9 um). The offsets come out at 25.46 um for
-  the north row, 25.86 um for track store 2 and 23.54 um for the lanes.
+* Each macro stands at least 10 um off its die edge. The strip carries the
+  macro's write data and mask along its length, 36 nets for a track store. It
+  holds no rows and no cells, so met1 and met3 are free along it, and 10 um
+  give 29 met1 and 14 met3 tracks. The macro's top edge is then moved onto the
+  grid where its pins meet the routing tracks (0.8 um above a multiple of
+  6.9 um). The offsets come out at 11.66 um for the north row, 12.06 um for
+  track store 2 and 16.64 um for the lanes. With the first offset of 20 um the
+  spine was 211 um high where it is lowest, and the global route overflowed
+  after the clock tree (record 11).
 * The edge strips hold no cells. With 35 um strips open to placement, the
   placer put much of the track loop into the north strip and much of the lane
   logic into the south one, and global routing then crossed the SRAMs with
@@ -785,17 +787,17 @@ blocked. Five or six lanes cannot fit two rows in this outline (design review
 R7), so N is 3 or 4.
 
 The spine between the rows is given below, from the bottom edges of the north
-macros (681.36 um for the track stores, 700.40 um for the error table) and the
-top edges of the south macros (442.40 um for track store 2, 470.00 um for the
+macros (695.16 um for the track stores, 714.20 um for the error table) and the
+top edges of the south macros (428.60 um for track store 2, 463.10 um for the
 lanes).
 
 =======================  ===================================  ===========
 x (um)                   Between                              Height (um)
 =======================  ===================================  ===========
-39.10 to 713.46          track store 0 and track store 2      238.96
-761.30 to 1,426.92       track store 1 and lanes 0 and 1      211.36
-1,457.28 to 1,937.06     error table and lanes 1 and 2        230.40
-1,937.06 to 2,205.60     north edge and lane 2                653.36
+39.10 to 713.46          track store 0 and track store 2      266.56
+761.30 to 1,426.92       track store 1 and lanes 0 and 1      232.06
+1,457.28 to 1,937.06     error table and lanes 1 and 2        251.10
+1,937.06 to 2,205.60     north edge and lane 2                660.26
 =======================  ===================================  ===========
 
 The west and east ends, and the channels, are open over the spine's full
@@ -833,6 +835,39 @@ channel beside the macro, since a 12 ns cycle leaves room for that wire.
 Placed density in the spine must stay at or below 65% after scan, the clock tree
 and repair (design review R9). If it does not, the arrangement changes and the
 utilization stays.
+
+15.6  Clock tree
+----------------
+
+Both trees are built by the project's clock tree stage, with the SRAM clock
+pins on the register tree. Every register hangs on a leaf buffer that drives
+one cluster of at most 48 registers within 250 um of half perimeter. Each
+leaf buffer hangs on a clock gate or, for the registers that no gate holds,
+on a head buffer. A gate whose registers form more than one cluster is
+cloned, one copy beside each cluster, with the same enable and test enable.
+Each SRAM clock pin has a head buffer of its own, 8 um outside the macro. The
+tree builder then builds one balanced tree for each clock over its gates and
+head buffers only, so every register sees the same depth below it. The
+levels are given below.
+
+===========  ======================================  ==========================================
+Level        Cells                                   Drives
+===========  ======================================  ==========================================
+Port         ``sky130_fd_sc_hd__clkbuf_16``          the tree's first level, beside the clock pin
+Tree         ``clkbuf_16``, from the tree builder    gates and head buffers, in clusters of 10 within 200 um
+Gate, head   ``sdlclkp_4``, or ``clkbuf_4``          one leaf buffer, or one SRAM clock pin
+Leaf         ``clkbuf_16``, or ``clkbuf_8`` for 16   one cluster of registers
+             registers or fewer
+===========  ======================================  ==========================================
+
+Gates that drove clusters of up to 32 registers directly left 6,470 of 8,610
+clock pins over the 150 ps slew limit at typical (record 12), so the leaf
+buffer carries the load. The ``axi_clk`` tree is shallow, so buffers at its root bring its
+registers to the ``clk`` registers' latency. Each early ``clk`` group then
+takes one buffer a round, for three rounds, towards the 90th percentile of the
+groups' mean arrivals at ss. The clock nets may use every signal layer,
+because held to met3 and met4 they were led around a congested spine through
+the edge strips.
 
 16  Power grid
 ==============

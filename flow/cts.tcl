@@ -20,12 +20,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
 # of the registers. Their clock pins leave the net here and are hung on the
-# register tree once it is built.
+# register tree below.
 set sram_pins [sram_clock_pins]
 foreach iterm $sram_pins { $iterm disconnect }
 
 # ---------------------------------------------------------------------------
-# Clock gate split
+# Leaf clusters
 # ---------------------------------------------------------------------------
 
 # Half perimeter of the terminals' bounding box, in um
@@ -42,107 +42,189 @@ proc terminal_spread {iterms} {
                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
 
-# kmeans {{item x y} ...} count: {members centres}, seeded along x
-proc kmeans {points count} {
-    set points  [lsort -real -index 1 $points]
-    set total   [llength $points]
-    set centres {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend centres [lrange [lindex $points [expr {int(($i + 0.5) * $total / $count)}]] 1 2]
-    }
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set members [lrepeat $count {}]
+# bisect {{item x y} ...}: two halves, by two-means seeded at the quartiles of
+# the longer side
+proc bisect {points} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted  [lsort -real -index $index $points]
+    set total   [llength $sorted]
+    set centres [list [lrange [lindex $sorted [expr {$total / 4}]] 1 2] \
+                      [lrange [lindex $sorted [expr {3 * $total / 4}]] 1 2]]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set halves {{} {}}
         foreach point $points {
             lassign $point - x y
-            set best 0
-            set best_distance Inf
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centres $i] cx cy
-                set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
-                if {$distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-            }
-            lset members $best [linsert [lindex $members $best] end $point]
+            set distances [lmap centre $centres {
+                lassign $centre cx cy
+                expr {($x - $cx) ** 2 + ($y - $cy) ** 2}
+            }]
+            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset halves $side [linsert [lindex $halves $side] end $point]
         }
-        set centres [lmap group $members {
-            if {![llength $group]} { list 0 0 } else {
-                list [mean [lmap point $group {lindex $point 1}]] [mean [lmap point $group {lindex $point 2}]]
-            }
-        }]
+        if {![llength [lindex $halves 0]] || ![llength [lindex $halves 1]]} break
+        set centres [lmap half $halves { centre $half }]
     }
-    return [list $members $centres]
+    return $halves
 }
 
-# A gate with a few hundred registers gets a subtree two levels deeper than
-# the rest, and one whose registers spread over a macro gets long subtree
-# wires, and every other branch would then be padded to its latency. Such a
-# gate is cloned, and each copy, placed at the centre of its cluster, takes
-# one cluster of at most about 70 registers and 400 um of half perimeter.
-set split_size   70
-set split_span   400.0
-set split_least  8
-set clones 0
-foreach gate [$block getInsts] {
-    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
+# clusters {{item x y} ...} size span: groups of at most size points within
+# span um of half perimeter, by repeated bisection
+proc clusters {points size span} {
+    set iterms [lmap point $points { lindex $point 0 }]
+    if {[llength $points] < 2 || ([llength $points] <= $size && [terminal_spread $iterms] <= $span)} {
+        return [list $points]
+    }
+    set parts {}
+    foreach half [bisect $points] {
+        if {[llength $half]} { lappend parts {*}[clusters $half $size $span] }
+    }
+    return [expr {[llength $parts] < 2 ? [list $points] : $parts}]
+}
+
+# Mean place of points, in dbu
+proc centre {points} {
+    list [expr {int([mean [lmap point $points { lindex $point 1 }]])}] \
+         [expr {int([mean [lmap point $points { lindex $point 2 }]])}]
+}
+
+# Input terminals of a net as points
+proc load_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] - x y
-            lappend sinks [list $iterm $x $y]
+            lappend points [list $iterm $x $y]
         }
     }
-    set span  [terminal_spread [lmap sink $sinks {lindex $sink 0}]]
-    set count [expr {max(int(ceil(double([llength $sinks]) / $split_size)), int(ceil($span / $split_span)))}]
-    set count [expr {min($count, [llength $sinks] / $split_least)}]
-    if {$count < 2} continue
-
-    lassign [kmeans $sinks $count] members centres
-    for {set i 1} {$i < $count} {incr i} {
-        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$i"]
-        foreach term {CLK GATE SCE} {
-            [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_split$i"]
-        [$clone findITerm GCLK] connect $net
-        foreach point [lindex $members $i] {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lassign [lindex $centres $i] x y
-        $clone setLocation [expr {int($x)}] [expr {int($y)}]
-        $clone setPlacementStatus PLACED
-        incr clones
-    }
-    puts [format "split %s: %d registers over %.0f um, %d gates" [$gate getName] [llength $sinks] $span $count]
+    return $points
 }
-# The strongest gate drives its subtree's root buffer.
+
+# new_driver master name from_net points location: a cell at location, fed
+# from from_net, that takes over the terminals of points
+proc new_driver {master name from_net points location} {
+    set block  [ord::get_db_block]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    set input  [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]
+    set output [expr {[string match *dlclkp* $master] ? "GCLK" : "X"}]
+    [$inst findITerm $input] connect $from_net
+    [$inst findITerm $output] connect $net
+    foreach point $points {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The leaf buffer of a cluster, by its load
+proc leaf_master {points} {
+    expr {[llength $points] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}
+}
+
+# Every register hangs on a leaf buffer that drives one cluster of at most
+# 48 registers within 250 um, and every leaf buffer on a clock gate or, for
+# registers that no gate holds, on a head buffer. The tree is built over the
+# gates and heads only, so that each register sees one gate or head and one
+# leaf buffer below a balanced tree. A gate whose registers are many or
+# spread out is cloned, one copy beside each cluster. Gates that drove 32
+# registers themselves left 6,470 clock pins over the 150 ps slew limit at
+# typical, and gates with subtrees of their own took 1,100 tree buffers in
+# the first routed pass.
+set leaf_size 48
+set leaf_span 250.0
+set head_master sky130_fd_sc_hd__clkbuf_4
+set clones 0
+set leaves 0
+foreach gate [$block getInsts] {
+    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+    set gated  [[$gate findITerm GCLK] getNet]
+    set groups [clusters [load_points $gated] $leaf_size $leaf_span]
+    set driver $gate
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        set group [lindex $groups $i]
+        if {$i > 0} {
+            set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$i"]
+            foreach term {CLK GATE SCE} {
+                [$driver findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_split$i"]
+            $net setSigType CLOCK
+            [$driver findITerm GCLK] connect $net
+            $driver setPlacementStatus PLACED
+            incr clones
+        }
+        $driver setLocation {*}[centre $group]
+        new_driver [leaf_master $group] "clock_leaf_$leaves" [[$driver findITerm GCLK] getNet] $group [centre $group]
+        incr leaves
+    }
+}
+set heads 0
+foreach port {clk axi_clk} {
+    set root [[$block findBTerm $port] getNet]
+    set registers [lmap point [load_points $root] {
+        set master [[[lindex $point 0] getInst] getMaster]
+        if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+        set point
+    }]
+    if {![llength $registers]} continue
+    foreach group [clusters $registers $leaf_size $leaf_span] {
+        set head [new_driver $head_master "clock_head_$heads" $root {} [centre $group]]
+        new_driver [leaf_master $group] "clock_leaf_$leaves" [[$head findITerm X] getNet] $group [centre $group]
+        incr heads
+        incr leaves
+    }
+}
+puts "clock gates added by splitting: $clones"
+puts "leaf buffers: $leaves, head buffers for registers on no gate: $heads"
+
+# Each SRAM clock pin gets a head buffer of its own just outside the macro,
+# on the clk tree like the gates.
+set root [[$block findBTerm clk] getNet]
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set box  [[$iterm getInst] getBBox]
+    set step [expr {8 * $dbu}]
+    if {abs($pin_x - [$box xMin]) < $dbu} {
+        set pin_x [expr {$pin_x - $step}]
+    } elseif {abs($pin_x - [$box xMax]) < 2 * $dbu} {
+        set pin_x [expr {$pin_x + $step}]
+    } elseif {abs($pin_y - [$box yMin]) < $dbu} {
+        set pin_y [expr {$pin_y - $step}]
+    } else {
+        set pin_y [expr {$pin_y + $step}]
+    }
+    lassign [$iterm getAvgXY] - x y
+    new_driver sky130_fd_sc_hd__clkbuf_4 "clock_head_$heads" $root [list [list $iterm $x $y]] [list $pin_x $pin_y]
+    incr heads
+}
+puts "SRAM clock head buffers: [llength $sram_pins]"
+
+# The strongest gate drives the leaf buffer's wire.
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate [$block getInsts] {
     if {[string match *sdlclkp_* [[$gate getMaster] getName]]} { $gate swapMaster $strong }
 }
 global_connect
 detailed_placement
-puts "clock gates added by splitting: $clones"
 
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 
-# The builder's own latency balancing padded the shallow gated branches up to
-# 1.5 ns past the deep ones at ss, so its insertion delays are off and the
-# branches are balanced below instead. Dummy loads added 950 cells and
-# 10,000 um2 and changed no latency. Double-spaced clock wires cost tracks
-# that the spine lacks, and the global router, failing to fit them, dropped
-# them one net at a time in rounds of 50 iterations. Clusters of up to 30
-# sinks within 150 um took the tree from one leaf buffer for every three
-# gates to one for about seven.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 150 -repair_clock_nets \
-    -no_insertion_delay -dont_use_dummy_load -apply_ndr none
+# The tree is built over the gates and head buffers of each clock only, and
+# its own latency balancing is left off, since every register has the same
+# depth below them. Dummy loads added 950 cells and 10,000 um2 and changed no
+# latency. Double-spaced clock wires cost tracks that the spine lacks, and
+# the global router, failing to fit them, dropped them one net at a time.
+clock_tree_synthesis -clk_nets {clk axi_clk} -sink_clustering_enable -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 200 -repair_clock_nets -no_insertion_delay \
+    -dont_use_dummy_load -apply_ndr none
 
 # ---------------------------------------------------------------------------
 # Port buffers
@@ -182,88 +264,6 @@ foreach port {clk axi_clk} {
 }
 
 # ---------------------------------------------------------------------------
-# Gated subtree roots
-# ---------------------------------------------------------------------------
-
-# A subtree's root buffer also stands at the centre of its registers, and a
-# gate placed far from them drove the wire in up to 0.9 ns. Such a root buffer
-# is moved beside its gate, so that the buffer drives the long wire.
-set moved 0
-foreach gate [$block getInsts] {
-    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-    set output [$gate findITerm GCLK]
-    set loads [lmap iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} { set iterm } else continue
-    }]
-    if {[llength $loads] != 1} continue
-    set root [[lindex $loads 0] getInst]
-    if {[[$root getMaster] isSequential]} continue
-    lassign [$output getAvgXY] - gate_x gate_y
-    lassign [[lindex $loads 0] getAvgXY] - root_x root_y
-    if {abs($gate_x - $root_x) + abs($gate_y - $root_y) > 50 * $dbu} {
-        $root setLocation {*}[$gate getLocation]
-        incr moved
-    }
-}
-puts "subtree roots moved beside their gates: $moved"
-
-# ---------------------------------------------------------------------------
-# SRAM clocks
-# ---------------------------------------------------------------------------
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Leaf nets of the ungated clk tree, by their driver's place
-set leaves {}
-dict for {key group} [clock_groups [clock_arrivals] $slow] {
-    if {[dict get $group clock] ne "clk"} continue
-    set net [[lindex [dict get $group pad] 0] getNet]
-    lassign [[$net getFirstOutput] getAvgXY] - x y
-    dict set leaves [$net getName] [list $net $x $y]
-}
-
-# Each SRAM clock pin gets a buffer of its own, just outside the macro, fed
-# from the nearest leaf net. The balancing below pads it to the registers.
-set sram_buffers {}
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set box [[$iterm getInst] getBBox]
-    set nearest ""
-    set nearest_distance Inf
-    dict for {name leaf} $leaves {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-    }
-    set step [expr {8 * $dbu}]
-    if {abs($pin_x - [$box xMin]) < $dbu} {
-        set pin_x [expr {$pin_x - $step}]
-    } elseif {abs($pin_x - [$box xMax]) < 2 * $dbu} {
-        set pin_x [expr {$pin_x + $step}]
-    } elseif {abs($pin_y - [$box yMin]) < $dbu} {
-        set pin_y [expr {$pin_y - $step}]
-    } else {
-        set pin_y [expr {$pin_y + $step}]
-    }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    connect_pin [get_nets [$nearest getName]] $pin
-    lappend sram_buffers [list $pin [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-}
-
-# The estimate must see the new loads before a buffer goes in.
-estimate_parasitics -placement
-foreach entry $sram_buffers {
-    lassign $entry pin x y
-    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] \
-        -buffer_name sram_clock_buffer -net_name sram_clock
-}
-puts "SRAM clock buffers: [llength $sram_buffers]"
-
-# ---------------------------------------------------------------------------
 # Branch balancing
 # ---------------------------------------------------------------------------
 
@@ -291,88 +291,86 @@ proc pad_clock {iterms count} {
     }
 }
 
-# Every gate branch, ungated leaf group and SRAM pin of both clocks is padded
-# to the latest group's mean arrival at ss. axi_clk's tree is shallow, so most
-# of its delay goes in once, at its root. The delay that all groups on one
-# compact leaf net lack goes in once, in front of them all, and the rest group by
-# group, over a few rounds that learn each group's delay per buffer. Each
-# round starts from a legal placement, since legalizing moved a buffer by up to
-# 240 um. The target stays fixed, because each buffer loads its leaf net and would
-# otherwise pull the target along.
-# From the fourth round each group takes one buffer at most, because a
-# step learned from a few buffers overshot by up to 0.9 ns, and padding stops
-# once the group means lie within 0.4 ns, which leaves the spread inside
-# groups within the 0.6 ns budget.
-set spread_goal 0.4
-set tolerance  0.05e-9
-set first_step 0.30e-9
-set shared_step 0.35e-9
-set steps {}
-set last  {}
+# Placement estimates take clock wire at its Steiner length, but the global
+# router led some top-level clk nets around the busy spine and added up to
+# 1.2 ns to their branches, while axi_clk's short tree in the north channel
+# kept its estimate. The latency that one global route adds to each clock's
+# groups on average is therefore measured here, and axi_clk's root is padded
+# by the difference as well.
+set_propagated_clock [all_clocks]
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set routed [clock_groups [clock_arrivals] $slow]
+estimate_parasitics -placement
+set offsets {}
+dict for {key group} [clock_groups [clock_arrivals] $slow] {
+    dict lappend offsets [dict get $group clock] \
+        [expr {[mean [dict get $routed $key times]] - [mean [dict get $group times]]}]
+}
+set offsets [dict map {clock values} $offsets { mean $values }]
+dict for {clock offset} $offsets {
+    puts [format "global route adds %.3f ns to %s on average" [expr {$offset * 1e9}] $clock]
+}
+
+# The groups of both clocks are padded towards the 90th percentile of their
+# mean arrivals at ss, so that a few late branches do not set every other
+# branch's latency. axi_clk's tree is shallow, so its delay goes in at its
+# root, by a step that each round learns from the one before. Each early clk
+# group takes one buffer a round, because a step learned from a few buffers
+# overshot by up to 0.9 ns, for three rounds at most, each from a legal
+# placement, since legalizing moved a buffer by up to 240 um. More rounds
+# added 500 to 1,600 buffers and filled the spine.
+set tolerance  0.15e-9
+set axi_step   0.20e-9
 set total 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set groups [clock_groups [clock_arrivals] $slow]
     set means  [dict map {key group} $groups { mean [dict get $group times] }]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set latest_key [lindex [lsort -real -stride 2 -index 1 $means] end-1]
-    set spread [expr {($latest - [tcl::mathfunc::min {*}[dict values $means]]) * 1e9}]
+    set sorted [lsort -real [dict values $means]]
+    set spread [expr {([lindex $sorted end] - [lindex $sorted 0]) * 1e9}]
+    if {$round == 1} {
+        set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
     set padded 0
 
-    if {$round == 1} {
-        set axi_latest [tcl::mathfunc::max {*}[dict values [dict filter $means script {key value} {
-            expr {[dict get $groups $key clock] eq "axi_clk"}
-        }]]]
-        set root_net   [[$port_buffer(axi_clk) findITerm X] getNet]
-        set root_loads [lmap iterm [$root_net getITerms] {
+    # axi_clk at its root, by a step learned from the round before
+    set axi_mean [mean [dict values [dict filter $means script {key value} {
+        expr {[dict get $groups $key clock] eq "axi_clk"}
+    }]]]
+    if {[info exists axi_before] && $axi_count} {
+        set gain [expr {($axi_mean - $axi_before) / $axi_count}]
+        if {$gain > 0.05e-9} { set axi_step $gain }
+    }
+    set lag [expr {$target - $axi_mean + [dict get $offsets clk] - [dict get $offsets axi_clk]}]
+    set axi_count [expr {$lag > $tolerance ? max(1, int($lag / $axi_step)) : 0}]
+    set axi_before $axi_mean
+    if {$axi_count} {
+        set root_net [[$port_buffer(axi_clk) findITerm X] getNet]
+        pad_clock [lmap iterm [$root_net getITerms] {
             if {[$iterm isInputSignal]} { set iterm } else continue
-        }]
-        set padded [expr {int(($latest - $axi_latest) / $first_step)}]
-        pad_clock $root_loads $padded
-    } elseif {$round == 2} {
-        set target $latest
-        set leaves {}
+        }] $axi_count
+        incr padded $axi_count
+    }
+
+    # clk, group by group
+    if {$round > 1} {
         dict for {key group} $groups {
-            dict lappend leaves [[[lindex [dict get $group pad] 0] getNet] getName] $key
-        }
-        dict for {leaf keys} $leaves {
-            set common [tcl::mathfunc::min {*}[lmap key $keys { expr {$target - [dict get $means $key]} }]]
-            set count  [expr {int($common / $shared_step)}]
-            set terms  [concat {*}[lmap key $keys { dict get $groups $key pad }]]
-            if {$count == 0 || [llength $keys] == 1 || [terminal_spread $terms] > 150} continue
-            pad_clock $terms $count
-            incr padded $count
-        }
-    } else {
-        dict for {key group} $groups {
-            set mean [dict get $means $key]
-            set step $first_step
-            if {[dict exists $steps $key]} { set step [dict get $steps $key] }
-            if {[dict exists $last $key]} {
-                lassign [dict get $last $key] before count
-                set gain [expr {($mean - $before) / $count}]
-                if {$gain > 0.05e-9} {
-                    set step $gain
-                    dict set steps $key $step
-                }
-            }
-            set deficit [expr {$target - $mean}]
-            if {$deficit < $tolerance} continue
-            set count [expr {int($deficit / $step)}]
-            if {$count == 0 && $deficit > 0.6 * $step} { set count 1 }
-            if {$count == 0} continue
-            if {$round > 3} { set count 1 }
-            pad_clock [dict get $group pad] $count
-            dict set last $key [list $mean $count]
-            incr padded $count
+            if {[dict get $group clock] ne "clk"} continue
+            if {$target - [dict get $means $key] < $tolerance} continue
+            pad_clock [dict get $group pad] 1
+            incr padded
         }
     }
     incr total $padded
-    puts [format "round %d: %d groups, latest %.3f ns (%s), group spread %.3f ns, %d buffers added" \
-              $round [dict size $groups] [expr {$latest * 1e9}] $latest_key $spread $padded]
-    if {$round > 2 && !$padded} break
-    if {$round > 3 && $spread < $spread_goal} break
+    puts [format "round %d: %d groups, target %.3f ns, latest %.3f ns, group spread %.3f ns, %d buffers added" \
+              $round [dict size $groups] [expr {$target * 1e9}] [expr {[lindex $sorted end] * 1e9}] $spread $padded]
+    if {$round > 1 && !$padded} break
 }
 puts "clock pad buffers: $total"
 

@@ -2,7 +2,7 @@
 # cts_clock.tcl    clock sink groups, arrivals and tree report
 # ---------------------------------------------------------------------------
 
-# The clock gate that a clock pin hangs under, as {gate NAME}, or {net NAME}
+# The clock gate or head buffer that a clock pin hangs under, as {gate NAME}, or {net NAME}
 # for a pin on the ungated tree, where NAME is the pin's own net.
 proc clock_group_of {iterm} {
     set net   [$iterm getNet]
@@ -11,7 +11,7 @@ proc clock_group_of {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return [list net $start] }
         set inst [$driver getInst]
-        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]] || [string match clock_head_* [$inst getName]]} {
             return [list gate [$inst getName]]
         }
         set input [$inst findITerm A]
@@ -64,7 +64,11 @@ proc clock_groups {arrivals corner} {
             lassign [clock_group_of $iterm] kind name
             set key "$kind $name"
             if {![dict exists $groups $key]} {
-                set pad [expr {$kind eq "gate" ? [list [[$block findInst $name] findITerm CLK]] : {}}]
+                set pad {}
+                if {$kind eq "gate"} {
+                    set head [$block findInst $name]
+                    set pad [list [$head findITerm [expr {[[$head getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]]]
+                }
                 dict set groups $key [dict create clock $clock times {} pad $pad]
             }
             dict with groups $key {

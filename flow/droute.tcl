@@ -31,18 +31,16 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# With 5,983 cells of global overflow left, the first round ended with
-# 127,154 markers and each round takes about 12 minutes, so the first pass
-# stops after four rounds, and the routed database shows the congestion that
-# closure must remove. The layers, met1 to met4, come from set_routing_layers
-# in flow/open.tcl.
-set route_args [list -droute_end_iter 4 \
+# The router stops after 12 rounds, so that a route that does not converge
+# still leaves a database to read. The layers, met1 to met4, come from
+# set_routing_layers in flow/open.tcl.
+set route_args [list -droute_end_iter 12 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Each antenna repair needs another detailed route, which the first pass
-# leaves out, so antennas are only reported.
-set antenna_rounds 0
+# The SRAM views carry antenna gate area on their inputs, so nets into them
+# are repaired too. Each repair needs another detailed route.
+set antenna_rounds 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_args

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/open.tcl
-open_stage $flow_dir/5_2_route.odb
+open_stage $flow_dir/5_3_repair.odb
 
 # Plain filler only: decap cells went in before detailed routing, and put in
 # now they could break the spacing to routed wires.
@@ -12,4 +12,4 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
 global_connect
 check_placement -verbose
 
-finish_stage 5_3_fill
+finish_stage 5_4_fill

@@ -5,7 +5,7 @@
 source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
-open_stage $flow_dir/5_3_fill.odb
+open_stage $flow_dir/5_4_fill.odb
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

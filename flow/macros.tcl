@@ -42,8 +42,11 @@ set lanes        [sram_instances sky130_sram_1kbyte_1rw1r_8x1024_8 3]
 # the three lanes. North macros are mirrored about the x axis so that the
 # read port (port 1) faces the spine, except the error table, which reads
 # and writes on port 0. The north row ends short, which leaves its east end
-# free for the register port and its pins.
-set edge_clearance 20.0
+# free for the register port and its pins. Each macro stands at least 10 um
+# off its die edge, a strip that holds the far side's write bus and
+# tie-offs. At 20 um the spine was 211 um high and the global route
+# overflowed after the clock tree; 10 um gives it 232 um.
+set edge_clearance 10.0
 set channel        30.0
 set least_channel  20.0
 set halo           5.0

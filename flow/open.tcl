@@ -10,9 +10,12 @@ set srams     {sky130_sram_2kbyte_1rw1r_32x512_8
                sky130_sram_1kbyte_1rw1r_32x256_8
                sky130_sram_1kbyte_1rw1r_8x1024_8}
 
-# Signals route on met1 to met4, since met5 carries the supply straps.
+# Signals route on met1 to met4, since met5 carries the supply straps. Clock
+# nets may use every signal layer: held to met3 and met4, the global router
+# led top-level clock nets through the edge strips around the busy spine, at
+# up to three times their length.
 set signal_layers met1-met4
-set clock_layers  met3-met4
+set clock_layers  met1-met4
 
 # The constraints relax the scan enable's setup in the flow's stages only.
 set ::flow_stage 1

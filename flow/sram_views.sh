@@ -12,10 +12,9 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 \
              sky130_sram_1kbyte_1rw1r_32x256_8 \
              sky130_sram_1kbyte_1rw1r_8x1024_8; do
 
-    # Liberty without the 0.04 ns limit on the address and mask pins, which
-    # no kit cell meets. Those pins then take the library's default maximum
-    # transition (0.5 ns), as its data and control inputs already do.
-    sed '/max_transition *: *0\.04 *;/d' \
+    # Liberty with the library's default 0.5 ns in place of the 0.04 ns
+    # limit on the address and mask pins, which no kit cell meets
+    sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' \
         "$kit/lib/${macro}_TT_1p8V_25C.lib" > "$out/${macro}_TT_1p8V_25C.lib"
 
     # LEF with antenna gate area on every input pin, so that antenna repair

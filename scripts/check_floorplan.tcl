@@ -52,7 +52,7 @@ proc um {value} {
 set utilization_target    0.46
 set utilization_tolerance 0.01
 set halo                  5.0
-set edge_clearance        20.0
+set edge_clearance        10.0
 set least_channel         20.0
 set top_edge_pitch        6.9
 set top_edge_offset       0.8
