@@ -14,6 +14,7 @@ include tb/unit/tcc_coder_lane.mk
 include scripts/checks.mk
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Unit testbenches

@@ -188,7 +188,8 @@ below. The specification now settles each of them.
 W1 was found by working the reset sequence of the RTL through edge by edge. It
 is fixed in the RTL and covered by a case of the ``test=reset_core`` run.
 W2 was found by global routing of the three-lane placement and changed the
-floorplan.
+floorplan. W3 was found by global routing after the clock tree and changed the
+floorplan, the slew limit of the cells and the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +229,21 @@ floorplan.
        the spine to the die edge. The spine grows to 211 to 239 um, and the
        same netlist routed globally with 81 overflowing cells.
      - Run records 08 and 09
+   * - W3
+     - After the clock tree and its repair the spine stood above 70%, and the
+       global route overflowed in 5,983 cells (81 before the tree). A repair
+       that moved 1 to 2% of the placed wire doubled or tripled the overflow,
+       and the clock nets were routed around the spine through the edge
+       strips (5 mm for a 700 um net), so the extracted tree spread by 1.9 ns.
+     - serious
+     - The macros stand 10 um off the die edges, which raises the spine from
+       211 to 232 um where it is lowest. Cells keep Liberty's 1.5 ns slew
+       limit, and the SRAM address and mask pins 0.5 ns through the run-time
+       Liberty, which cut the placement's repair buffers from 4,124 to 1,090.
+       The tree is built over gates and head buffers, each with one leaf
+       buffer per cluster of registers. The spine then stood at 61.5% after
+       placement and the global route overflowed in 307 cells.
+     - Run record 12
 
 4  Status of the covering runs
 ==============================

@@ -760,7 +760,7 @@ The main margins are derived below.
   6.9 um). The offsets come out at 11.66 um for the north row, 12.06 um for
   track store 2 and 16.64 um for the lanes. With the first offset of 20 um the
   spine was 211 um high where it is lowest, and the global route overflowed
-  after the clock tree (record 11).
+  after the clock tree (records 09 and 12).
 * The edge strips hold no cells. With 35 um strips open to placement, the
   placer put much of the track loop into the north strip and much of the lane
   logic into the south one, and global routing then crossed the SRAMs with

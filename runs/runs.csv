@@ -12,3 +12,7 @@ routed-pass-placement,detailed placement,3,-0.134,-1.502,0.108,,,453555,09_route
 routed-pass-tree,clock tree and repair,3,-0.019,-0.019,0.050,,,497825,09_route_full.rst
 routed-pass-groute,global route (overflow),3,,,,5983,,497825,09_route_full.rst
 routed-pass-final,detailed route (5 rounds) and sign-off,3,-3.378,-710.9,-0.868,,18588,497825,10_signoff_first.rst
+signoff-whole,detailed route (5 rounds) and whole sign-off,3,-3.378,-710.9,-0.868,5983,18588,497825,11_signoff_whole.rst
+probe-leaf-gates,global route probe after tree and repair (overflow),3,,,,2895,,477404,12_spine_routability.rst
+probe-leaf-buffers,global route probe after tree and repair (overflow),3,-2.007,-31.270,0.050,6736,,481614,12_spine_routability.rst
+probe-strips-slew,global route probe after tree and repair,3,-0.192,-0.877,0.053,4,,441294,12_spine_routability.rst

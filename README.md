@@ -23,18 +23,23 @@ the placement coloured by unit is in runs/placement_routed_pass.png.
 
 ## Status
 
-The design is **not signed off**. The whole flow, from the RTL through
-placement, clock tree, global and detailed routing, fill and GDS, runs from
-`make signoff`, and the first routed pass has been built and judged by the
-sign-off command in both modes at every corner (records 09 and 10). That pass
-is dirty, as expected of a first pass: global routing overflows after the
-clock tree, detailed routing was stopped after five rounds with 18,588
-markers, and setup, hold, slew, DRC and LVS fail. The function, logic, power,
-IR and floorplan checks pass. Every miss stands in signoff/pending. Figures
-come from the runs that records 09 and 10 describe, built from the RTL of
-commit 518217b with the flow scripts of commit 95ca050 (the final stage's net
-renaming and the four-state check's fix followed it, record 10). Sign-off ran
-as eight `--only` groups side by side, not as one whole run (record 10).
+The design is **not signed off**. `make signoff` has run whole from a clean
+checkout of commit 164c97a (record 11): it rebuilt the block from the RTL to
+GDS and the hand-off views, ran `signoff run signoff/tcc.toml` in one piece in
+both modes at every corner, and ran the own checks. It ended
+`SIGNOFF OPEN tcc (not signed off): 22 passed; open: routing, antenna, drc,
+lvs, slack, clocks, electrical`, and the own clock tree check failed; every
+miss stands in signoff/pending. That build is the first routed pass of records
+09 and 10, built from the RTL of commit 518217b, and the figures in the table
+below come from it unless a row names another run.
+
+Since then the floorplan, the cells' slew limit and the clock tree have
+changed (commit e5b419a, record 12), because the first pass's spine was too
+full to route: its global route overflowed in 5,983 cells after the clock
+tree, and its clock nets were led around the spine through the edge strips.
+With the changes, a global route after the clock tree and its repair
+overflowed in 4 to 307 cells and the spine stood at 61.5% after placement. A
+second routed pass with these changes has not yet been judged by sign-off.
 
 ## Targets and results
 
@@ -84,21 +89,20 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Congestion: the global route overflows in 5,983 routing cells after the
-  clock tree (81 before it), and detailed routing leaves shorts and spacing
-  faults, so routing, DRC, LVS and antennas fail. The spine stands at 70.8%
-  after placement against the plan's 65%.
-- The clock tree misses insertion and skew on routed parasitics: its
-  top-level nets are long, and its balancing uses placement estimates.
-- Setup at ss (-3.378 ns) and hold on the axi_clk to clk paths; slew limits.
+- The first pass fails routing, antennas, DRC and LVS on congestion, setup at
+  ss (-3.378 ns), hold on the axi_clk to clk paths (-0.868 ns), slew, and the
+  clock tree's insertion and skew (records 10 and 11). The flow of record 12
+  removes the global overflow; its routed pass and its sign-off are the next
+  work.
+- On the global route of record 12 the lane's coding step misses setup at ss
+  by up to 1.7 ns before repair; the routed database gets its own repair stage.
 - clu_ready keeps 0.890 ns beyond its budget, 0.310 ns short of the revision's.
-- The whole `signoff run` in one piece, with `--record` into runs/signoff.csv,
-  and `make handoff` (the hand-off views), which has not run yet.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 - The locked limits give `cells = 74000`, twice the requirements' estimate of
   37,000 (signoff/pending).
-- The east-bus revision (ECO) has not started.
+- The east-bus revision (ECO) has a script in eco/ that has run on the first
+  pass only; it is not yet part of `make signoff`.
 
 ## Building
 
