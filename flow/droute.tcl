@@ -39,8 +39,11 @@ set route_args [list -droute_end_iter 12 \
 detailed_route {*}$route_args
 
 # The SRAM views carry antenna gate area on their inputs, so nets into them
-# are repaired too. Each repair needs another detailed route.
-set antenna_rounds 1
+# would be repaired too. A repair here inserted 4,619 diodes, whose
+# legalization moved routed cells, and the next detailed route started again
+# from 96,554 markers, so antennas are only reported until the repair moves
+# to the global route.
+set antenna_rounds 0
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_args

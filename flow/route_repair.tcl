@@ -85,10 +85,6 @@ global_route -end_incremental
 
 set route_args [list -droute_end_iter 8 -output_drc $flow_dir/reports/5_3_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route {*}$route_args
-}
 check_antennas -report_file $flow_dir/reports/5_3_repair_antennas.rpt
 if {![design_is_routed]} {
     error "route_repair: nets are left unrouted"

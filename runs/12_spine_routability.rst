@@ -84,3 +84,58 @@ that route read 3.23 to 3.65 ns for the ``clk`` registers and 3.06 to 3.56 ns
 for the SRAM pins; ``axi_clk`` was 0.8 ns early there, which the learned root
 step fixes in the pass below. A probe of the strips alone, with the 0.5 ns
 limit, stopped in its clock tree stage and was not repeated.
+
+Second routed pass
+------------------
+
+The flow of commit e5b419a ran from the synthesized netlist of record 09
+through detailed routing, at eight threads, in a build folder of its own.
+
+======================================  ===============  ===============
+Item                                    First pass       This pass
+======================================  ===============  ===============
+cells after placement, without taps     453,555 um2      417,191 um2
+spine density after placement           70.8%            61.5%
+spine density, 95th percentile bin                       83.1%
+setup WNS at ss after the tree repair   -0.019 ns        -0.121 ns
+cells after the tree and its repair     497,825 um2      441,592 um2
+clock spread at ss, placement estimate  0.311 ns         0.469 ns
+clock insertion at ss, same             3.741 ns         3.596 ns
+global route overflow                   5,983            307
+clock insertion at ss, global route     5.025 ns         4.068 ns
+clock spread at ss, global route        1.389 ns         0.816 ns
+setup WNS at ss, global route                            -1.723 ns (671 endpoints)
+hold WNS at ff, global route                             -0.172 ns (48 endpoints)
+detailed route, markers by round        127,154 to       67,712 to 477
+                                        64,117 (5)       (13)
+======================================  ===============  ===============
+
+The detailed router converged this time::
+
+    67712. 50319. 46942. 22454. 11151. 6346. 4167. 2890. 2117. 1699. 915. 626. 477.
+
+Its thirteen rounds took about 2 h 20 min. Antenna repair then found 839
+violations and, over its five rounds, inserted 4,619 diodes and 338 jumpers.
+Legalizing the diodes moved routed cells, and the next detailed route started
+again from 96,554 markers (61,072 and 53,192 after its next two rounds). The
+pass was stopped there, before the routed database was written, so the
+repair stage on the routed database, fill, GDS and sign-off did not run on
+it. The detailed route stage now reports antennas and repairs none, as in
+the first pass, so that the next pass reaches its routed database; antenna
+repair has to move to the global route, where the first pass found it too
+slow with the overflow of that time.
+
+On the global route the worst setup paths are the lane's coding step
+(``result1_context`` to ``low`` and ``range``, -1.723 ns at ss), a path of
+about 33 cells that reads 1.6 ns slower on the route's parasitics than on the
+placement estimate, with 0.38 ns of clock skew against it between two leaf
+clusters of one lane. The ``clk`` tree read 0.8 ns of spread there, against
+0.47 ns on placement estimates, so some clock nets still take detours at 307
+overflowing cells.
+
+Not run
+-------
+
+The second pass has no routed database, GDS or sign-off. The repair stage on
+the routed database (``flow/route_repair.tcl``) has not yet run. The strips
+alone, without the slew change, were not probed to the end.

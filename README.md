@@ -39,7 +39,10 @@ full to route: its global route overflowed in 5,983 cells after the clock
 tree, and its clock nets were led around the spine through the edge strips.
 With the changes, a global route after the clock tree and its repair
 overflowed in 4 to 307 cells and the spine stood at 61.5% after placement. A
-second routed pass with these changes has not yet been judged by sign-off.
+second pass with these changes routed down to 477 router markers in 13
+rounds (against 64,117 after five in the first pass), but its antenna repair
+inserted 4,619 diodes and restarted the route, and the pass was stopped
+before its routed database was written. It has no GDS and no sign-off.
 
 ## Targets and results
 
@@ -92,8 +95,11 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - The first pass fails routing, antennas, DRC and LVS on congestion, setup at
   ss (-3.378 ns), hold on the axi_clk to clk paths (-0.868 ns), slew, and the
   clock tree's insertion and skew (records 10 and 11). The flow of record 12
-  removes the global overflow; its routed pass and its sign-off are the next
-  work.
+  removes the global overflow and lets detailed routing converge; its routed
+  database, the repair stage on it, and its sign-off are the next work.
+- Antenna repair after detailed routing restarts the route (record 12), so
+  the route stage reports antennas only; the repair has to move to the
+  global route.
 - On the global route of record 12 the lane's coding step misses setup at ss
   by up to 1.7 ns before repair; the routed database gets its own repair stage.
 - clu_ready keeps 0.890 ns beyond its budget, 0.310 ns short of the revision's.
