@@ -108,3 +108,15 @@ load_ff    = 20
 figure = "cycles_per_lane_bin"
 value  = "bench_cycles_per_cluster * bench_lanes / bench_bins_per_cluster"
 max    = 1.0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 2,246.64 x 1,123.36 um, 2:1, 46% starting utilization
+# of the area outside the SRAM footprints (403,348 um2 of scan-inserted cells,
+# 1,654,148 um2 of SRAMs). The band only absorbs grid snapping.
+[[goal]]
+figure = "die_area_um2"
+min    = 2520000
+max    = 2524000
