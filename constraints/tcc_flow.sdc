@@ -34,11 +34,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The cells keep their Liberty limit of 1.5 ns. The run-time SRAM Liberty
-# holds the address and mask pins to 0.5 ns in place of the kit's 0.04 ns,
-# which no cell meets. A 0.5 ns limit on every pin took 4,124 buffers and
-# 3,438 resized cells in placement, and its wire pushed the spine into
-# overflow.
+# Cells keep their Liberty limit of 1.5 ns, as in the shift mode. The
+# run-time SRAM Liberty holds the address and mask pins to 0.5 ns in place of
+# the kit's 0.04 ns, which no cell meets.
 set_max_transition 1.5 [current_design]
 
 # ---------------------------------------------------------------------------

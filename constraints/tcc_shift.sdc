@@ -42,10 +42,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The run-time SRAM Liberty drops the 0.04 ns limit of the address and mask
-# pins, which no cell meets. OpenSTA gives macro inputs no default limit, so
-# this holds them, and every other pin, to the SRAM library's 0.5 ns default.
-set_max_transition 0.5 [current_design]
+# Cells keep their Liberty limit of 1.5 ns, as in the functional mode. The
+# run-time SRAM Liberty holds the address and mask pins to 0.5 ns in place of
+# the kit's 0.04 ns, which no cell meets.
+set_max_transition 1.5 [current_design]
 
 # ---------------------------------------------------------------------------
 # Port budgets

@@ -11,7 +11,7 @@ shown with a failing case, and the plan was then fixed or, where the cause is
 real, given a stated condition. The fixes are carried by the
 aardwolf-tcc Specification and the aardwolf-tcc Interface Specification. The
 cover column names the top-level bench run (``test=NAME``), the unit bench or the
-implementation run that must show each fix. Section 4 says which of them have
+implementation run that must show each fix. Section 5 says which of them have
 run.
 
 .. list-table::
@@ -245,7 +245,99 @@ floorplan, the slew limit of the cells and the clock tree.
        placement and the global route overflowed in 307 cells.
      - Run record 12
 
-4  Status of the covering runs
+4  Review of the first full pass
+================================
+
+A review of the first routed pass, its sign-off and the second pass worked
+their figures through and found the faults below. C2 and C3 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The run-time SRAM LEF gave every input pin an antenna gate area of
+       0.06 um² with no source. The kit's SPICE netlist of the macro gives
+       ten times as much on the signal pins. On the global route of the
+       second pass, 24 of 771 pin violations (24 of 565 nets) ended at SRAM
+       pins, so this figure was not where most diodes went.
+     - serious
+     - Fixed. A script derives each SRAM input pin's gate area from the kit's
+       SPICE netlist, as the sum of W x L over the gates that the pin reaches
+       through the hierarchy: 0.6 um² on every address, data, mask,
+       chip-select and write-enable pin (one flop input, W of 1 and 3 um at
+       L of 0.15 um) and 0.222 um² on the clock pins. The run-time LEF
+       carries these figures.
+     - the run-time views build (``make views``) and the antenna check of
+       the next routed pass
+   * - C2
+     - The lane's coding step (``result1_context`` to ``low`` and ``range``)
+       reads 1.6 ns slower on the global route's parasitics than on the
+       placement estimate, -1.723 ns at ss on the second pass, with 0.38 ns
+       of clock skew against it between two leaf clusters of one lane.
+     - serious
+     - in progress
+     - setup at ss in the sign-off of the next routed pass
+   * - C3
+     - The ``clk`` tree does not reach its registers and SRAM clock pins
+       within the 3.5 ns insertion and 0.6 ns skew of the specification. The
+       first pass read 5.471 ns and 1.885 ns at ss on extracted parasitics,
+       and the global route of the second pass 4.068 ns of insertion and
+       0.816 ns of spread.
+     - serious
+     - in progress
+     - ``make clock-tree`` and sign-off's clocks check on the next routed
+       pass
+   * - C4
+     - The constraints of the two modes held different slew limits and
+       described the run-time SRAM Liberty in two ways. The shift mode held
+       every pin to 0.5 ns and said that the run-time Liberty drops the
+       address and mask limit. The functional mode held cells to 1.5 ns and
+       said that the run-time Liberty holds those pins to 0.5 ns. Placement
+       repair found 3,460 slew faults against 0.5 ns on every pin and 899
+       against 1.5 ns (run record Spine routability and the clock tree), so
+       pins that the flow repairs to the functional limit stay over the
+       shift mode's, and the electrical check fails in that mode alone.
+     - serious
+     - Both modes hold cells to the standard-cell Liberty's own 1.5 ns, so
+       the shift constraints changed from 0.5 ns. The run-time Liberty holds
+       the SRAM address and mask pins to 0.5 ns in place of the kit's
+       0.04 ns. The specification gives the reason once, in its section on
+       memories, and the constraints carry a short note.
+     - sign-off's electrical check in both modes on the next routed pass
+   * - C5
+     - The pending list gave the locked ``cells = 74000`` as a miss, twice
+       the requirements' estimate of 37,000. It is the specification's
+       ceiling on synthesized cells, and the count lies well inside it.
+     - minor
+     - The row is dropped. The specification gives the ceiling, set at
+       twice the planned estimate because synthesis settings alone move the
+       count by about half, and the estimate as corrected by trial synthesis
+       to about 48,000 cells at N = 3.
+     - trial synthesis in run record Three lanes (48,091 instances) and
+       sign-off's size check (48,163 synthesized cells) in the first
+       sign-off of the routed pass
+   * - C6
+     - The specification gave the rate as one cluster every 20/N cycles,
+       which reads as one every 6.7 cycles at N = 3. On the workload case
+       the binarization gives 46.75 bins per cluster and the block takes
+       13.05 cycles per cluster, so a concentrator sized from 20/N expects
+       about twice the rate that the block sustains.
+     - serious
+     - The specification gives the sustained rate on realistic traffic and
+       its bin count beside the 20/N figure: 13.05 cycles per cluster at
+       46.75 bins, 0.84 cycles per lane bin against the limit of 1.0, which
+       is 15.6 cycles per cluster at that bin count. The integration notes
+       give the same figures.
+     - ``test=workload`` and sign-off's goal ``cycles_per_lane_bin`` (0.837
+       in the first sign-off of the routed pass and in the whole sign-off)
+
+5  Status of the covering runs
 ==============================
 
 The unit testbenches under tb/unit exist for the bin serializer, the coder lane,
@@ -276,3 +368,8 @@ edge 2 with the other phase. Every run of the bench fails on an address transfer
 while the core's registers are in reset. Accesses in flight end with OKAY or
 SLVERR, and the first address after the release is taken within 8 cycles and
 served normally.
+
+C1 and C4 change the run-time views and the constraints of the next routed
+pass, which has not yet run, so their covering checks have not run either.
+C5 and C6 change only the documents, and their figures come from the runs
+named in the table.

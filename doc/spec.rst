@@ -381,14 +381,20 @@ t + 3      result written through port 0, latched at the end of t + 3
 
 A read therefore sees the write of a bin only four or more bins later. A read
 latched on the same edge as a write to its address is never used. The forward
-holds the results of the coding steps of the last three cycles, and its address
-compares are registered one cycle ahead, so the coding step sees one registered
-4:1 select of the data register and the results of steps t - 1, t - 2 and t - 3.
-The most recent matching result wins. Each bin thus sees its context as updated
-by every earlier bin of its lane, at any distance (design review R2).
+covers the results of the coding steps of the last three cycles. Its address
+compares run one cycle ahead, and on the same edge the most recent matching
+result, including the one that the coding step produces in that cycle, is
+registered as the forward context, with one bit that selects it. Each bin thus
+sees its context as updated by every earlier bin of its lane, at any distance
+(design review R2).
 
-The coding step closes in one 12.0 ns cycle beside the lane's macro. The select
-takes about 1.25 ns at ss.
+The coding step closes in one 12.0 ns cycle beside the lane's macro. It looks
+up the rLPS table for the data register and for the forward context in
+parallel and then selects between the two, so no select lies ahead of the
+lookup. The table also gives the renormalization shift of each rLPS, so no
+priority encoder lies in the loop either. Synthesized alone, one lane's
+longest step path took 6.31 ns at ss with ideal clocks and no wire, against
+7.97 ns with a 4:1 select ahead of the lookup (run record 13).
 
 9.3  Bin intake and output path
 -------------------------------
@@ -594,8 +600,22 @@ cluster at least 21 bins (25 in mode P and 31 in mode F), and about 47 on
 realistic traffic. The reference model's workload case has 2,814 clusters and
 131,563 bins, of which 40.7% are context-coded. A mean of 20 bins cannot occur,
 so the rate is judged per lane bin, as cycles per cluster times N over bins per
-cluster, which must be at most 1.0. At N = 3 and the workload case's 46.75 bins
-per cluster this allows 15.6 cycles per cluster (11.7 at N = 4).
+cluster, which must be at most 1.0. At the workload case's 46.75 bins per
+cluster this allows 15.6 cycles per cluster at N = 3 (11.7 at N = 4).
+
+On realistic traffic the block takes a cluster every 13.05 cycles at N = 3,
+not every 6.7 as the 20/N figure would read (design review C6). The rates at
+N = 3 are given below. The measured row is the workload run of the top-level testbench
+on the frozen RTL, as judged in the first sign-off of the routed pass and
+again in the whole sign-off from a clean checkout.
+
+===========================  ================  ==================  ===================
+Rate at N = 3                Bins per cluster  Cycles per cluster  Cycles per lane bin
+===========================  ================  ==================  ===================
+Requirements' figure, 20/N   20                6.7                 1.0
+Limit on the workload        46.75             15.6                1.0
+Measured on the workload     46.75             13.05               0.84
+===========================  ================  ==================  ===================
 
 A lane codes a context bin in one cycle and a pair of bypass bins in one cycle.
 With a share b of bins bypass-coded, in pairs, a bin takes ``1 - b/2`` cycles.
@@ -604,11 +624,8 @@ needs about 0.83 cycles per lane bin against 1.0. This headroom of about 17% is
 what round-robin dealing of clusters of unequal length needs (design review R3).
 On the workload case the reference model counts 97,069 coding steps for the
 131,563 bins, so a busy lane codes about 1.36 bins per cycle. The rate that the
-block reaches with its dealing, queues and markers is measured by the workload
-run of the top-level testbench. On the RTL at commit d4ee529 (N = 3) that run
-measured 13.05 cycles per cluster at 46.75 bins per cluster, which is 0.84
-cycles per lane bin against the limit of 1.0. The rate rests on the traffic
-conditions listed below.
+block reaches with its dealing, queues and markers is the measured row of the
+table above. It rests on the traffic conditions listed below.
 
 * At least a third of the bins are bypass-coded.
 * Bin counts do not repeat with the lane period. At N = 3, clusters repeating
@@ -667,9 +684,19 @@ Each macro sits behind a wrapper module, and the unused port 1 of the error
 table is tied inactive. The macros latch their inputs on the rising edge and
 drive read data after the falling edge, so about 5 ns of the cycle remain after
 the data appears at ss (an estimate). At most one 2:1 mux stands between read
-data and its register. The kit's view gives the address and mask pins a 0.04 ns
-transition limit that no kit cell meets. That limit is not applied, and the
-sign-off configuration lists these pins.
+data and its register.
+
+The kit's view gives the address and mask pins a 0.04 ns transition limit that
+no kit cell meets. The run-time Liberty holds them to 0.5 ns instead, the SRAM
+library's default, and the sign-off configuration lists these pins. Every other
+pin keeps the standard-cell Liberty's own 1.5 ns, which the constraints of both
+modes set, because a 0.5 ns limit on every pin took 4,124 repair buffers in
+placement against 1,090 (design review C4).
+The kit's LEF has no antenna figures. The run-time LEF gives each input pin the
+gate area that it reaches in the kit's SPICE netlist of the macro, 0.6 um² on
+every address, data, mask, chip-select and write-enable pin and 0.222 um² on
+the clock pins, so that antenna repair protects the macro pins (design review
+C1).
 
 15  Floorplan
 =============
@@ -947,7 +974,7 @@ Item                                 Budget
 ===================================  ======================================================================
 Register to register                 12.0 ns less 0.36 ns uncertainty and 5% OCV
 Between ``clk`` and ``axi_clk``      12.0 - 0.36 = 11.64 ns in both directions
-Lane coding step                     clock to output, 4:1 forward select (1.25 ns at ss), rLPS lookup, range and low update, renormalization and setup in one cycle
+Lane coding step                     clock to output, rLPS lookups, 2:1 forward select, range and low update, renormalization and setup in one cycle
 SRAM read data                       after the falling edge, about 5 ns left at ss (estimate), one 2:1 mux at most
 Cluster input path                   12.0 - 4.2 - 0.36 = 7.44 ns (6.24 ns at 5.4 ns)
 Coded output path                    12.0 - 5.0 - 0.36 = 6.64 ns (5.34 ns at 6.3 ns)
@@ -956,11 +983,11 @@ AXI paths                            24.0 - 11.0 - 0.36 = 12.64 ns
 Scan ports                           40.0 - 10.0 - 0.36 = 29.64 ns
 Clock tree                           skew at most 0.6 ns and insertion at most 3.5 ns, across both clocks and the SRAM clock pins
 Track loop                           12 cycles from issue register to write-back register
-Throughput                           at most 1.0 cycle per lane bin (cycles per cluster times N over bins per cluster)
+Throughput                           at most 1.0 cycle per lane bin (cycles per cluster times N over bins per cluster), which is 15.6 cycles per cluster at 46.75 bins and N = 3, and 20/N only at a 20-bin mean
 Minimum frame for full rate          1,536 cycles, about 98 clusters of 47 bins at N = 3
 Spine density                        at most 65% after scan, tree and repair
 Starting utilization                 46% of core less macros, on the scan-inserted cell area
-Cells                                about 48,000 at N = 3 (estimate, corrected from 37,000 by trial synthesis)
+Cells                                at most 74,000 synthesized, twice the planned 37,000, because synthesis settings alone move the count by about half. About 48,000 at N = 3 (estimate, corrected from 37,000 by trial synthesis, design review C5)
 IR drop                              36 mV per rail at 1.80 V, SRAMs at 4 mW each (estimate)
 Reset lengths                        ``rst_n`` 8 ``clk`` cycles, ``axi_rst_n`` 3 ``axi_clk`` cycles
 Revision                             at most 3% of standard-cell instances added or moved

@@ -21,7 +21,7 @@ PLACE_STAGES     := global repair detail
 
 views: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS): flow/sram_views.sh
+$(SRAM_VIEWS): flow/sram_views.sh flow/sram_antenna.py
 	sh flow/sram_views.sh $(FLOW_DIR)/views
 
 synth: $(SRAM_VIEWS) | $(FLOW_LOGS)

@@ -17,8 +17,14 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 \
     sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' \
         "$kit/lib/${macro}_TT_1p8V_25C.lib" > "$out/${macro}_TT_1p8V_25C.lib"
 
-    # LEF with antenna gate area on every input pin, so that antenna repair
-    # protects the macro pins as it does a cell's
-    awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' \
-        "$kit/lef/$macro.lef" > "$out/$macro.lef"
+    # LEF with each input pin's gate area, summed over the transistors that
+    # the pin reaches in the kit's SPICE netlist, since the kit's LEF has no
+    # antenna figures and antenna repair would otherwise leave its nets alone
+    python3 flow/sram_antenna.py "$kit/spice/$macro.spice" "$macro" > "$out/$macro.gate_area"
+    awk 'NR == FNR { area[$1] = $2; next }
+         { print }
+         $1 == "PIN" { pin = $2 }
+         /DIRECTION INPUT ;/ { if (!(pin in area)) { print "no gate area for " pin > "/dev/stderr"; exit 1 }
+                               print "      ANTENNAGATEAREA " area[pin] " ;" }' \
+        "$out/$macro.gate_area" "$kit/lef/$macro.lef" > "$out/$macro.lef"
 done
