@@ -249,7 +249,7 @@ floorplan, the slew limit of the cells and the clock tree.
 ================================
 
 A review of the first routed pass, its sign-off and the second pass worked
-their figures through and found the faults below. C2 and C3 are open.
+their figures through and found the faults below. The insertion delay of C3 is open.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +281,16 @@ their figures through and found the faults below. C2 and C3 are open.
        placement estimate, -1.723 ns at ss on the second pass, with 0.38 ns
        of clock skew against it between two leaf clusters of one lane.
      - serious
-     - in progress
-     - setup at ss in the sign-off of the next routed pass
+     - The path did not spread: its cells span 123 to 316 um beside their
+       SRAM. The growth was the wire model, since the route's wire
+       capacitance read 1.41 to 1.51 times the placement estimate, so
+       placement and tree repair now take 1.45 times met1's. A region for
+       each lane's step stopped the global placer (GPL-0304) and was
+       dropped. The RTL registers the matching forward result a cycle ahead
+       and looks up the rLPS table before a 2:1 select, with the
+       renormalization shift in the table: 6.31 ns against 7.97 ns for the
+       lane alone, with the one-cycle update and its bypass kept.
+     - run record 13, setup at ss in the sign-off of the next routed pass
    * - C3
      - The ``clk`` tree does not reach its registers and SRAM clock pins
        within the 3.5 ns insertion and 0.6 ns skew of the specification. The
@@ -290,7 +298,12 @@ their figures through and found the faults below. C2 and C3 are open.
        and the global route of the second pass 4.068 ns of insertion and
        0.816 ns of spread.
      - serious
-     - in progress
+     - Partly fixed. Clock nets keep to met3 and met4 and the tree builder
+       buffers its top levels every 250 um, which took the spread on the
+       global route from 1.15 to 0.52 ns and cleared hold at ff, with
+       insertion at 4.04 ns (run record 13). The pins were not moved: the
+       root's two levels and an overloaded second level set the insertion,
+       and a pin move changes the base's interface. Insertion stays open.
      - ``make clock-tree`` and sign-off's clocks check on the next routed
        pass
    * - C4

@@ -180,30 +180,33 @@ module tcc_coder_lane #(
   reg  [8 : 0] code_address;
   reg          code_last;
   reg          code_flush;
-  reg  [1 : 0] code_select;
+  reg          code_forward;
+  reg  [6 : 0] forward_context;
 
   wire         code_context = code_valid && !code_bypass && !code_flush;
 
-  // Forward results of the last three coding steps
+  // Forward results of the last two coding steps
   reg          result1_valid;
   reg          result2_valid;
   reg  [8 : 0] result1_address;
   reg  [8 : 0] result2_address;
   reg  [6 : 0] result1_context;
   reg  [6 : 0] result2_context;
-  reg  [6 : 0] result3_context;
+  wire [6 : 0] step_context;
 
   // Most recent match wins. The compare sees the step that codes in this
   // cycle and the two results before it, which become results 1 to 3 when
-  // the read stage codes.
+  // the read stage codes. The matching context is taken into the forward
+  // register on the same edge, so the coding step only chooses between the
+  // data register and the forward register.
   wire         match1 = code_context  && (code_address    == read_address);
   wire         match2 = result1_valid && (result1_address == read_address);
   wire         match3 = result2_valid && (result2_address == read_address);
 
-  wire [1 : 0] select_next = match1 ? 2'd1 :
-                             match2 ? 2'd2 :
-                             match3 ? 2'd3 :
-                                      2'd0;
+  wire         forward_next = match1 || match2 || match3;
+  wire [6 : 0] forward_context_next = match1 ? step_context :
+                                      match2 ? result1_context :
+                                               result2_context;
 
   wire         code_clk;
 
@@ -216,13 +219,14 @@ module tcc_coder_lane #(
   );
 
   always @(posedge code_clk) begin
-    code_bypass  <= read_bypass;
-    code_pair    <= read_pair;
-    code_values  <= read_values;
-    code_address <= read_address;
-    code_last    <= read_last;
-    code_flush   <= read_flush;
-    code_select  <= select_next;
+    code_bypass     <= read_bypass;
+    code_pair       <= read_pair;
+    code_values     <= read_values;
+    code_address    <= read_address;
+    code_last       <= read_last;
+    code_flush      <= read_flush;
+    code_forward    <= forward_next;
+    forward_context <= forward_context_next;
   end
 
   // Stage valid bits
@@ -353,59 +357,59 @@ module tcc_coder_lane #(
   reg  [9 : 0] low;
   reg          flush_tail;
 
-  // Forward select
-  reg  [6 : 0] context_word;
+  // Lookups of the data register and the forward register
+  // Both registers are looked up and the forward select picks one lookup,
+  // so the select and the table do not add up in the loop.
+  wire [7 : 0] memory_range_lps;
+  wire [2 : 0] memory_shift;
+  wire [5 : 0] memory_next_state;
+  wire [7 : 0] forward_range_lps;
+  wire [2 : 0] forward_shift;
+  wire [5 : 0] forward_next_state;
 
-  always @(*) begin
-    case (code_select)
-      2'd0    : context_word = memory_data[6:0];
-      2'd1    : context_word = result1_context;
-      2'd2    : context_word = result2_context;
-      default : context_word = result3_context;
-    endcase
-  end
-
-  wire [5 : 0] state     = context_word[5:0];
-  wire         most_probable = context_word[6];
-  wire         bin_first = code_values[1];
-  wire         bin_second = code_values[0];
-
-  wire [7 : 0] range_lps;
-  wire [5 : 0] next_state_lps;
-
-  tcc_range_table u_range_table (
-    .state          (state),
+  tcc_range_table u_memory_table (
+    .state          (memory_data[5:0]),
     .quarter        (range[7:6]),
-    .range_lps      (range_lps),
-    .next_state_lps (next_state_lps)
+    .range_lps      (memory_range_lps),
+    .shift_lps      (memory_shift),
+    .next_state_lps (memory_next_state)
   );
 
+  tcc_range_table u_forward_table (
+    .state          (forward_context[5:0]),
+    .quarter        (range[7:6]),
+    .range_lps      (forward_range_lps),
+    .shift_lps      (forward_shift),
+    .next_state_lps (forward_next_state)
+  );
+
+  // Forward select
+  wire [23 : 0] memory_lookup  = {memory_data[6:0], memory_next_state, memory_shift, memory_range_lps};
+  wire [23 : 0] forward_lookup = {forward_context, forward_next_state, forward_shift, forward_range_lps};
+  wire [23 : 0] lookup_word    = code_forward ? forward_lookup : memory_lookup;
+
+  wire         most_probable    = lookup_word[23];
+  wire [5 : 0] state            = lookup_word[22:17];
+  wire [5 : 0] next_state_lps   = lookup_word[16:11];
+  wire [2 : 0] shift_lps        = lookup_word[10:8];
+  wire [7 : 0] range_lps        = lookup_word[7:0];
+  wire         bin_first        = code_values[1];
+  wire         bin_second       = code_values[0];
+
   // Decision
-  wire         lps           = (bin_first != most_probable);
-  wire [8 : 0] range_mps     = range - {1'b0, range_lps};
-  wire [10 : 0] low_plus_range = {1'b0, low} + {2'd0, range};
-  wire [10 : 0] low_lps      = low_plus_range - {3'd0, range_lps};
-
-  reg  [2 : 0] shift_lps;
-
-  always @(*) begin
-    casez (range_lps[7:3])
-      5'b1???? : shift_lps = 3'd1;
-      5'b01??? : shift_lps = 3'd2;
-      5'b001?? : shift_lps = 3'd3;
-      5'b0001? : shift_lps = 3'd4;
-      5'b00001 : shift_lps = 3'd5;
-      default  : shift_lps = 3'd6;
-    endcase
-  end
-
-  wire         shift_mps        = ~range_mps[8];
-  wire [8 : 0] range_lps_scaled = {1'b0, range_lps} << shift_lps;
-  wire [9 : 0] low_lps_scaled   = low_lps[9:0] << shift_lps;
+  wire          lps              = (bin_first != most_probable);
+  wire [8 : 0]  range_mps        = range - {1'b0, range_lps};
+  wire [10 : 0] low_plus_range   = {1'b0, low} + {2'd0, range};
+  wire [10 : 0] low_lps          = low_plus_range - {3'd0, range_lps};
+  wire          shift_mps        = ~range_mps[8];
+  wire [8 : 0]  range_lps_scaled = {1'b0, range_lps} << shift_lps;
+  wire [9 : 0]  low_lps_scaled   = low_lps[9:0] << shift_lps;
 
   wire [5 : 0] next_state_mps   = (state == 6'd62) ? 6'd62 : state + 6'd1;
   wire         next_mps         = (lps && state == 6'd0) ? ~most_probable : most_probable;
   wire [5 : 0] next_state       = lps ? next_state_lps : next_state_mps;
+
+  assign step_context = {next_mps, next_state};
 
   // Bypass: one bin shifts low by one, a pair by two
   wire [11 : 0] bypass_addend = {1'b0, bin_first ? range : 9'd0, 1'b0}
@@ -480,7 +484,6 @@ module tcc_coder_lane #(
   // Forward results
   wire result1_clk;
   wire result2_clk;
-  wire result3_clk;
 
   tcc_clock_gate u_result1_gate (
     .clk         (clk),
@@ -498,26 +501,14 @@ module tcc_coder_lane #(
     .gated_clk   (result2_clk)
   );
 
-  tcc_clock_gate u_result3_gate (
-    .clk         (clk),
-    .enable      (result2_valid),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (result3_clk)
-  );
-
   always @(posedge result1_clk) begin
     result1_address <= code_address;
-    result1_context <= {next_mps, next_state};
+    result1_context <= step_context;
   end
 
   always @(posedge result2_clk) begin
     result2_address <= result1_address;
     result2_context <= result1_context;
-  end
-
-  always @(posedge result3_clk) begin
-    result3_context <= result2_context;
   end
 
   // =========================================================================

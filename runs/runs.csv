@@ -16,3 +16,7 @@ signoff-whole,detailed route (5 rounds) and whole sign-off,3,-3.378,-710.9,-0.86
 probe-leaf-gates,global route probe after tree and repair (overflow),3,,,,2895,,477404,12_spine_routability.rst
 probe-leaf-buffers,global route probe after tree and repair (overflow),3,-2.007,-31.270,0.050,6736,,481614,12_spine_routability.rst
 probe-strips-slew,global route probe after tree and repair,3,-0.192,-0.877,0.053,4,,441294,12_spine_routability.rst
+probe-route-vs-estimate,global route probe of the second pass (400 endpoints),3,-1.723,,,,,,13_step_and_tree.rst
+antenna-on-groute,global route with antenna repair on the second pass's tree,3,-2.457,-1108.246,-0.117,,,452260,13_step_and_tree.rst
+wire-model,global route before antenna repair,3,-0.633,-53.846,-0.527,86,,455310,13_step_and_tree.rst
+wire-model-clock-layers,global route before antenna repair,3,-0.633,-10.865,0.035,148,,455451,13_step_and_tree.rst
