@@ -222,8 +222,9 @@ detailed_placement
 # depth below them. Dummy loads added 950 cells and 10,000 um2 and changed no
 # latency. Double-spaced clock wires cost tracks that the spine lacks, and
 # the global router, failing to fit them, dropped them one net at a time.
+# Buffers every 250 um along the top levels keep each stage's wire short.
 clock_tree_synthesis -clk_nets {clk axi_clk} -sink_clustering_enable -sink_clustering_size 10 \
-    -sink_clustering_max_diameter 200 -repair_clock_nets -no_insertion_delay \
+    -sink_clustering_max_diameter 200 -distance_between_buffers 250 -repair_clock_nets -no_insertion_delay \
     -dont_use_dummy_load -apply_ndr none
 
 # ---------------------------------------------------------------------------

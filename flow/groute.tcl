@@ -59,9 +59,14 @@ stage_summary 5_1_groute_before_repair
 # Antennas
 # ---------------------------------------------------------------------------
 
-# Antennas are repaired after detailed routing. Repaired here, 2,096 diodes
-# went into the spine, and the incremental route of the 9,213 nets they
-# touched had not ended after 35 minutes.
+# Antennas are repaired on the global route, so that the diodes are placed
+# and legalized before detailed routing. Repaired after it, 4,619 diodes moved
+# routed cells and the next detailed route restarted from 96,554 markers.
+# The margin covers the difference between global and detailed wires. The
+# incremental route of the 4,379 nets that the first round touched stopped on
+# congestion (GRT-0232), so the overflow is kept for the detailed router, as
+# in the first global route.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
 
