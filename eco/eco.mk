@@ -52,6 +52,19 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt
 	@echo "gds written: $@"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The same set as the base's, from the revision's database and functional
+# constraints. The abstract takes the moved pins from the database.
+.PHONY: handoff-eco
+
+handoff-eco: $(addprefix $(ECO_DIR)/handoff/,$(HANDOFF_VIEWS))
+	@ls -l $(ECO_DIR)/handoff
+
+$(eval $(call handoff_views,$(ECO_DIR),constraints/tcc_eco_func.sdc))
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

@@ -89,14 +89,55 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Abstract LEF, a timing view of each corner, netlist, parasitics,
-# constraints and GDS, in one folder for integration.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS   := tcc.gds tcc.lef tcc.v tcc_func.sdc tcc_shift.sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),tcc_$(corner).lib tcc_$(corner).spef)
+
+# view_session kind, database folder, variables: one OpenROAD session of
+# flow/views.tcl, whose output must exist and hold data
+define view_session
+	@mkdir -p $(2)/logs $(2)/handoff
+	@rm -f $@
+	$(3) VIEW_KIND=$(1) VIEW_DB=$(2)/6_final.odb VIEW_DIR=$(2)/handoff VIEW_LOGS=$(2)/logs \
+	    FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init flow/views.tcl > $(2)/logs/views_$(notdir $@).log 2>&1 \
+	    || { tail -n 30 $(2)/logs/views_$(notdir $@).log; exit 1; }
+	@test -s $@ || { echo "views: $@ is missing or empty"; exit 1; }
+endef
+
+# handoff_views database folder, functional SDC: the rules of one revision's
+# abstract, timing views, netlist, parasitics, constraints and GDS, written
+# into its handoff folder
+define handoff_views
+$(1)/handoff/tcc.gds: $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/handoff/tcc.v: $(1)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/handoff/tcc.lef: $(1)/6_final.odb flow/views.tcl
+	$$(call view_session,abstract,$(1))
+
+$(1)/handoff/tcc_%.spef: $(1)/6_final.odb flow/views.tcl
+	$$(call view_session,parasitics,$(1),VIEW_CORNER=$$*)
+
+$(1)/handoff/tcc_func.sdc: $(2) constraints/tcc_func.sdc constraints/tcc_flow.sdc /opt/signoff/sdc.tcl
+$(1)/handoff/tcc_shift.sdc: constraints/tcc_shift.sdc /opt/signoff/sdc.tcl
+$(1)/handoff/tcc_func.sdc $(1)/handoff/tcc_shift.sdc: \
+    $(1)/6_final.odb flow/views.tcl $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/tcc_$(corner).spef)
+	$$(call view_session,constraints,$(1),VIEW_MODE=$$(patsubst tcc_%.sdc,%,$$(@F)) \
+	    VIEW_SDC=$$(if $$(filter tcc_func.sdc,$$(@F)),$(2),constraints/tcc_shift.sdc))
+
+$(1)/handoff/tcc_%.lib: $(1)/6_final.odb $(1)/handoff/tcc_%.spef $(1)/handoff/tcc_func.sdc flow/views.tcl
+	$$(call view_session,timing,$(1),VIEW_CORNER=$$*)
+endef
+
+# Each revision writes its own set. The base's is built by make handoff, and
+# the revision's by make handoff-eco.
 .PHONY: handoff
 
-handoff: $(FLOW_DIR)/handoff/tcc_ss_100C_1v60.lib $(FLOW_DIR)/handoff/tcc_ff_n40C_1v95.lib $(FLOW_DIR)/6_final.gds
-	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/handoff/tcc.gds
-	@ls $(FLOW_DIR)/handoff
+handoff: $(addprefix $(FLOW_DIR)/handoff/,$(HANDOFF_VIEWS))
+	@ls -l $(FLOW_DIR)/handoff
 
-$(FLOW_DIR)/handoff/tcc_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(ROUTE_OPENROAD) flow/views.tcl > $(ROUTE_LOGS)/views_$*.log 2>&1 \
-	    || { tail -n 30 $(ROUTE_LOGS)/views_$*.log; exit 1; }
+$(eval $(call handoff_views,$(FLOW_DIR),constraints/tcc_func.sdc))
