@@ -82,6 +82,13 @@ eco-check-fault:
 	    grep -q '^ECO CHECK FAIL: 67 coded-output pins off the lower half' $(ECO_LOGS)/eco_check_fault.log \
 	        || { echo "eco-check-fault: the check failed for another reason"; exit 1; }
 	@echo "eco-check-fault: the check fails on the base, as it must"
+	ECO_CHECK_FAULT=macro ECO_ODB=$(ECO_DIR)/6_final.odb BASE_ODB=$(ECO_BASE_DIR)/6_final.odb \
+	    openroad -exit -no_init eco/eco_check.tcl > $(ECO_LOGS)/eco_check_macro_fault.log 2>&1; \
+	    status=$$?; grep -E '^ECO CHECK' $(ECO_LOGS)/eco_check_macro_fault.log | tail -n 3; \
+	    if [ $$status -eq 0 ]; then echo "eco-check-fault: the check passed a moved SRAM"; exit 1; fi; \
+	    grep -q '^ECO CHECK FAIL: SRAM .* moved or turned' $(ECO_LOGS)/eco_check_macro_fault.log \
+	        || { echo "eco-check-fault: the check failed for another reason"; exit 1; }
+	@echo "eco-check-fault: the check fails on a moved SRAM, as it must"
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -60,6 +60,38 @@ if {[lmap pin $eco_pins { lindex $pin 0 }] ne [lmap pin $base_pins { lindex $pin
 }
 
 # ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+
+# ECO_CHECK_FAULT=macro moves one SRAM by a site in memory, so that the check
+# is seen to fail.
+if {[info exists ::env(ECO_CHECK_FAULT)] && $::env(ECO_CHECK_FAULT) eq "macro"} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + 460}] $y
+        break
+    }
+}
+
+# Every SRAM of the base at its origin and orientation
+set sram_count 0
+foreach base_inst [$base_block getInsts] {
+    if {![[$base_inst getMaster] isBlock]} continue
+    incr sram_count
+    set inst [$block findInst [$base_inst getName]]
+    if {$inst eq "NULL"} {
+        puts "ECO CHECK FAIL: SRAM [$base_inst getName] is missing"
+        incr failures
+    } elseif {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
+        puts "ECO CHECK FAIL: SRAM [$base_inst getName] moved or turned"
+        incr failures
+    }
+}
+puts [format "%-36s %8d" "SRAMs compared with the base" $sram_count]
+
+# ---------------------------------------------------------------------------
 # Cells
 # ---------------------------------------------------------------------------
 

@@ -29,9 +29,11 @@ step() {
 # Sign-off ends OPEN while every miss stands in signoff/pending, and only
 # PASS is signed off, so the verdict line is reported as it stands.
 signoff_run() {
-    signoff run signoff/tcc.toml --record -j "$SIGNOFF_CORES" "$@" > build/signoff_run.log 2>&1
+    local name=$1
+    shift
+    signoff run signoff/$name.toml --record -j "$SIGNOFF_CORES" "$@" > build/signoff_$name.log 2>&1
     local status=$?
-    grep -E '^SIGNOFF ' build/signoff_run.log | tail -n 1
+    grep -E '^SIGNOFF ' build/signoff_$name.log | tail -n 1
     return $status
 }
 
@@ -43,7 +45,7 @@ step route      make --no-print-directory gds FLOW_DIR=$flow
 step handoff    make --no-print-directory handoff FLOW_DIR=$flow
 
 # The sign-off command, every mode and corner
-step signoff    signoff_run
+step signoff    signoff_run tcc
 
 # Own checks on the final netlist and database
 spef_ss=build/signoff/tcc/parasitics/ss_100C_1v60.spef
@@ -58,6 +60,26 @@ step clock-gating        make --no-print-directory clock-gating GATING_INPUT=$fl
 step clock-gating-fault  make --no-print-directory clock-gating-fault
 step check-floorplan     make --no-print-directory check-floorplan CHECK_PLACED=$flow/6_final.odb
 step check-floorplan-fault make --no-print-directory check-floorplan-fault
+
+# ---------------------------------------------------------------------------
+# East-bus revision
+# ---------------------------------------------------------------------------
+
+# The floorplan check holds the base's pin sides, so the revision's pins and
+# its unmoved SRAMs are held by its own check instead.
+eco=build/eco
+step eco                 make --no-print-directory eco FLOW_DIR=$flow ECO_DIR=$eco
+step eco-check           make --no-print-directory eco-check FLOW_DIR=$flow ECO_DIR=$eco
+step eco-check-fault     make --no-print-directory eco-check-fault FLOW_DIR=$flow ECO_DIR=$eco
+step eco-handoff         make --no-print-directory handoff-eco FLOW_DIR=$flow ECO_DIR=$eco
+step eco-signoff         signoff_run tcc_eco
+
+spef_ss=build/signoff/tcc_eco/parasitics/ss_100C_1v60.spef
+spef_ff=build/signoff/tcc_eco/parasitics/ff_n40C_1v95.spef
+step eco-scan-shift      make --no-print-directory scan-shift NETLIST=$eco/6_final.v CHAIN_REPORT=$flow/reports/scan_chains.txt
+step eco-fourstate       make --no-print-directory fourstate NETLIST=$eco/6_final.v
+step eco-clock-tree      make --no-print-directory clock-tree CLOCK_ODB=$eco/6_final.odb CLOCK_SPEF_SS=$spef_ss CLOCK_SPEF_FF=$spef_ff
+step eco-clock-gating    make --no-print-directory clock-gating GATING_INPUT=$eco/6_final.odb
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -19,3 +19,13 @@ name      = ["cod_*"]
 modes     = ["func"]
 input_ns  = [0.0, 6.3]
 output_ns = [0.0, 6.3]
+
+# At most 3% of the base's standard cells may be added or moved. The frozen
+# check gives the cells added, removed and moved against the base database,
+# and the layout check counts the revision's placed standard cells without
+# fill, decap and taps, so the base's count on the same terms is the
+# revision's less what was added plus what was removed.
+[[goal]]
+figure = "eco_cells_changed_pct"
+value  = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 3.0
