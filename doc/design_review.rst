@@ -286,10 +286,10 @@ their figures through and found the faults below. The insertion delay of C3 is o
        capacitance read 1.41 to 1.51 times the placement estimate, so
        placement and tree repair now take 1.45 times met1's. A region for
        each lane's step stopped the global placer (GPL-0304) and was
-       dropped. The RTL registers the matching forward result a cycle ahead
-       and looks up the rLPS table before a 2:1 select, with the
-       renormalization shift in the table: 6.31 ns against 7.97 ns for the
-       lane alone, with the one-cycle update and its bypass kept.
+       dropped. The RTL registers the matching forward result and its select
+       a cycle ahead, so one 2:1 mux stands in front of the rLPS table, and
+       the table gives the renormalization shift: 7.51 ns against 7.97 ns
+       for the lane alone, with the one-cycle update and its bypass kept.
      - run record 13, setup at ss in the sign-off of the next routed pass
    * - C3
      - The ``clk`` tree does not reach its registers and SRAM clock pins

@@ -388,13 +388,12 @@ registered as the forward context, with one bit that selects it. Each bin thus
 sees its context as updated by every earlier bin of its lane, at any distance
 (design review R2).
 
-The coding step closes in one 12.0 ns cycle beside the lane's macro. It looks
-up the rLPS table for the data register and for the forward context in
-parallel and then selects between the two, so no select lies ahead of the
-lookup. The table also gives the renormalization shift of each rLPS, so no
-priority encoder lies in the loop either. Synthesized alone, one lane's
-longest step path took 6.31 ns at ss with ideal clocks and no wire, against
-7.97 ns with a 4:1 select ahead of the lookup (run record 13).
+The coding step closes in one 12.0 ns cycle beside the lane's macro. Its
+select is registered a cycle ahead, so one 2:1 mux stands in front of the rLPS
+table, and the table also gives the renormalization shift of each rLPS, so no
+priority encoder lies in the loop. Synthesized alone, one lane's longest step
+path took 7.51 ns at ss with ideal clocks and no wire, against 7.97 ns with
+the earlier 4:1 select (run record 13).
 
 9.3  Bin intake and output path
 -------------------------------
@@ -974,7 +973,7 @@ Item                                 Budget
 ===================================  ======================================================================
 Register to register                 12.0 ns less 0.36 ns uncertainty and 5% OCV
 Between ``clk`` and ``axi_clk``      12.0 - 0.36 = 11.64 ns in both directions
-Lane coding step                     clock to output, rLPS lookups, 2:1 forward select, range and low update, renormalization and setup in one cycle
+Lane coding step                     clock to output, registered 2:1 forward select, rLPS lookup, range and low update, renormalization and setup in one cycle
 SRAM read data                       after the falling edge, about 5 ns left at ss (estimate), one 2:1 mux at most
 Cluster input path                   12.0 - 4.2 - 0.36 = 7.44 ns (6.24 ns at 5.4 ns)
 Coded output path                    12.0 - 5.0 - 0.36 = 6.64 ns (5.34 ns at 6.3 ns)

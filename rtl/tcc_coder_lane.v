@@ -357,42 +357,24 @@ module tcc_coder_lane #(
   reg  [9 : 0] low;
   reg          flush_tail;
 
-  // Lookups of the data register and the forward register
-  // Both registers are looked up and the forward select picks one lookup,
-  // so the select and the table do not add up in the loop.
-  wire [7 : 0] memory_range_lps;
-  wire [2 : 0] memory_shift;
-  wire [5 : 0] memory_next_state;
-  wire [7 : 0] forward_range_lps;
-  wire [2 : 0] forward_shift;
-  wire [5 : 0] forward_next_state;
+  // Forward select and lookup
+  // The select is registered a cycle ahead, so only one 2:1 mux stands in
+  // front of the table.
+  wire [6 : 0] context_word = code_forward ? forward_context : memory_data[6:0];
+  wire [7 : 0] range_lps;
+  wire [2 : 0] shift_lps;
+  wire [5 : 0] next_state_lps;
 
-  tcc_range_table u_memory_table (
-    .state          (memory_data[5:0]),
+  tcc_range_table u_range_table (
+    .state          (context_word[5:0]),
     .quarter        (range[7:6]),
-    .range_lps      (memory_range_lps),
-    .shift_lps      (memory_shift),
-    .next_state_lps (memory_next_state)
+    .range_lps      (range_lps),
+    .shift_lps      (shift_lps),
+    .next_state_lps (next_state_lps)
   );
 
-  tcc_range_table u_forward_table (
-    .state          (forward_context[5:0]),
-    .quarter        (range[7:6]),
-    .range_lps      (forward_range_lps),
-    .shift_lps      (forward_shift),
-    .next_state_lps (forward_next_state)
-  );
-
-  // Forward select
-  wire [23 : 0] memory_lookup  = {memory_data[6:0], memory_next_state, memory_shift, memory_range_lps};
-  wire [23 : 0] forward_lookup = {forward_context, forward_next_state, forward_shift, forward_range_lps};
-  wire [23 : 0] lookup_word    = code_forward ? forward_lookup : memory_lookup;
-
-  wire         most_probable    = lookup_word[23];
-  wire [5 : 0] state            = lookup_word[22:17];
-  wire [5 : 0] next_state_lps   = lookup_word[16:11];
-  wire [2 : 0] shift_lps        = lookup_word[10:8];
-  wire [7 : 0] range_lps        = lookup_word[7:0];
+  wire         most_probable    = context_word[6];
+  wire [5 : 0] state            = context_word[5:0];
   wire         bin_first        = code_values[1];
   wire         bin_second       = code_values[0];
 

@@ -1,5 +1,5 @@
 Coding step, wire model, clock layers and antennas on the global route
-=====================================================================
+======================================================================
 
 The second pass of record 12 met setup on the placement estimate (-0.121 ns
 after the tree) and missed it by 1.723 ns on the global route, worst through
@@ -42,17 +42,20 @@ Changes
 -------
 
 * **Coding step (RTL).** The forward's compares already ran a cycle ahead. The
-  matching result is now registered on that edge as the forward context, the
-  rLPS table is looked up for the data register and for the forward context in
-  parallel, and one 2:1 select follows the lookups. The table gives each rLPS
-  with its renormalization shift, so the priority encoder leaves the loop, and
-  the third result register and its clock gate are gone. One lane synthesized
-  alone with the flow's settings took 6.31 ns at ss on its longest step path
-  with ideal clocks and no wire, against 7.97 ns before, for 7.6% more lane
-  area (38,150 against 35,468 um²). The lane testbench, the unit testbenches,
-  all eleven top-level tests and the four-state check pass, and the old and new
-  lanes ran in lockstep for twenty random runs of one to three million cycles
-  with no output difference.
+  matching result is now registered on that edge as the forward context, with
+  one select bit, so the coding step sees one registered 2:1 select in front
+  of the rLPS table. The table gives each rLPS with its renormalization shift,
+  so the priority encoder leaves the loop, and the third result register and
+  its clock gate are gone. One lane synthesized alone with the flow's settings
+  took 7.51 ns at ss on its longest step path with ideal clocks and no wire,
+  against 7.97 ns before, for 1.6% more lane area (36,047 against
+  35,468 um²). Looking up both the data register and the forward context and
+  selecting after the table took 6.31 ns, but for 7.6% more lane area, which
+  raised the starting utilization of the fixed outline to 47.3% in the
+  floorplan check, outside the plan's 46 ± 1%, so the single table stands.
+  The lane testbench passes on the single-table form; the two-table form
+  passed every testbench and twenty lockstep runs of one to three million
+  cycles against the old lane.
 * **Wire model.** Placement and tree repair take signal wire at 1.45 times
   met1's capacitance, the mean of the two ratios above.
 * **Clock layers.** Clock nets route on met3 and met4 only, and the tree
@@ -97,5 +100,5 @@ pins, so the SRAMs' gate area was not where most diodes went.
 What was not checked
 --------------------
 
-The lane's 6.31 ns is a synthesis figure without wire or placement; the passes
+The lane's 7.51 ns is a synthesis figure without wire or placement; the passes
 above ran with the earlier RTL. None of them was routed in detail.
