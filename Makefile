@@ -30,7 +30,7 @@ unit:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG ?= signoff/tcc.toml
-SIGNOFF_ONLY   ?= lock,design,bench,mutants
+SIGNOFF_ONLY   ?= lock,design,bench,coverage,mutants
 
 # Full build from the RTL to GDS, the sign-off command in every mode and
 # corner, and the project's own checks on the final netlist and database

@@ -119,7 +119,7 @@ sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: model, sign-off function checks with mutants, four-state check, flow through global placement, early sign-off, floorplan check and its failing case |
+| `make ci` | the CI steps: model, sign-off function checks with coverage and mutants, four-state check, flow through global placement, early sign-off, floorplan check and its failing case |
 | `make model`, `make cases` | reference model self-test; regenerate tests/cases |
 | `make bench [TEST=name]` | top-level testbench runs |
 | `make unit` | unit testbenches of the track loop, lanes, serializer, framer and register port |
