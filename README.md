@@ -36,13 +36,20 @@ below come from it unless a row names another run.
 Since then the floorplan, the cells' slew limit and the clock tree have
 changed (commit e5b419a, record 12), because the first pass's spine was too
 full to route: its global route overflowed in 5,983 cells after the clock
-tree, and its clock nets were led around the spine through the edge strips.
-With the changes, a global route after the clock tree and its repair
-overflowed in 4 to 307 cells and the spine stood at 61.5% after placement. A
-second pass with these changes routed down to 477 router markers in 13
-rounds (against 64,117 after five in the first pass), but its antenna repair
-inserted 4,619 diodes and restarted the route, and the pass was stopped
-before its routed database was written. It has no GDS and no sign-off.
+tree. A second pass with these changes routed down to 477 router markers in
+13 rounds, but its antenna repair after routing restarted the route, and it
+was stopped before its routed database was written.
+
+Record 13 then traced the second pass's setup miss on the global route
+(-1.723 ns) to the placement's wire model, which read 1.41 to 1.51 times less
+wire capacitance than the route, and to the lane's coding step. Placement now
+takes wire at 1.45 times met1's capacitance, clock nets route on met3 and met4
+with a buffer every 250 um on the tree's top levels, antennas are repaired on
+the global route, and the lane's forward select is registered ahead of a
+single rLPS table (an RTL change after freeze). On the global route before
+antenna repair, with the RTL of record 12, these took setup at ss from -1.723
+to -0.633 ns, the clock spread from 0.82 to 0.52 ns, and hold at ff to a pass.
+No pass with all of them has been routed in detail or signed off yet.
 
 ## Targets and results
 
@@ -84,7 +91,10 @@ placed timing: the front end's input buffer moved to read and write pointers,
 and the lane's coding step gained a step register ahead of a seven-entry step
 queue (record 09); the AXI slave reads the core's port reset register (review
 weakness W1). From here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The outline that 46% starting
+review or a failing test, named in its commit. One change has come since: the lane's
+coding step registers its forward select ahead of a single rLPS table
+(commit 6b8f4b1, record 13), for the global route's setup report of record 12
+and review finding C2. The outline that 46% starting
 utilization gives from the frozen netlist (403,348 um2 of cells with scan
 flops, 1,654,148 um2 of SRAMs) is a core of 2,530,991 um2, 2,249.9 x 1,124.9 um
 at 2:1. The fixed outline is 2,246.64 x 1,123.36 um (2,523,786 um2, die and
@@ -92,23 +102,22 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- The first pass fails routing, antennas, DRC and LVS on congestion, setup at
-  ss (-3.378 ns), hold on the axi_clk to clk paths (-0.868 ns), slew, and the
-  clock tree's insertion and skew (records 10 and 11). The flow of record 12
-  removes the global overflow and lets detailed routing converge; its routed
-  database, the repair stage on it, and its sign-off are the next work.
-- Antenna repair after detailed routing restarts the route (record 12), so
-  the route stage reports antennas only; the repair has to move to the
-  global route.
-- On the global route of record 12 the lane's coding step misses setup at ss
-  by up to 1.7 ns before repair; the routed database gets its own repair stage.
-- clu_ready keeps 0.890 ns beyond its budget, 0.310 ns short of the revision's.
+- The routed database, GDS and sign-off of the flow of record 13 are the next
+  work. Until then the first pass's misses stand in signoff/pending: routing,
+  antennas, DRC and LVS on congestion, setup at ss (-3.378 ns), hold on the
+  axi_clk to clk paths (-0.868 ns), slew, and the clock tree (records 10 and
+  11).
+- Clock insertion stays over the 3.5 ns limit on the global route (4.04 ns,
+  record 13): the root's two levels take 1.3 ns before the first branching.
+- After antenna repair on the global route the worst setup path fell back to
+  -1.121 ns through lane 0's coding step (record 13, RTL of record 12).
+- The front end's read pointer to the track loop's flags is the worst path
+  after placement (-0.248 ns with ideal clocks).
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
-- The locked limits give `cells = 74000`, twice the requirements' estimate of
-  37,000 (signoff/pending).
-- The east-bus revision (ECO) has a script in eco/ that has run on the first
-  pass only; it is not yet part of `make signoff`.
+- The east-bus revision is built, checked and signed off by `make signoff`
+  after the base, but it has run only on the first pass; its sign-off and
+  equivalence have not been run.
 
 ## Building
 
@@ -124,8 +133,9 @@ sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 | `make bench [TEST=name]` | top-level testbench runs |
 | `make unit` | unit testbenches of the track loop, lanes, serializer, framer and register port |
 | `make synth floorplan place` | synthesis and the placement stages into build/flow |
-| `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, GDS) in build/flow/handoff |
-| `make signoff` | the whole build from the RTL, `signoff run signoff/tcc.toml`, and the own checks on the final netlist and database, each with its failing case |
+| `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, timing repair on the routed database, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, each mode's SDC, GDS) in build/flow/handoff |
+| `make eco`, `make handoff-eco`, `make eco-check` | the east-bus revision on the routed base in build/eco, its hand-off views in build/eco/handoff, and its own check of pins, SRAMs and changed cells |
+| `make signoff` | the whole build of both revisions from the RTL, `signoff run` on signoff/tcc.toml and signoff/tcc_eco.toml, and the own checks on each final netlist and database, each with its failing case |
 | `make clock-tree`, `make clock-gating` | own checks: insertion and skew of both clocks at ss and ff; the share of registers behind clock gates |
 | `make power-sources` | prints the generated `[power]` table of signoff/tcc.toml |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -138,4 +148,5 @@ The test command is `make ci` (run by `.ci/run`).
 - doc/spec.rst: the specification, with the floorplan and clocking.
 - doc/interface.rst: ports, word formats, registers and reset behaviour.
 - doc/design_review.rst: review findings and their covering tests.
+- doc/integration.rst: integration notes for both revisions.
 - runs/: the table of runs (runs/runs.csv) and a record of each run.
