@@ -133,7 +133,7 @@ sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 | `make bench [TEST=name]` | top-level testbench runs |
 | `make unit` | unit testbenches of the track loop, lanes, serializer, framer and register port |
 | `make synth floorplan place` | synthesis and the placement stages into build/flow |
-| `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, timing repair on the routed database, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, each mode's SDC, GDS) in build/flow/handoff |
+| `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, each mode's SDC, GDS) in build/flow/handoff |
 | `make eco`, `make handoff-eco`, `make eco-check` | the east-bus revision on the routed base in build/eco, its hand-off views in build/eco/handoff, and its own check of pins, SRAMs and changed cells |
 | `make signoff` | the whole build of both revisions from the RTL, `signoff run` on signoff/tcc.toml and signoff/tcc_eco.toml, and the own checks on each final netlist and database, each with its failing case |
 | `make clock-tree`, `make clock-gating` | own checks: insertion and skew of both clocks at ss and ff; the share of registers behind clock gates |
