@@ -329,8 +329,10 @@ Build                          ``make handoff``                      ``make eco 
 =============================  ====================================  ========================================
 
 The revision is proved equivalent to the frozen RTL and signed off under the
-same limits by its own sign-off configuration. Neither its equivalence, nor
-its count of added and moved cells, nor its sign-off is yet recorded by a run.
+same limits by its own sign-off configuration. On the routed second pass
+(run record 15, RTL before the coding-step change) the revision moved 37 cells
+and added 19 diodes, passed equivalence and the frozen check, and kept
+1.854 ns on the coded outputs at ss against 6.3 ns. It is not signed off.
 
 11  Hand-off views
 ==================

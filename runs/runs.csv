@@ -21,3 +21,4 @@ antenna-on-groute,global route with antenna repair on the second pass's tree,3,-
 wire-model,global route before antenna repair,3,-0.633,-53.846,-0.527,86,,455310,13_step_and_tree.rst
 wire-model-clock-layers,global route before antenna repair,3,-0.633,-10.865,0.035,148,,455451,13_step_and_tree.rst
 routed-second-pass,detailed route (12 rounds) and whole sign-off,3,-4.687,-2311,-0.324,,530,452260,14_routed_second_pass.rst
+eco-second-pass,ECO on the routed second pass and whole sign-off of the revision,3,-4.689,-2312,-0.328,,1672,,15_eco_second_pass.rst

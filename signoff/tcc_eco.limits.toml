@@ -24,7 +24,9 @@ output_ns = [0.0, 6.3]
 # check gives the cells added, removed and moved against the base database,
 # and the layout check counts the revision's placed standard cells without
 # fill, decap and taps, so the base's count on the same terms is the
-# revision's less what was added plus what was removed.
+# revision's less what was added plus what was removed. The frozen check
+# counted no antenna diode as added on the routed second pass, so the ECO's
+# own check, which does, holds the same bound as well.
 [[goal]]
 figure = "eco_cells_changed_pct"
 value  = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
