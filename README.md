@@ -14,12 +14,12 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed first pass](runs/routed_pass.png)
+![Routed second pass](runs/routed_second_pass.png)
 
-The picture shows the routed first pass: seven SRAMs in two rows, the spine
-between them, and the free east end of the north row with the register port.
-The edge strips between the rows and the die edges hold no cells. A picture of
-the placement coloured by unit is in runs/placement_routed_pass.png.
+The picture shows the routed second pass (run record 14): seven SRAMs in two
+rows, the spine between them, and the free east end of the north row with the
+register port. The routed first pass is in runs/routed_pass.png, and its
+placement coloured by unit in runs/placement_routed_pass.png.
 
 ## Status
 
@@ -50,6 +50,19 @@ single rLPS table (an RTL change after freeze). On the global route before
 antenna repair, with the RTL of record 12, these took setup at ss from -1.723
 to -0.633 ns, the clock spread from 0.82 to 0.52 ns, and hold at ff to a pass.
 No pass with all of them has been routed in detail or signed off yet.
+
+The second pass itself, taken on from its tree with antennas repaired on the
+global route, was routed in twelve rounds to 530 router markers and signed off
+whole (record 14): `SIGNOFF FAIL tcc (not signed off): 22 passed; failed:
+slack, clocks, record; open: routing, antenna, drc, lvs, electrical`, with
+setup at -4.687 ns on nets that the antenna diodes lengthened, 185 antenna
+nets on the detailed wires, and 663 LVS faults where wires touch the 2 kbyte
+SRAMs' inner met1. The east-bus revision ran on it (record 15): 37 cells
+moved and 19 diodes added, equivalence and the frozen check passed, and the
+coded outputs kept 1.854 ns against the revision's 6.3 ns; its sign-off failed
+on the base's misses and its own routing. Both rest on the RTL of record 12,
+and the table below still gives the first pass's figures unless a row names
+another run.
 
 ## Targets and results
 
@@ -102,22 +115,25 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- The routed database, GDS and sign-off of the flow of record 13 are the next
-  work. Until then the first pass's misses stand in signoff/pending: routing,
-  antennas, DRC and LVS on congestion, setup at ss (-3.378 ns), hold on the
-  axi_clk to clk paths (-0.868 ns), slew, and the clock tree (records 10 and
-  11).
-- Clock insertion stays over the 3.5 ns limit on the global route (4.04 ns,
-  record 13): the root's two levels take 1.3 ns before the first branching.
-- After antenna repair on the global route the worst setup path fell back to
-  -1.121 ns through lane 0's coding step (record 13, RTL of record 12).
-- The front end's read pointer to the track loop's flags is the worst path
-  after placement (-0.248 ns with ideal clocks).
+- Antenna repair on the global route lengthened nets (setup on the global
+  route -0.599 ns before it and -3.125 ns after it, record 14), and still left
+  185 nets over the ratio on the detailed wires. Timing repair after the
+  diodes, on the global route and on the routed database, failed in every
+  form tried (records 14 and 13), so no repair stage follows the diodes.
+- Detailed routing stops after twelve rounds with markers left (530 on the
+  second pass), and the router's wires touch the 2 kbyte SRAMs' inner met1
+  (663 LVS faults).
+- Clock insertion stays over the 3.5 ns limit (4.41 ns on extracted
+  parasitics, 4.04 ns on the global route of record 13), and clock-pin slew at
+  tt reads 213.6 ps against 150 ps.
+- Hold misses at every corner, up to -0.324 ns, on axi_clk to clk paths and in
+  the track loop.
+- The front end's read pointer to the track loop's flags is the worst setup
+  path of the routed pass.
+- The pass with every change of record 13 and the coding-step RTL is in
+  detailed routing; its figures are not yet in.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
-- The east-bus revision is built, checked and signed off by `make signoff`
-  after the base, but it has run only on the first pass; its sign-off and
-  equivalence have not been run.
 
 ## Building
 
