@@ -128,16 +128,17 @@ proc leaf_master {points} {
 }
 
 # Every register hangs on a leaf buffer that drives one cluster of at most
-# 48 registers within 250 um, and every leaf buffer on a clock gate or, for
+# 32 registers within 200 um, and every leaf buffer on a clock gate or, for
 # registers that no gate holds, on a head buffer. The tree is built over the
 # gates and heads only, so that each register sees one gate or head and one
 # leaf buffer below a balanced tree. A gate whose registers are many or
 # spread out is cloned, one copy beside each cluster. Gates that drove 32
 # registers themselves left 6,470 clock pins over the 150 ps slew limit at
 # typical, and gates with subtrees of their own took 1,100 tree buffers in
-# the first routed pass.
-set leaf_size 48
-set leaf_span 250.0
+# the first routed pass. Leaves of 48 registers within 250 um left 1,847
+# clock pins over that limit in the second pass's sign-off.
+set leaf_size 32
+set leaf_span 200.0
 set head_master sky130_fd_sc_hd__clkbuf_4
 set clones 0
 set leaves 0
@@ -222,9 +223,12 @@ detailed_placement
 # depth below them. Dummy loads added 950 cells and 10,000 um2 and changed no
 # latency. Double-spaced clock wires cost tracks that the spine lacks, and
 # the global router, failing to fit them, dropped them one net at a time.
-# Buffers every 250 um along the top levels keep each stage's wire short.
+# Buffers every 500 um along the top levels keep each stage's wire short.
+# A buffer every 250 um put one more stage on the longest branches, and the
+# insertion on the global route read 4.199 ns at ss, against 3.933 ns at
+# 500 um with the same leaves.
 clock_tree_synthesis -clk_nets {clk axi_clk} -sink_clustering_enable -sink_clustering_size 10 \
-    -sink_clustering_max_diameter 200 -distance_between_buffers 250 -repair_clock_nets -no_insertion_delay \
+    -sink_clustering_max_diameter 200 -distance_between_buffers 500 -repair_clock_nets -no_insertion_delay \
     -dont_use_dummy_load -apply_ndr none
 
 # ---------------------------------------------------------------------------

@@ -31,10 +31,12 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# The router stops after 12 rounds, so that a route that does not converge
-# still leaves a database to read. The layers, met1 to met4, come from
+# The router stops after 20 rounds, so that a route that does not converge
+# still leaves a database to read. The second pass went from 73,621 markers
+# after its first round to 530 after its twelfth, and its later rounds, with
+# few markers, take minutes each. The layers, met1 to met4, come from
 # set_routing_layers in flow/open.tcl.
-set route_args [list -droute_end_iter 12 \
+set route_args [list -droute_end_iter 20 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

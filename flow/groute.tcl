@@ -63,10 +63,26 @@ stage_summary 5_1_groute_before_repair
 # and legalized before detailed routing. Repaired after it, 4,619 diodes moved
 # routed cells and the next detailed route restarted from 96,554 markers.
 # The margin covers the difference between global and detailed wires. The
-# incremental route of the 4,379 nets that the first round touched stopped on
-# congestion (GRT-0232), so the overflow is kept for the detailed router, as
-# in the first global route.
+# incremental route of the nets that a round touches can stop on congestion
+# (GRT-0232), so the overflow is kept for the detailed router, as in the
+# first global route.
+#
+# Every placed cell is locked while the diodes go in, so that the diodes
+# take free sites only. Legalized among free cells, 3,015 diodes moved 4,292
+# cells by 36 mm in all, and setup at ss fell from -0.599 to -3.125 ns on
+# the lengthened nets. Locked, 2,520 diodes moved 72 cells and setup read
+# -0.589 ns. The last legalization clears the tie cells' padding, which a
+# diode placed beside one can break.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+foreach inst $locked { $inst setPlacementStatus PLACED }
+detailed_placement
 check_placement -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
 
