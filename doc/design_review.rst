@@ -298,12 +298,16 @@ their figures through and found the faults below. The insertion delay of C3 is o
        and the global route of the second pass 4.068 ns of insertion and
        0.816 ns of spread.
      - serious
-     - Partly fixed. Clock nets keep to met3 and met4 and the tree builder
-       buffers its top levels every 250 um, which took the spread on the
-       global route from 1.15 to 0.52 ns and cleared hold at ff, with
-       insertion at 4.04 ns (run record 13). The pins were not moved: the
-       root's two levels and an overloaded second level set the insertion,
-       and a pin move changes the base's interface. Insertion stays open.
+     - Partly fixed. Clock nets keep to met3 and met4, which took the
+       spread on the global route from 1.15 to 0.52 ns and cleared hold at
+       ff (run record 13). The tree builder buffers its top levels every
+       500 um, since a buffer every 250 um added a stage to the longest
+       branches: insertion on the global route 3.937 ns against 4.199 ns
+       (run record Third pass). The pins were not moved: the tree's first level
+       stands at a quarter and three quarters of the die's width, so the
+       root net is as long from the middle of the north edge as from the
+       middle of the west edge, and a pin move changes the base's
+       interface. Insertion stays open after three trees.
      - ``make clock-tree`` and sign-off's clocks check on the next routed
        pass
    * - C4

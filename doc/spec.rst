@@ -867,7 +867,7 @@ utilization stays.
 
 Both trees are built by the project's clock tree stage, with the SRAM clock
 pins on the register tree. Every register hangs on a leaf buffer that drives
-one cluster of at most 48 registers within 250 um of half perimeter. Each
+one cluster of at most 32 registers within 200 um of half perimeter. Each
 leaf buffer hangs on a clock gate or, for the registers that no gate holds,
 on a head buffer. A gate whose registers form more than one cluster is
 cloned, one copy beside each cluster, with the same enable and test enable.
@@ -880,7 +880,8 @@ levels are given below.
 Level        Cells                                   Drives
 ===========  ======================================  ==========================================
 Port         ``sky130_fd_sc_hd__clkbuf_16``          the tree's first level, beside the clock pin
-Tree         ``clkbuf_16``, from the tree builder    gates and head buffers, in clusters of 10 within 200 um
+Tree         ``clkbuf_16``, from the tree builder    gates and head buffers, in clusters of 10 within 200 um,
+                                                     with a buffer every 500 um on the top levels
 Gate, head   ``sdlclkp_4``, or ``clkbuf_4``          one leaf buffer, or one SRAM clock pin
 Leaf         ``clkbuf_16``, or ``clkbuf_8`` for 16   one cluster of registers
              registers or fewer
@@ -891,9 +892,10 @@ clock pins over the 150 ps slew limit at typical (record 12), so the leaf
 buffer carries the load. The ``axi_clk`` tree is shallow, so buffers at its root bring its
 registers to the ``clk`` registers' latency. Each early ``clk`` group then
 takes one buffer a round, for three rounds, towards the 90th percentile of the
-groups' mean arrivals at ss. The clock nets may use every signal layer,
-because held to met3 and met4 they were led around a congested spine through
-the edge strips.
+groups' mean arrivals at ss. The clock nets route on met3 and met4, whose
+resistance is a sixth of met1's and met2's. Leaves of 48 registers within
+250 um left 1,847 clock pins over the 150 ps limit at typical in the second
+pass's sign-off, so the leaves were made smaller (run record Third pass).
 
 16  Power grid
 ==============

@@ -22,3 +22,7 @@ wire-model,global route before antenna repair,3,-0.633,-53.846,-0.527,86,,455310
 wire-model-clock-layers,global route before antenna repair,3,-0.633,-10.865,0.035,148,,455451,13_step_and_tree.rst
 routed-second-pass,detailed route (12 rounds) and whole sign-off,3,-4.687,-2311,-0.324,,530,452260,14_routed_second_pass.rst
 eco-second-pass,ECO on the routed second pass and whole sign-off of the revision,3,-4.689,-2312,-0.328,,1672,,15_eco_second_pass.rst
+antenna-free-cells,global route with antenna repair among free cells (record 13's tree),3,-3.125,-423.532,0.032,,,,16_tree_and_antennas.rst
+antenna-locked-cells,global route with antenna repair among locked cells (record 13's tree),3,-0.589,-14.980,0.040,,,463208,16_tree_and_antennas.rst
+third-pass-groute,global route after antenna repair,3,-1.090,-20.687,-0.018,171,,468592,16_tree_and_antennas.rst
+third-pass-groute-adjusted,global route with met1 and met2 held to 0.45 and 0.35 before antenna repair,3,-0.977,-26.451,-0.007,6160,,461823,16_tree_and_antennas.rst

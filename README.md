@@ -43,13 +43,9 @@ was stopped before its routed database was written.
 Record 13 then traced the second pass's setup miss on the global route
 (-1.723 ns) to the placement's wire model, which read 1.41 to 1.51 times less
 wire capacitance than the route, and to the lane's coding step. Placement now
-takes wire at 1.45 times met1's capacitance, clock nets route on met3 and met4
-with a buffer every 250 um on the tree's top levels, antennas are repaired on
-the global route, and the lane's forward select is registered ahead of a
-single rLPS table (an RTL change after freeze). On the global route before
-antenna repair, with the RTL of record 12, these took setup at ss from -1.723
-to -0.633 ns, the clock spread from 0.82 to 0.52 ns, and hold at ff to a pass.
-No pass with all of them has been routed in detail or signed off yet.
+takes wire at 1.45 times met1's capacitance, clock nets route on met3 and met4,
+antennas are repaired on the global route, and the lane's forward select is
+registered ahead of a single rLPS table (an RTL change after freeze).
 
 The second pass itself, taken on from its tree with antennas repaired on the
 global route, was routed in twelve rounds to 530 router markers and signed off
@@ -63,6 +59,24 @@ coded outputs kept 1.854 ns against the revision's 6.3 ns; its sign-off failed
 on the base's misses and its own routing. Both rest on the RTL of record 12,
 and the table below still gives the first pass's figures unless a row names
 another run.
+
+Record 16 gives the third pass, built from an empty build folder at commit
+2076520 with all of these. Two probes found the causes of record 14's
+misses. Antenna diodes legalized among free cells had moved 4,292 cells and
+taken setup on the global route from -0.599 to -3.125 ns; placed with every
+other cell locked they move none, and setup read -0.589 ns. The tree builder's
+buffer every 250 um added a stage to the longest branches; at 500 um, with
+leaves of at most 32 registers, insertion on the global route is 3.937 ns
+(4.199 ns before), still over 3.5 ns. The timing repair stage on the routed
+database runs again, with extraction in a session of its own, and on a probe
+it took setup from -0.962 to -0.017 ns. The third pass reached the global
+route at -1.090 ns of setup and 171 overflow, and its detailed route
+converged slowly, from 79,853 to 10,161 markers in six rounds of 13 to 40
+minutes, 80% of them on met1 in the spine. With met1 and met2 held to the
+share of tracks that detailed routing can use, the same global route
+overflows by 6,160, so the spine's congestion, not the router's settings, is
+what the next pass must relieve. The third pass has not been routed to its
+end or signed off.
 
 ## Targets and results
 
@@ -80,7 +94,7 @@ only, so every timing figure is an estimate.
 | West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | inputs +1.930 ns, clu_ready +0.890 ns at ss (flow extraction); clu_ready 0.310 ns short of the revision's margin, and -0.197 ns in sign-off | runs/10_signoff_first.rst |
 | East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | cod_ready +2.400 ns, outputs +3.332 ns at ss; lower half of the east edge reachable | runs/10_signoff_first.rst |
 | North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/10_signoff_first.rst |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 5.471 ns, skew 1.885 ns at ss on extracted parasitics (3.741 and 0.311 ns on placement estimates) (miss) | `make clock-tree`, runs/10_signoff_first.rst |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 5.471 ns, skew 1.885 ns at ss on extracted parasitics (miss); third pass on its global route 3.937 ns insertion and 0.500 ns spread at ss (miss, commit 2076520) | `make clock-tree`, runs/10_signoff_first.rst, runs/16_tree_and_antennas.rst |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,017 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,744 of 8,017 registers (96.6%) behind 241 gates | `make scan-shift`, `make clock-gating` |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.4% by the plan's definition | build/flow/logs/floorplan.log, run of record 09 |
 | Spine density | at most 65% after scan, tree and repair | 70.8% after placement (miss) | runs/09_route_full.rst |
@@ -115,23 +129,23 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Antenna repair on the global route lengthened nets (setup on the global
-  route -0.599 ns before it and -3.125 ns after it, record 14), and still left
-  185 nets over the ratio on the detailed wires. Timing repair after the
-  diodes, on the global route and on the routed database, failed in every
-  form tried (records 14 and 13), so no repair stage follows the diodes.
-- Detailed routing stops after twelve rounds with markers left (530 on the
-  second pass), and the router's wires touch the 2 kbyte SRAMs' inner met1
-  (663 LVS faults).
-- Clock insertion stays over the 3.5 ns limit (4.41 ns on extracted
-  parasitics, 4.04 ns on the global route of record 13), and clock-pin slew at
-  tt reads 213.6 ps against 150 ps.
-- Hold misses at every corner, up to -0.324 ns, on axi_clk to clk paths and in
-  the track loop.
-- The front end's read pointer to the track loop's flags is the worst setup
-  path of the routed pass.
-- The pass with every change of record 13 and the coding-step RTL is in
-  detailed routing; its figures are not yet in.
+- Detailed routing of the third pass converges slowly (10,161 markers after
+  six rounds, record 16), on met1 in the spine and under the error table's
+  pins. The global route plans met1 and met2 at 80% of their tracks and shows
+  171 overflow; held to what detailed routing can use, it overflows by 6,160.
+  The spine needs relief before a pass can route clean.
+- Routed passes so far end with markers (530 on the second pass), 185 antenna
+  nets on the detailed wires, and LVS faults where the router's wires touch
+  the 2 kbyte SRAMs' inner met1 (663 on the second pass). The repair stage on
+  the routed database now puts a diode beside each failing pin, but has run
+  only on a probe.
+- Clock insertion stays over the 3.5 ns limit after three trees: 3.937 ns on
+  the third pass's global route, 4.41 ns extracted on the second pass. Eight
+  stages of 0.37 to 0.66 ns each at ss set it.
+- Hold misses on the second pass, up to -0.324 ns, on axi_clk to clk paths
+  and in the track loop; the repair stage on the routed database repairs
+  hold, but no routed pass has run it through.
+- The east-bus revision has run on the second pass only (record 15).
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
