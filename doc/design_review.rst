@@ -303,11 +303,11 @@ their figures through and found the faults below. The insertion delay of C3 is o
        ff (run record 13). The tree builder buffers its top levels every
        500 um, since a buffer every 250 um added a stage to the longest
        branches: insertion on the global route 3.937 ns against 4.199 ns
-       (run record Third pass). The pins were not moved: the tree's first level
-       stands at a quarter and three quarters of the die's width, so the
-       root net is as long from the middle of the north edge as from the
-       middle of the west edge, and a pin move changes the base's
-       interface. Insertion stays open after three trees.
+       (run record Third pass). The pins have not been moved. By Manhattan
+       distance a pin at the middle of the north edge would save about
+       0.55 mm of the 2.8 mm to the farthest corner, perhaps one stage of
+       the tree. It changes the base's interface and has not been built.
+       Insertion stays open after three trees.
      - ``make clock-tree`` and sign-off's clocks check on the next routed
        pass
    * - C4

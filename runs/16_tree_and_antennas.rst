@@ -1,5 +1,5 @@
 Third pass: tree stages, locked diodes and repair on the routed database
-=======================================================================
+========================================================================
 
 The pass of record 13's flow with the single-table coding step met setup on
 the global route at -0.599 ns before antenna repair and -3.125 ns after it,
@@ -27,14 +27,15 @@ track loop) sat 3.944 ns behind the port, through eight stages::
     gate split       sdlclkp_4                0.387
     clock_leaf_347   clkbuf_8   0.076 pF      0.366
 
-``clkbuf_1_0_1`` is a repeater that the 250 um buffer distance put on a
-first-level branch. The root net is as long with the pin at the middle of
-the north edge as at the middle of the west edge, since the first level
-stands at a quarter and three quarters of the die's width either way, so
-review finding C3's pin move would not shorten it and the pins stay.
+``clkbuf_1_0_1`` repeats ``clkbuf_1_0_0`` on the same first-level branch.
+The port buffer drives 0.315 pF of root net at 0.484 ns of slew, which also
+slows the next stage. By Manhattan distance, a pin at the middle of the north
+edge would stand about 2.25 mm from the farthest corner against about
+2.8 mm from the middle of the west edge, perhaps one stage of this tree.
+That pin move was not built.
 
-Three trees were built from the same placement, and each was routed
-globally. Insertion and spread are at ss, over both clocks and the SRAM
+Four trees were built from the same placement, and three of them were
+routed globally. Insertion and spread are at ss, over both clocks and the SRAM
 clock pins.
 
 =====================================  =========  ======  =========  ======
@@ -62,19 +63,19 @@ Two global routes of record 13's tree were repaired for antennas in the same
 way, once with every placed cell free to move and once with every placed cell
 locked. Both started from 495 nets over the ratio.
 
-==========================  ========  ===========  ============  ========  ==========
-Repair                      Diodes    Cells moved  Displacement  Setup ss  Nets left
-==========================  ========  ===========  ============  ========  ==========
-cells free (record 14)      3,015     4,292        36.0 mm       -3.125
-cells locked                2,520     72           3.0 mm        -0.589    12
-==========================  ========  ===========  ============  ========  ==========
+===========================  ======  ===========  ============  ========  =========
+Repair                       Diodes  Cells moved  Displacement  Setup ss  Nets left
+===========================  ======  ===========  ============  ========  =========
+cells free, as in record 14  3,015   4,292        36.0 mm       -3.125
+cells locked                 2,520   72           3.0 mm        -0.589    12
+===========================  ======  ===========  ============  ========  =========
 
-The damage was legalization: diodes that landed on occupied sites pushed
-4,292 cells by up to 118 um, and the nets of the moved cells were routed
-again at their new lengths. Locked, the diodes take free sites only. The placement
+The damage was legalization: diodes that landed on occupied sites pushed 4,292
+cells by up to 118 um, and the nets of the moved cells were routed again at
+their new lengths. Locked, the diodes take free sites only. The placement
 check then failed on the tie cells' padding at two cells (DPL-0033), so one
-legalization of the whole block follows the repair. The repair itself added 30 jumpers on 19 nets in its
-own rounds.
+legalization of the whole block follows the repair. The repair itself added 30
+jumpers on 19 nets in its own rounds.
 
 Repair on the routed database
 -----------------------------
@@ -97,8 +98,9 @@ setup repair took the worst slack at ss on extracted parasitics from -0.962
 to -0.017 ns (35 cells up, 17 clones), hold repair inserted 38 buffers, and
 145 diodes went beside 102 failing nets' pins: 338 cells added or resized and
 616 nets routed again. The stage ran to its end without DRT-1010. Its first
-legalization check failed on the tie cells' padding (DPL-0033) at 32 decap
-cells that the detailed route stage had placed beside tie cells, so the check
+legalization check failed on the tie cells' padding (DPL-0033) at 30 tie
+cells, and 32 decap cells of the detailed route stage stood beside tie cells
+in the routed database, so the check
 after the stage's locked legalization runs without the padding. With so many
 markers left the probe's own figures after routing say nothing of the stage.
 
@@ -108,14 +110,14 @@ Third pass
 The third pass was built from an empty build folder with the changes above.
 Its figures are the flow's own, ss for setup and insertion and ff for hold.
 
-====================================  =======  =========  =======  =========  ======  ========
-Stage                                 Setup    Endpoints  Hold ff  Insertion  Spread  Overflow
-====================================  =======  =========  =======  =========  ======  ========
-placement, ideal clocks               -0.248                +0.110
-tree and its repair (estimate)        -0.299   62         +0.038   3.669      0.606
-global route, before antenna repair   -0.823   90         -0.009
-global route, after antenna repair    -1.090   102        -0.018   3.937      0.500   137
-====================================  =======  =========  =======  =========  ======  ========
+===================================  ======  =========  =======  =========  ======  ========
+Stage                                Setup   Endpoints  Hold ff  Insertion  Spread  Overflow
+===================================  ======  =========  =======  =========  ======  ========
+placement, ideal clocks              -0.248             +0.110
+tree and its repair (estimate)       -0.299  62         +0.038   3.669      0.606
+global route, before antenna repair  -0.823  90         -0.009
+global route, after antenna repair   -1.090  102        -0.018   3.937      0.500   171
+===================================  ======  =========  =======  =========  ======  ========
 
 The antenna repair placed 2,705 diodes in three rounds and 291 jumpers, and
 left 11 nets over the ratio on the global route's check. The worst path on
@@ -128,14 +130,30 @@ Detailed routing
 ----------------
 
 The detailed router started from 79,853 markers after its first round, more
-than the second pass's 73,621, and fell slowly: 62,178, 58,815, 29,252 after
-the fourth round (40 minutes for that round alone),
-15,754 and 10,161 after the sixth. Each early round took 21 to 23 minutes on
-eight threads. After five rounds 80% of the markers were on met1 (8,144),
-mostly shorts (6,587) and spacing (3,556). They lie in the spine, and 2,036
-of them, a fifth, in one 250 x 125 um window at x 1,750 to 2,000 um and y 625
-to 750 um, under the east half of the error table (x 1,457 to 1,937 um),
-whose pins stand on its south edge at y 714 um, facing the spine.
+than the second pass's 73,621, and fell slowly. The markers after each round
+and the round's time on eight threads are given below.
+
+=====  =======  =======
+Round  Markers  Minutes
+=====  =======  =======
+1      79,853   21.5
+2      62,178   22.8
+3      58,815   21.9
+4      29,252   40.1
+5      15,754   21.7
+6      10,161   13.6
+7      7,000    13.4
+8      5,409    12.3
+9      4,483    20.8
+=====  =======  =======
+
+After five rounds 80% of the markers were on met1 (8,144), mostly shorts
+(6,587) and spacing (3,556). They lie in the spine, and 2,036 of them, a
+fifth, in one 250 x 125 um window at x 1,750 to 2,000 um and y 625 to 750 um,
+under the east half of the error table (x 1,457 to 1,937 um), whose pins
+stand on its south edge at y 714 um, facing the spine. At about a fifth fewer
+markers a round, twenty rounds would not have ended clean, and the route was
+stopped in its tenth round, before its database was written.
 
 The global route plans met1 and met2 at 80% of their tracks (adjustment
 0.2). With the adjustments that the detailed router can meet, the same tree
@@ -156,4 +174,24 @@ With 0.45 and 0.35 the overflow fell on met1 (2,686), met2 (2,199) and met3
 grid's straps, the SRAMs' pins and the clock. The detailed router therefore
 meets the spine's real congestion, which the global route does not show.
 
-DETAILED
+Placement was then run routability-driven, with the placer reading the
+adjustments of 0.45 and 0.35, and taken through the tree to a global route
+with the same adjustments. The placer could not reach its congestion target
+(GPL-0089, 70% of its tiles over) and inflated cells by 35.5%, which packed
+the spine's densest bins tighter (95th percentile 98.9% against 87.4%).
+Setup after placement fell from -0.248 to -1.049 ns, the tree spread by
+0.878 ns, and the global route overflowed by 27,858 with setup at -7.435 ns,
+so routability-driven placement was dropped.
+
+
+What was not checked
+--------------------
+
+The third pass's tree database is the probe's own: the stage ran once at
+three threads with the committed script and its database was taken on,
+where make would rerun it at eight. The tree figures on the global route rest
+on the SRAMs' typical view and the flow's extraction, not sign-off's. The
+clock-pin slew at tt of the smaller leaves was not measured: the probe that
+was to read it set a 150 ps limit on the clock paths and found no pin over
+it, which was not confirmed by a path report. No sign-off check ran on any
+database of this record.

@@ -26,3 +26,5 @@ antenna-free-cells,global route with antenna repair among free cells (record 13'
 antenna-locked-cells,global route with antenna repair among locked cells (record 13's tree),3,-0.589,-14.980,0.040,,,463208,16_tree_and_antennas.rst
 third-pass-groute,global route after antenna repair,3,-1.090,-20.687,-0.018,171,,468592,16_tree_and_antennas.rst
 third-pass-groute-adjusted,global route with met1 and met2 held to 0.45 and 0.35 before antenna repair,3,-0.977,-26.451,-0.007,6160,,461823,16_tree_and_antennas.rst
+third-pass-droute,detailed route stopped in its tenth round,3,,,,,4483,,16_tree_and_antennas.rst
+routability-placement,global route with met1 and met2 held to 0.45 and 0.35 after routability-driven placement,3,-7.435,-1108.770,-0.049,27858,,,16_tree_and_antennas.rst

@@ -71,8 +71,8 @@ leaves of at most 32 registers, insertion on the global route is 3.937 ns
 database runs again, with extraction in a session of its own, and on a probe
 it took setup from -0.962 to -0.017 ns. The third pass reached the global
 route at -1.090 ns of setup and 171 overflow, and its detailed route
-converged slowly, from 79,853 to 10,161 markers in six rounds of 13 to 40
-minutes, 80% of them on met1 in the spine. With met1 and met2 held to the
+converged slowly, from 79,853 to 4,483 markers in nine rounds of 12 to 40
+minutes, most of them on met1 in the spine, and was stopped in its tenth. With met1 and met2 held to the
 share of tracks that detailed routing can use, the same global route
 overflows by 6,160, so the spine's congestion, not the router's settings, is
 what the next pass must relieve. The third pass has not been routed to its
@@ -129,9 +129,10 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Detailed routing of the third pass converges slowly (10,161 markers after
-  six rounds, record 16), on met1 in the spine and under the error table's
-  pins. The global route plans met1 and met2 at 80% of their tracks and shows
+- Detailed routing of the third pass converged slowly (4,483 markers after
+  nine rounds, record 16), on met1 in the spine and under the error table's
+  pins, and was stopped. Routability-driven placement made the global route
+  worse (27,858 overflow). The global route plans met1 and met2 at 80% of their tracks and shows
   171 overflow; held to what detailed routing can use, it overflows by 6,160.
   The spine needs relief before a pass can route clean.
 - Routed passes so far end with markers (530 on the second pass), 185 antenna
@@ -141,7 +142,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
   only on a probe.
 - Clock insertion stays over the 3.5 ns limit after three trees: 3.937 ns on
   the third pass's global route, 4.41 ns extracted on the second pass. Eight
-  stages of 0.37 to 0.66 ns each at ss set it.
+  stages of 0.37 to 0.66 ns each at ss set it. Moving the clock pin to the
+  middle of the north edge (review finding C3) has not been tried.
 - Hold misses on the second pass, up to -0.324 ns, on axi_clk to clk paths
   and in the track loop; the repair stage on the routed database repairs
   hold, but no routed pass has run it through.
