@@ -31,12 +31,14 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# The router stops after 20 rounds, so that a route that does not converge
+# The router stops after 14 rounds, so that a route that does not converge
 # still leaves a database to read. The second pass went from 73,621 markers
-# after its first round to 530 after its twelfth, and its later rounds, with
-# few markers, take minutes each. The layers, met1 to met4, come from
-# set_routing_layers in flow/open.tcl.
-set route_args [list -droute_end_iter 20 \
+# after its first round to 530 after its twelfth; the third pass took 188
+# minutes on eight threads for its first nine rounds (79,853 to 4,483
+# markers), so 14 rounds end within a working session, and the repair stage
+# on the routed database goes on routing from there, up to 20 rounds more.
+# The layers, met1 to met4, come from set_routing_layers in flow/open.tcl.
+set route_args [list -droute_end_iter 14 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
