@@ -31,14 +31,14 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# The router stops after 14 rounds, so that a route that does not converge
-# still leaves a database to read. The second pass went from 73,621 markers
-# after its first round to 530 after its twelfth; the third pass took 188
-# minutes on eight threads for its first nine rounds (79,853 to 4,483
-# markers), so 14 rounds end within a working session, and the repair stage
-# on the routed database goes on routing from there, up to 20 rounds more.
-# The layers, met1 to met4, come from set_routing_layers in flow/open.tcl.
-set route_args [list -droute_end_iter 14 \
+# The router stops after 10 rounds, so that a route that does not converge
+# still leaves a database to read, within a working session. On eight
+# threads the third pass took 3 h 43 min for its first ten rounds (79,853 to
+# 3,882 markers), and its eleventh, whose last workers ran on one thread,
+# took 43 minutes more (2,038 markers). The repair stage on the routed
+# database routes on from there. The layers, met1 to met4, come from
+# set_routing_layers in flow/open.tcl.
+set route_args [list -droute_end_iter 10 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
