@@ -867,7 +867,7 @@ utilization stays.
 
 Both trees are built by the project's clock tree stage, with the SRAM clock
 pins on the register tree. Every register hangs on a leaf buffer that drives
-one cluster of at most 24 registers within 150 um of half perimeter. Each
+one cluster of at most 32 registers within 200 um of half perimeter. Each
 leaf buffer hangs on a clock gate or, for the registers that no gate holds,
 on a head buffer. A gate whose registers form more than one cluster is
 cloned, one copy beside each cluster, with the same enable and test enable.
@@ -896,9 +896,10 @@ groups' mean arrivals at ss. The clock nets route on met3 and met4, whose
 resistance is a sixth of met1's and met2's. Leaves of 48 registers within
 250 um left 1,847 clock pins over the 150 ps limit at typical in the second
 pass's sign-off, so the leaves were made smaller (run record Third pass).
-Read pin by pin on the tree's global route at typical, leaves of 32 within
-200 um left 734 pins over the limit and leaves of 24 within 150 um 36 (run
-record Third pass routed).
+Leaves of 24 within 150 um cut the clock pins over the limit at typical from
+734 to 36 on the tree stage's database, but spread the tree on the global
+route to 1.014 ns at ss, so the leaves stay at 32 within 200 um (run record
+Third pass routed).
 
 16  Power grid
 ==============

@@ -128,7 +128,7 @@ proc leaf_master {points} {
 }
 
 # Every register hangs on a leaf buffer that drives one cluster of at most
-# 24 registers within 150 um, and every leaf buffer on a clock gate or, for
+# 32 registers within 200 um, and every leaf buffer on a clock gate or, for
 # registers that no gate holds, on a head buffer. The tree is built over the
 # gates and heads only, so that each register sees one gate or head and one
 # leaf buffer below a balanced tree. A gate whose registers are many or
@@ -136,13 +136,14 @@ proc leaf_master {points} {
 # registers themselves left 6,470 clock pins over the 150 ps slew limit at
 # typical, and gates with subtrees of their own took 1,100 tree buffers in
 # the first routed pass. Leaves of 48 registers within 250 um left 1,847
-# clock pins over that limit in the second pass's sign-off. On the global
-# route of this stage's tree, read pin by pin at typical, leaves of 32 within
-# 200 um left 734 pins over it (worst 174.7 ps), 24 within 150 um 36 (164.4
-# ps), and 16 within 100 um 10, but with twice the gates and 1,281 padding
-# buffers.
-set leaf_size 24
-set leaf_span 150.0
+# clock pins over that limit in the second pass's sign-off. Read pin by pin
+# at typical on the global route, leaves of 32 within 200 um leave 734 pins
+# over it (worst 174.7 ps). Leaves of 24 within 150 um left 36 on the tree
+# stage's database, but on the flow's global route after antenna repair the
+# tree read 4.415 ns of insertion and 1.014 ns of spread at ss, against
+# 3.937 and 0.500 ns, with hold at ff -0.069 ns, so the leaves stay at 32.
+set leaf_size 32
+set leaf_span 200.0
 set head_master sky130_fd_sc_hd__clkbuf_4
 set clones 0
 set leaves 0
