@@ -303,11 +303,14 @@ their figures through and found the faults below. The insertion delay of C3 is o
        ff (run record 13). The tree builder buffers its top levels every
        500 um, since a buffer every 250 um added a stage to the longest
        branches: insertion on the global route 3.937 ns against 4.199 ns
-       (run record Third pass). The pins have not been moved. By Manhattan
-       distance a pin at the middle of the north edge would save about
-       0.55 mm of the 2.8 mm to the farthest corner, perhaps one stage of
-       the tree. It changes the base's interface and has not been built.
-       Insertion stays open after three trees.
+       (run record Third pass). The pin move was tried on the placed third
+       pass: ``clk`` at the south edge's gap between lanes 0 and 1 shortens
+       the longest reach to a sink from 2,843 to 2,117 um, but the port
+       buffer still drives both halves of the tree (0.343 against
+       0.367 pF), and the ``clk`` registers' mean arrival fell by only
+       0.046 ns at ss (run record Third pass routed). It would change the
+       base's interface for that, so the pins stay. Insertion stays open
+       after five trees.
      - ``make clock-tree`` and sign-off's clocks check on the next routed
        pass
    * - C4

@@ -28,3 +28,10 @@ third-pass-groute,global route after antenna repair,3,-1.090,-20.687,-0.018,171,
 third-pass-groute-adjusted,global route with met1 and met2 held to 0.45 and 0.35 before antenna repair,3,-0.977,-26.451,-0.007,6160,,461823,16_tree_and_antennas.rst
 third-pass-droute,detailed route stopped in its tenth round,3,,,,,4483,,16_tree_and_antennas.rst
 routability-placement,global route with met1 and met2 held to 0.45 and 0.35 after routability-driven placement,3,-7.435,-1108.770,-0.049,27858,,,16_tree_and_antennas.rst
+third-pass-droute-11,detailed route of the third pass's global route stopped in its twelfth round,3,,,,,2038,,17_route_and_far_pins.rst
+groute-adjusted-035,global route with met1 and met2 held to 0.35 and 0.30 after antenna repair (third pass's tree),3,-1.014,-88.470,-0.071,1594,,469868,17_route_and_far_pins.rst
+tree-clk-pin-south,clock tree stage with the clk pin at the south edge (third pass's placement; insertion 3.475 ns at ss),3,,,,,,,17_route_and_far_pins.rst
+tree-no-leaf,clock tree stage with gates and heads driving 16 registers within 100 um and no leaf buffer (insertion 3.802 ns at ss),3,,,,,,,17_route_and_far_pins.rst
+tree-leaves-24,clock tree stage with leaves of 24 registers within 150 um (insertion 3.465 ns; 36 clock pins over 150 ps at tt),3,,,,,,,17_route_and_far_pins.rst
+leaves-24-groute,global route with antenna repair of the tree with leaves of 24 within 150 um (insertion 4.415 ns and spread 1.014 ns at ss; dropped),3,-0.420,-10.110,-0.069,230,,478328,17_route_and_far_pins.rst
+tree-leaves-16,clock tree stage with leaves of 16 registers within 100 um (insertion 4.087 ns; 10 clock pins over 150 ps at tt),3,,,,,,,17_route_and_far_pins.rst

@@ -78,6 +78,30 @@ overflows by 6,160, so the spine's congestion, not the router's settings, is
 what the next pass must relieve. The third pass has not been routed to its
 end or signed off.
 
+Record 17 routed the same global route again (commit b51eca2): the first
+nine rounds repeated record 16's exactly, the tenth and eleventh left 3,882
+and 2,038 markers, the eleventh took 43 minutes, and the route was stopped in
+its twelfth round before its database was written. 42% of the last markers
+lie under the east half of the error table, where half of the cells are
+lane 1's coder, away from its own SRAM. The router now stops after 10 rounds
+and the repair stage on the routed database after 6 more, so that each stage
+ends with its database inside a session. Three probes found
+where the rest of the routing misses come from. Every SRAM has pins on its
+far side from the spine, and the 40 write-data nets of each track store run
+along an 11.7 um strip at the die edge; the global route leads a few of them
+across the SRAMs, and holding met1 and met2 to less of their tracks sends
+more there (1,114 overflowing cells over SRAMs at 0.35 and 0.30). Record
+14's LVS faults at the SRAMs are such wires: the first one read in full is a
+track store's write-data net that crosses the macro on met1 where the router
+left a marker against its obstruction. The clock pin moved to the south edge
+shortened the reach to the farthest sink from 2,843 to 2,117 um but the
+`clk` registers' mean arrival by 0.046 ns only, so the pins stay. Read pin
+by pin at tt, 734 clock pins stand over 150 ps on the third pass's tree.
+Leaves of at most 24 registers within 150 um took that to 36 on the tree
+stage's database, but on the flow's global route they spread the tree to
+1.014 ns (4.415 ns of insertion), so the leaves went back to 32 within
+200 um (commit 76df2ce). Nothing of this record has been signed off.
+
 ## Targets and results
 
 Each figure names the run that gave it. Figures from placement or from the
@@ -129,21 +153,30 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Detailed routing of the third pass converged slowly (4,483 markers after
-  nine rounds, record 16), on met1 in the spine and under the error table's
-  pins, and was stopped. Routability-driven placement made the global route
-  worse (27,858 overflow). The global route plans met1 and met2 at 80% of their tracks and shows
-  171 overflow; held to what detailed routing can use, it overflows by 6,160.
-  The spine needs relief before a pass can route clean.
-- Routed passes so far end with markers (530 on the second pass), 185 antenna
-  nets on the detailed wires, and LVS faults where the router's wires touch
-  the 2 kbyte SRAMs' inner met1 (663 on the second pass). The repair stage on
-  the routed database now puts a diode beside each failing pin, but has run
-  only on a probe.
-- Clock insertion stays over the 3.5 ns limit after three trees: 3.937 ns on
-  the third pass's global route, 4.41 ns extracted on the second pass. Eight
-  stages of 0.37 to 0.66 ns each at ss set it. Moving the clock pin to the
-  middle of the north edge (review finding C3) has not been tried.
+- Routing: the third pass's detailed route left 2,038 markers after 11
+  rounds (record 17), most on met1 in the spine and 42% of them under the
+  east half of the error table, where lane 1's coder stands away from its
+  SRAM; a placement region per lane stopped the global placer (record 13),
+  so nothing holds it there. The global route
+  plans met1 and met2 at 80% of their tracks (171 overflow), and held to what
+  detailed routing can use it overflows (1,594 at 0.35 and 0.30, 6,160 at
+  0.45 and 0.35), so the spine's horizontal tracks, not the router's
+  settings, limit it. No routed database of the current flow exists; the
+  repair stage on the routed database has run only on a probe.
+- LVS faults at the SRAMs (663 on the second pass) are wires that the global
+  route led across an SRAM and that the router left as markers, most of them
+  the track stores' far-side write data (record 17). A route with no markers
+  and no overflow over the SRAMs is the fix; the 11.7 um strips at the north
+  and south edges carry 40 such nets per track store.
+- Clock insertion stays over the 3.5 ns limit after five trees: 3.937 ns on
+  the third pass's global route. The clock pin move of review finding C3 was
+  tried (record 17) and gave 0.046 ns. The port buffer and the first tree
+  level drive wires across the die and take 1.45 ns of the latest register's
+  3.45 ns at ss.
+- Clock-pin slew at tt: 734 pins over 150 ps on the third pass's tree (worst
+  174.7 ps, global-route estimate). Leaves of 24 within 150 um took it to 37
+  but spread the tree to 1.014 ns on the global route and were dropped
+  (record 17).
 - Hold misses on the second pass, up to -0.324 ns, on axi_clk to clk paths
   and in the track loop; the repair stage on the routed database repairs
   hold, but no routed pass has run it through.
