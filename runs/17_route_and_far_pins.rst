@@ -3,8 +3,8 @@ Third pass routed: far-side SRAM pins, the clock pin and the SRAM LVS faults
 
 Record 16 stopped the third pass's detailed route in its tenth round, before
 its database was written. This record routes the same global route for two
-rounds more, traces where the global route's overflow and record 14's LVS
-faults at the SRAMs come from, reads the clock-pin slew pin by pin, and gives
+rounds more, traces where the global route's overflow comes from and one
+kind of record 14's LVS faults at the SRAMs, reads the clock-pin slew pin by pin, and gives
 four more trees. Every figure comes from the flow's own reports unless a line
 names sign-off.
 
@@ -71,8 +71,8 @@ error table          R0 (north)   ``addr1`` 1, ``clk1`` 1                      1
 ``dout0`` of the track stores and port 1 of the error table have no load.
 Flipping the track stores would put ``dout1`` (32) and its address on the far
 side instead, so no orientation takes those nets off it. Their wires leave
-along the strip between the macro and the die edge, on met1 and met3 only,
-and down the 30 to 39 um channels between macros.
+along the strip between the macro and the die edge, on the horizontal layers
+met1 and met3, and down the 30 to 39 um channels between macros.
 
 The overflow of the global route was sorted by where it lies. Over an SRAM
 the routing cells have no capacity on met1 to met4, so overflow there is a
@@ -81,8 +81,8 @@ wire that the global route led across a macro.
 =====================================  ========  ==========  =====  =======  =====  ===========
 Global route                           Overflow  Over SRAMs  Spine  Channel  Strip  East column
 =====================================  ========  ==========  =====  =======  =====  ===========
-third pass, 0.2 and 0.2 (the flow's)   137       76          65     2        0      0
-0.45 and 0.35 (record 16's probe)      5,842     4,634       1,250  59       63     69
+third pass, 0.2 and 0.2 (the flow's)   137       76          59     2        0      0
+0.45 and 0.35 (record 16's probe)      5,842     4,554       1,105  53       62     68
 0.35 and 0.30                          1,489     1,114       333    22       1      19
 =====================================  ========  ==========  =====  =======  =====  ===========
 
@@ -131,10 +131,11 @@ error table, 5 at the lanes, and 1,613 shorts.
 The first fault, at (840.82, 816.85) um, lies 121 um inside track store 1.
 The GDS holds there a met1 wire of the net ``u_track_loop/writeback[45]``,
 which goes to ``din0[13]`` of that bank, a far-side pin: it enters the macro
-from the channel on met4 at y 817.7 um, where the LEF's met4 obstruction
-leaves the macro's first 7 um open, drops to met2 and met1 and runs east
-on met1 over the decoder, whose vertical met1 lines, 0.4 um apart, give one
-fault each. The LEF covers met1 and met2 of the macro in one rectangle each
+from the channel on met4 at y 817.7 um, within the macro's first 7 um,
+where the LEF's met4 rectangle at that point begins 7.1 um in, drops to met2
+and met1 and runs east on met1 over the decoder. The faults that follow lie
+about 0.4 um apart along the wire, where it crosses the decoder's vertical
+met1 lines; one of them, at x 840.75 to 840.89 um, was read. The LEF covers met1 and met2 of the macro in one rectangle each
 (0.62 to 682.48 by 0.62 to 415.92 um), and the kit's GDS has no met1 or met2
 outside them, so the LEF is not short of obstructions there; met3 and met4
 are obstructed shape by shape, and 16 met3 and 107 met4 pieces of the GDS
@@ -144,10 +145,12 @@ The wire was not in the database after detailed routing: the repair stage's
 incremental route made it. In DEF, 5 nets had wires inside an SRAM's
 footprint after the two rounds of detailed routing, and 37 after the
 repair stage. The router's report after the stage lists 331 markers against
-the SRAMs (14 met1 shorts), but not this wire. The faults therefore follow
-the routes that the global route leads across the SRAMs, and the residual
-router markers against them; a route with no overflow over the macros and no
-markers is the fix.
+the SRAMs (14 met1 shorts), but not this wire. This fault therefore follows
+a route that the global route led across an SRAM and a residual router marker
+against it. 515 of the 696 faults lie at the error table, whose far side has
+two nets only; those were counted, not read, so their cause is not known. A
+route with no overflow over the macros and no markers removes the kind that
+was read.
 
 Clock tree: two more attempts
 -----------------------------

@@ -85,15 +85,15 @@ its twelfth round before its database was written. 42% of the last markers
 lie under the east half of the error table, where half of the cells are
 lane 1's coder, away from its own SRAM. The router now stops after 10 rounds
 and the repair stage on the routed database after 6 more, so that each stage
-ends with its database inside a session. Three probes found
-where the rest of the routing misses come from. Every SRAM has pins on its
-far side from the spine, and the 40 write-data nets of each track store run
-along an 11.7 um strip at the die edge; the global route leads a few of them
+ends with its database inside a session. Probes found where more of the
+routing misses come from. Every SRAM has pins on its far side from the
+spine, and the 40 write-data nets of each track store run along a 12 um
+strip at the die edge; the global route leads a few of them
 across the SRAMs, and holding met1 and met2 to less of their tracks sends
 more there (1,114 overflowing cells over SRAMs at 0.35 and 0.30). Record
-14's LVS faults at the SRAMs are such wires: the first one read in full is a
-track store's write-data net that crosses the macro on met1 where the router
-left a marker against its obstruction. The clock pin moved to the south edge
+14's LVS faults at the SRAMs include such wires: on a probe, the one read in
+full is a track store's write-data net that crosses the macro on met1, left
+as a router marker against its obstruction. The clock pin moved to the south edge
 shortened the reach to the farthest sink from 2,843 to 2,117 um but the
 `clk` registers' mean arrival by 0.046 ns only, so the pins stay. Read pin
 by pin at tt, 734 clock pins stand over 150 ps on the third pass's tree.
@@ -163,11 +163,13 @@ core one rectangle), which gives 46.4% by the plan's definition.
   0.45 and 0.35), so the spine's horizontal tracks, not the router's
   settings, limit it. No routed database of the current flow exists; the
   repair stage on the routed database has run only on a probe.
-- LVS faults at the SRAMs (663 on the second pass) are wires that the global
-  route led across an SRAM and that the router left as markers, most of them
-  the track stores' far-side write data (record 17). A route with no markers
-  and no overflow over the SRAMs is the fix; the 11.7 um strips at the north
-  and south edges carry 40 such nets per track store.
+- LVS faults at the SRAMs (663 on the second pass): on a probe (record 17)
+  the one read in full is a track store's far-side write-data net that the
+  route led across the macro on met1, left as a router marker; 515 of the
+  probe's 696 faults lie at the error table and were counted, not read. A
+  route with no markers and no overflow over the SRAMs is the fix; the 11.7
+  and 12.1 um strips at the north and south edges carry 40 far-side nets per
+  track store.
 - Clock insertion stays over the 3.5 ns limit after five trees: 3.937 ns on
   the third pass's global route. The clock pin move of review finding C3 was
   tried (record 17) and gave 0.046 ns. The port buffer and the first tree
