@@ -148,10 +148,11 @@ global_route -end_incremental -allow_congestion -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# Six rounds, since rounds with a few thousand markers took 24 to 45
-# minutes on eight threads in the third pass, and the stage must end within
-# a working session to leave its database.
-set route_args [list -droute_end_iter 6 -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
+# Three rounds (iterations 0 to 2). Rounds with a few thousand markers took
+# 24 to 43 minutes on eight threads in the third pass, and the stage must end
+# within a working session, after the detailed route stage, to leave its
+# database.
+set route_args [list -droute_end_iter 2 -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "route_repair: nets are left unrouted"
