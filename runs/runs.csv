@@ -35,3 +35,9 @@ tree-no-leaf,clock tree stage with gates and heads driving 16 registers within 1
 tree-leaves-24,clock tree stage with leaves of 24 registers within 150 um (insertion 3.465 ns; 36 clock pins over 150 ps at tt),3,,,,,,,17_route_and_far_pins.rst
 leaves-24-groute,global route with antenna repair of the tree with leaves of 24 within 150 um (insertion 4.415 ns and spread 1.014 ns at ss; dropped),3,-0.420,-10.110,-0.069,230,,478328,17_route_and_far_pins.rst
 tree-leaves-16,clock tree stage with leaves of 16 registers within 100 um (insertion 4.087 ns; 10 clock pins over 150 ps at tt),3,,,,,,,17_route_and_far_pins.rst
+third-pass-droute-routed,detailed route of eleven rounds with its database written (flow estimate on extracted wires),3,-0.942,-77.997,-0.030,,2038,468592,18_routed_third_pass.rst
+third-pass-route-repair,repair stage on the routed database with three rounds of detailed routing,3,,,,,9321,,18_routed_third_pass.rst
+third-pass-final,final database after the repair stage (flow extraction),3,-2.305,-862.236,0.025,,9321,470369,18_routed_third_pass.rst
+third-pass-droute-signoff,sign-off of the detailed route stage's database through fill and GDS without the repair stage (probe),3,-1.210,-222.300,0.000,,1944,468592,18_routed_third_pass.rst
+placement-routability-driven,global placement with routability driving (marker spot 69.4% dense),3,,,,,,,18_routed_third_pass.rst
+placement-partial-blockage,global route after a 50% partial blockage under the error table's south-east during global placement,3,-1.763,-40.771,0.011,196,,468876,18_routed_third_pass.rst
