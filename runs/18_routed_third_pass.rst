@@ -100,8 +100,13 @@ path is ``clu_data[42]`` into its port register, where slew repair had put a
 same report read -0.942 ns. The repair stage, as it stands, costs more than
 it gives on a route that has not converged.
 
-A probe runs the same stage with nine rounds of routing instead of three, to
-see where the fast rounds end.
+A probe ran the same stage with nine rounds of routing instead of three,
+on four threads, to see where the fast rounds end. The first three repeated
+the flow's counts exactly, and the next five left 6,316, 5,122, 3,981, 3,729
+and 3,558 markers, about 12 minutes a round; the ninth had not ended when
+this record was written. Routing on inside the stage does not regain the
+detailed route stage's 2,038, so the repairs belong before the detailed
+route, or after a route that has converged.
 
 Sign-off of the detailed route stage's database
 -----------------------------------------------
@@ -179,11 +184,62 @@ widened outline. The clock tree check fails, as the pending row says: insertion 
 skew 0.774 ns at ss (``u_axi_slave/arvalid_port`` at 3.536 ns to
 ``u_front_end/slot[2].entry[29]`` at 4.311 ns).
 
+The east-bus revision
+---------------------
+
+``make eco`` ran the revision's script on this final database in 30.6
+minutes: the 67 pins of the east bus moved 101.32 um down on met3, 38 port
+buffers followed their pins and 7 cells were added, the wires of 105 nets
+were destroyed, and 40 changed nets were routed inside the box of their
+pins. Detailed routing (three rounds, 16.2 min) and one antenna round left 1
+changed net over the ratio, and the router's markers stood at 15,009, 511 of
+them on changed nets; the revision's new route restarts on the base's
+unconverged wires, as the repair stage's did. 45 of 53,510 standard cells
+(0.08%) were added or moved, against the bound of 3% (1,605), none resized
+or removed. The revision's own check passed (pins on the lower half in the
+base's order, SRAMs unmoved) and failed, as it must, on the base.
+
+The port slacks at the revision's budgets (5.4 ns on the cluster port, 6.3
+ns on the coded output) before and after the revision are given below, from
+the script's own timing on the flow's extraction.
+
+======  =====  =========  ==========  ======  =====  ===================================
+Check   Bus    Direction  Corner      Before  After  Worst endpoint after
+======  =====  =========  ==========  ======  =====  ===================================
+setup   cod    from       ss          0.613   0.074  ``u_framer/u_skid_gate`` clock gate
+setup   cod    to         ss          2.622   2.453  ``cod_data[61]``
+setup   clu    from       ss          -3.505  -3.505 ``u_front_end/port_data[42]``
+setup   clu    to         ss          2.068   2.068  ``clu_ready``
+hold    cod    from       ff          0.439   0.602  ``u_framer/word_event``
+hold    cod    to         ff          0.349   0.379  ``cod_data[46]``
+hold    clu    from       ff          0.191   0.190  ``u_front_end/port_data[74]``
+hold    clu    to         ff          1.517   1.518  ``clu_ready``
+======  =====  =========  ==========  ======  =====  ===================================
+
+``cod_ready`` into the framer's skid gate keeps 0.074 ns at 6.3 ns. The
+cluster inputs fail already at the base, through the repair stage's buffer.
+
+``signoff run signoff/tcc_eco.toml --record -j 8`` took 2,243 s and ended
+``SIGNOFF FAIL tcc_eco (not signed off): 23 passed; failed: slack; open:
+routing, antenna, drc, lvs, clocks, electrical``. The frozen check passed
+(ports, logic, clock tree, pin order and outline unchanged), and the goal on
+the share of standard cells added or moved read 0.071% against 3%.
+Equivalence, the testbench, gate-level simulation, coverage and mutants
+passed. The failure is setup at tt, -0.001 ns on ``clu_data[10]`` at the
+revision's 5.4 ns budget, which had no pending row; it now has one. The
+other misses are the base's: setup -4.097 ns at ss at 5.4 ns (604
+endpoints, ``clu_data[42]``), 9,528 router markers and 1,892 shorts, 29
+antenna nets, 2,797 DRC markers, the base's 4,499 SRAM LVS faults with 252
+shorts, clock-pin slew 200.2 ps, and 763 slew and 73 capacitance pins at ss.
+The revision's own scan shift, four-state and clock gating checks passed on
+its netlist and database, and its clock tree check failed as the base's did
+(4.310 ns and 0.773 ns at ss).
+
 What was not run
 ----------------
 
 ``make signoff`` did not run from a clean checkout: the stages up to the
 global route are those of the build folder, made by the flow of commit
 76df2ce, whose scripts up to the global route equal this commit's. The
-probe of the repair stage with nine rounds had not ended when this record
-was written.
+ninth round of the repair stage's probe had not ended when this record was
+written. The partial blockage was not taken through a whole detailed route.

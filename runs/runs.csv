@@ -41,3 +41,5 @@ third-pass-final,final database after the repair stage (flow extraction),3,-2.30
 third-pass-droute-signoff,sign-off of the detailed route stage's database through fill and GDS without the repair stage (probe),3,-1.210,-222.300,0.000,,1944,468592,18_routed_third_pass.rst
 placement-routability-driven,global placement with routability driving (marker spot 69.4% dense),3,,,,,,,18_routed_third_pass.rst
 placement-partial-blockage,global route after a 50% partial blockage under the error table's south-east during global placement,3,-1.763,-40.771,0.011,196,,468876,18_routed_third_pass.rst
+route-repair-nine-rounds,repair stage on the routed database with nine rounds of detailed routing (probe on four threads; eight rounds read),3,,,,,3558,,18_routed_third_pass.rst
+east-bus-revision,revision on the third pass's final database (sign-off figures at the revision's budgets),3,-4.097,,0.046,,9528,470386,18_routed_third_pass.rst

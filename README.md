@@ -32,8 +32,11 @@ are pending rows for items that now pass (hold in both modes at every
 corner, the spread of `clk`'s port registers, and the recorded figures);
 those rows have since been removed, so the same database reads OPEN on those
 checks. The figures in the table below come from that run unless a row names
-another. The last whole `make signoff` from a clean checkout is record 11's,
-on the first pass.
+another. The east-bus revision ran on the same database and its sign-off ended
+`SIGNOFF FAIL tcc_eco (not signed off): 23 passed; failed: slack; open:
+routing, antenna, drc, lvs, clocks, electrical` (see the open items). The
+last whole `make signoff` from a clean checkout is record 11's, on the first
+pass.
 
 The detailed route stage now writes its database: 11 rounds in 4 h 04 min on
 eight threads, ending at 2,038 router markers, 636 of them in one 60 x 40 um
@@ -115,8 +118,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
   judged only over three rounds, so it is not in the flow.
 - The repair stage on the routed database starts a new detailed route whose
   first rounds rip up every net in a worker, so on a route that has not
-  converged it undoes it (2,038 to 22,173 markers, 9,321 after three rounds).
-  A probe routes on for nine rounds. Its slew repair also put a `clkbuf_1` on
+  converged it undoes it (2,038 to 22,173 markers, 9,321 after three rounds,
+  3,558 after eight on a probe). Its slew repair also put a `clkbuf_1` on
   `clu_data[42]`'s port net, the worst setup path of the final database.
 - LVS faults at the SRAMs: 2 on the detailed route stage's database and 4,499
   on the final one, each a wire across a macro's met1 left as a router
@@ -126,7 +129,13 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - Clock insertion 4.311 ns and skew 0.774 ns at ss against 3.5 and 0.6 ns,
   after five trees; clock-pin slew 200.3 ps at tt (539 pins) against 150 ps.
 - Electrical: 749 slew and 67 capacitance pins over at ss; antenna: 28 nets.
-- The east-bus revision: see the status of record 18.
+- The east-bus revision ran on this base (record 18): 7 cells added and 38
+  moved (0.071% in sign-off's count, against 3%), its frozen check and own
+  check pass, `cod_ready` keeps 0.074 ns at 6.3 ns; it ended `SIGNOFF FAIL
+  tcc_eco (not signed off): 23 passed; failed: slack; open: routing,
+  antenna, drc, lvs, clocks, electrical`, the failure -0.001 ns at tt on
+  `clu_data[10]` at 5.4 ns, now a pending row. Its other misses are the
+  base's.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
