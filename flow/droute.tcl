@@ -35,9 +35,10 @@ check_placement -verbose
 # that does not converge still leaves a database to read within a working
 # session. On eight threads the third pass took 3 h 43 min for its first ten
 # rounds (79,853 to 3,882 markers) and 43 minutes for the eleventh, whose
-# last workers ran on one thread (2,038 markers). The repair stage on the
-# routed database routes on from there. The layers, met1 to met4, come from
-# set_routing_layers in flow/open.tcl.
+# last workers ran on one thread (2,038 markers). Timing, hold and antennas
+# are repaired on the global route, since a repair on the routed database
+# restarted the router from 22,173 markers (runs/18_routed_third_pass.rst).
+# The layers, met1 to met4, come from set_routing_layers in flow/open.tcl.
 set route_args [list -droute_end_iter 10 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args

@@ -69,12 +69,43 @@ remove_buffers
 global_placement -skip_io -density 0.60
 source flow/scan_stitch.tcl
 
+# The frame control is a small unit whose nets reach every other one, and the
+# placer packs it into a band about 24 um high below the error table. The
+# tree's leaves, repair buffers and antenna diodes then filled that spot to
+# 98%, and 636 of the third pass's 2,038 last router markers lay in it. A
+# blockage at half density over the unit's place, 40 um wider on each side,
+# spreads it in the second placement.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {[string first u_frame_control/ [$inst getName]] != 0} continue
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low  [expr {int(0.1 * ([llength $xs] - 1))}]
+set high [expr {int(0.9 * ([llength $xs] - 1))}]
+set spread_region [list [expr {[lindex $xs $low] - 40}] [expr {[lindex $ys $low] - 40}] \
+                        [expr {[lindex $xs $high] + 40}] [expr {[lindex $ys $high] + 40}]]
+create_blockage -region $spread_region -max_density 50
+puts [format "blockage frame control %.2f %.2f %.2f %.2f at 50%%" {*}$spread_region]
+
 buffer_ports -inputs -outputs
 
 # Timing-driven placement kept 18% of cell area in the resizer's changes
 # (76,000 um2) and left 4.9 m of global route against 3.9 m without it, so
 # placement goes by wire length and timing is repaired afterwards.
 global_placement -density 0.60
+
+# The detailed placer takes a partial blockage as a hard one and cannot
+# legalize the taps inside it, so the frame control's goes now.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Supplies of the cells added since the power grid
 global_connect

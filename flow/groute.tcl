@@ -50,10 +50,31 @@ stage_summary 5_1_groute_before_repair
 # Repair
 # ---------------------------------------------------------------------------
 
-# Timing was repaired on the tree with placement estimates. Repair on the
-# global route's parasitics under incremental routing made no progress in 25
-# minutes (54,238 nets, one thread), so it is left out, and the routed
-# database is judged on extracted parasitics.
+# The lane coding step reads 0.5 ns slower on the global route than on the
+# placement's estimate (third pass: -0.299 ns after the tree, -0.823 ns
+# here), so timing is repaired again on the route's parasitics. Run inside an
+# incremental route, the repair made no progress in 25 minutes, so it runs
+# on the route's parasitics, and then the cells that it changed are legalized
+# and their nets routed again. Legalization moves some of the new cells far
+# from their nets (one by 470 um), which opened a new -0.976 ns path after
+# one round, so a second round repairs on the new routes. Timing cannot be
+# repaired after the antenna repair below in the same session (EST-0104,
+# inconsistent parasitics state). Margins of 0.3 ns for setup and 0.15 ns for
+# hold, to cover the antenna repair, doubled the legalization's moves and
+# left -2.816 ns.
+proc repair_on_route {} {
+    repair_timing -setup -repair_tns 100 -max_iterations 300
+    repair_timing -hold -hold_margin 0.05
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    global_connect
+    estimate_parasitics -global_routing
+}
+repair_design
+repair_on_route
+repair_on_route
+stage_summary 5_1_groute_repaired
 
 # ---------------------------------------------------------------------------
 # Antennas

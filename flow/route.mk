@@ -46,13 +46,7 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl $(ROUTE_COMMON
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_COMMON)
 	$(call route_stage,droute)
 
-$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/route_extract.tcl flow/open.tcl
-	$(call route_stage,route_extract)
-
-$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/route_repair.tcl $(ROUTE_COMMON)
-	$(call route_stage,route_repair)
-
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_repair.odb flow/fill.tcl flow/open.tcl
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_2_route.odb flow/fill.tcl flow/open.tcl
 	$(call route_stage,fill)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb

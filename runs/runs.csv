@@ -43,3 +43,11 @@ placement-routability-driven,global placement with routability driving (marker s
 placement-partial-blockage,global route after a 50% partial blockage under the error table's south-east during global placement,3,-1.763,-40.771,0.011,196,,468876,18_routed_third_pass.rst
 route-repair-nine-rounds,repair stage on the routed database with nine rounds of detailed routing (probe on four threads; eight rounds read),3,,,,,3558,,18_routed_third_pass.rst
 east-bus-revision,revision on the third pass's final database (sign-off figures at the revision's budgets),3,-4.097,,0.046,,9528,470386,18_routed_third_pass.rst
+groute-repair-third-tree,global route with one round of repair on the route's parasitics (third pass's tree),3,-0.298,-17.000,0.049,171,,469998,19_fourth_pass.rst
+groute-repair-third-tree-two,global route with two rounds of repair on the route's parasitics (third pass's tree),3,-0.098,-0.261,0.010,171,,470017,19_fourth_pass.rst
+lane-regions,global placement with a region per lane (did not converge in 5000 iterations),3,,,,,,,19_fourth_pass.rst
+fourth-pass-placement,detailed placement with the frame control spread during global placement,3,-0.663,-24.386,0.107,,,430110,19_fourth_pass.rst
+fourth-pass-tree,clock tree stage and its repair,3,-0.497,-15.498,0.051,,,462062,19_fourth_pass.rst
+fourth-pass-groute-one-round,global route with one round of repair,3,-0.976,-6.354,-0.032,177,,470012,19_fourth_pass.rst
+fourth-pass-groute-margins,global route with two rounds of repair at 0.3 ns setup and 0.15 ns hold margins,3,-2.826,-676.770,0.004,177,,479171,19_fourth_pass.rst
+fourth-pass-groute,global route with two rounds of repair (routed),3,-0.181,-0.211,-0.021,177,,470140,19_fourth_pass.rst
