@@ -285,12 +285,18 @@ their figures through and found the faults below. The insertion delay of C3 is o
        SRAM. The growth was the wire model, since the route's wire
        capacitance read 1.41 to 1.51 times the placement estimate, so
        placement and tree repair now take 1.45 times met1's. A region for
-       each lane's step stopped the global placer (GPL-0304) and was
-       dropped; without it half of the cells under the east half of the
-       error table are lane 1's coder, away from its SRAM. The router's last
-       markers gather in a 60 x 40 um spot there (636 of 2,038), where the
-       frame control's nets meet lane 1's coder and legalization filled the
-       rows to 98% (run record Third pass routed to its database). The RTL registers the matching forward result and its select
+       each lane's step stopped the global placer (GPL-0304), and a region
+       for each whole lane kept it from converging in 5,000 iterations, so
+       neither stands; without them half of the cells under the east half
+       of the error table are lane 1's coder, away from its SRAM. The
+       router's last markers gathered in a 60 x 40 um spot there (636 of
+       2,038), where the frame control's nets meet lane 1's coder and
+       legalization filled the rows to 98% (run record Third pass routed to
+       its database). Global placement now spreads the frame control under
+       a partial blockage (47% in that spot on the global route), and timing
+       is repaired on the global route's parasitics, which took the step to
+       -0.181 ns at ss there (run record Fourth pass). The RTL registers the
+       matching forward result and its select
        a cycle ahead, so one 2:1 mux stands in front of the rLPS table, and
        the table gives the renormalization shift: 7.51 ns against 7.97 ns
        for the lane alone, with the one-cycle update and its bypass kept.

@@ -38,16 +38,23 @@ routing, antenna, drc, lvs, clocks, electrical` (see the open items). The
 last whole `make signoff` from a clean checkout is record 11's, on the first
 pass.
 
-The detailed route stage now writes its database: 11 rounds in 4 h 04 min on
-eight threads, ending at 2,038 router markers, 636 of them in one 60 x 40 um
-spot where the frame control and lane 1's coder stand. Sign-off on that
-database alone (a probe) read 1,944 markers, 569 DRC markers, 2 SRAM LVS
-faults, setup -1.210 ns at ss and hold passing. The repair stage on the
-routed database then made things worse: its new detailed route restarted at
-22,173 markers and stopped at 9,321 in three rounds, and the final database
-read 8,983 markers, 2,666 DRC markers, 4,499 SRAM LVS faults and -2.896 ns of
-setup. The repair stage must run on a converged route, or route on for more
-rounds; its rounds take 6 to 8 minutes, a third of the detailed route stage's.
+The detailed route stage of the third pass wrote its database after 11
+rounds (4 h 04 min on eight threads) with 2,038 router markers, 636 of them
+in one 60 x 40 um spot where the frame control and lane 1's coder stand.
+Sign-off on that database alone (a probe) read 1,944 markers, 569 DRC
+markers, 2 SRAM LVS faults, setup -1.210 ns at ss and hold passing. The
+repair stage on the routed database then restarted the detailed route and
+made things worse (8,983 markers, 2,666 DRC markers, 4,499 SRAM LVS faults,
+-2.896 ns of setup on the final database).
+
+The flow has changed since (commit a66f4c3, record 19). Timing is repaired
+on the global route's own parasitics in two rounds before the antenna
+repair, the frame control is spread by a partial blockage during global
+placement, and the repair stage on the routed database is gone, so fill
+reads the detailed route stage's database. On the fourth pass, built by
+this flow, the global route read -0.181 ns of setup at ss (-1.090 ns on the
+third pass) and -0.021 ns of hold at ff, and the marker spot held 47% of
+cell area (98%). Its detailed route and sign-off are the next record.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -110,17 +117,16 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: the detailed route stage ends at 2,038 markers after 11 rounds;
-  636 lie in a 60 x 40 um spot at the frame control, which the global placer
-  packs into a 24 um band and which legalization fills to 98% after the tree
-  and repair (record 18). A partial blockage there during global placement
-  took the spot to 60% on a probe's global route, but its detailed route was
-  judged only over three rounds, so it is not in the flow.
-- The repair stage on the routed database starts a new detailed route whose
-  first rounds rip up every net in a worker, so on a route that has not
-  converged it undoes it (2,038 to 22,173 markers, 9,321 after three rounds,
-  3,558 after eight on a probe). Its slew repair also put a `clkbuf_1` on
-  `clu_data[42]`'s port net, the worst setup path of the final database.
+- Routing: the third pass's detailed route ends at 2,038 markers after 11
+  rounds; 636 lie in a 60 x 40 um spot at the frame control, which the
+  global placer packed into a 24 um band and legalization filled to 98%
+  (record 18). The fourth pass spreads the frame control (47% there on the
+  global route); its detailed route is not yet read (record 19).
+- The repair stage on the routed database restarted an unconverged route
+  (2,038 to 22,173 markers, 9,321 after three rounds) and is removed; timing
+  is repaired on the global route instead (record 19). The antenna repair
+  on the global route leaves nets over the ratio on the detailed wires (185
+  on the third pass, 159 of them without a diode, nearly all on met3).
 - LVS faults at the SRAMs: 2 on the detailed route stage's database and 4,499
   on the final one, each a wire across a macro's met1 left as a router
   marker; they follow the routing.
