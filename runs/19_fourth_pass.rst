@@ -33,7 +33,17 @@ new placement, two rounds              -0.644 / -0.075 +0.005 / +0.050 -0.181 / 
 =====================================  ==============  ==============  ==============
 
 After one round on the new placement, legalization moved a cell by 470.6 um,
-and the track loop's state update read -0.976 ns. A second round repairs on the new
+and the track loop's state update read -0.976 ns. A probe that listed the
+moves found it: ``wire3394``, a ``buf_16`` that the repair put at x 977.0,
+y 10.9 um on a net to lane 0's SRAM, in the strip between the macro and the
+south edge, which has no rows. The detailed placer moved it to the spine at
+y 481.4 um. A second ``buf_16`` (``wire3332``) moved 113 um from the same
+strip into a channel. A probe that kept the strips' rows under a soft
+blockage (so that only repair cells are placed there) moved no cell more
+than 34.7 um and ended at -0.271 ns and +0.051 ns after antennas, but its
+first global route overflowed in 696 cells against 177, most of them in the
+north strip and its channel mouths at x 0 to 1,250 um, where the rails and
+taps took the tracks of the far-side buses; it was not taken. A second round repairs on the new
 routes and took setup to +0.005 ns. A repair after the antenna repair, in
 the same session, stops with ``[ERROR EST-0104] inconsistent parasitics
 state``, so the antenna repair's cost (0.19 ns of setup, 0.07 ns of hold on
@@ -96,8 +106,54 @@ against 8,983), fewer DRC markers (569 against 2,666), 2 SRAM LVS faults
 against 4,499, and -1.210 ns of setup against -2.896 ns. Its antenna count
 was higher (185 nets against 28), nearly all on met3.
 
+Routing on from a routed database
+----------------------------------
+
+A probe called ``detailed_route`` again on the third pass's routed database
+(2,038 markers), unchanged, on four threads. It did not restart: its first
+round ended at 2,042 markers in 2.6 minutes. Its rounds read 2,042, 2,042,
+2,042, 1,810, 1,698, 1,670, 1,625 and 1,598 markers, about 7 minutes each,
+and the probe was stopped in its ninth. So the restart of record 18's repair
+stage came from the cells and nets that it changed, and a route can be
+continued, but only slowly where it is stuck.
+
+Where the markers stand
+-----------------------
+
+Of the third pass's 2,038 last markers, 666 lie in the 100 x 50 um bin at
+x 1,800, y 650 um (the frame control), 312 in the bins at x 700 to 900 um,
+y 600 to 650 um, around the channel between the two north track stores, and
+184 at x 1,200 um, y 450 um, above the channel between lanes 0 and 1. After round 6 (10,161 markers) half of them lay in the band at y 600 to
+700 um along the north row's read-port edge. The SRAM signal pins are on
+met4 at the macro edge.
+
 Detailed route
 --------------
 
-The detailed route of the fourth pass's global route started on eight
-threads with 11 rounds, as in record 18.
+The detailed route of the fourth pass's global route ran on eight threads
+with 11 rounds, as in record 18, and took 3 h 34 min (4 h 04 min). It ended
+at 1,496 markers (2,038), 866 shorts and 626 spacing faults, 1,311 of them
+on met1, and 175 nets over the antenna ratio (245 pins). The rounds are
+given below beside the third pass's.
+
+=====  ===========  ===========  =======
+Round  Third pass   Fourth pass  Minutes
+=====  ===========  ===========  =======
+1      79,853       79,612       20.9
+2      62,178       63,041       23.0
+3      58,815       59,473       23.8
+4      29,252       28,229       39.0
+5      15,754       15,664       22.2
+6      10,161       10,012       16.1
+7      7,000        6,829        11.4
+8      5,409        5,397        9.8
+9      4,483        4,073        9.1
+10     3,882        3,170        11.4
+11     2,038        1,496        27.5
+=====  ===========  ===========  =======
+
+The spot at the frame control is gone: the densest 100 x 50 um bin now holds
+121 markers (x 400, y 550 um, the track loop), and the frame control's nets
+appear in 111 markers against 705. The markers now spread over the track
+loop's part of the spine (x 400 to 1,200 um), whose nets appear in 1,749 of
+them, and the lane coders' (254 and 238).

@@ -51,3 +51,6 @@ fourth-pass-tree,clock tree stage and its repair,3,-0.497,-15.498,0.051,,,462062
 fourth-pass-groute-one-round,global route with one round of repair,3,-0.976,-6.354,-0.032,177,,470012,19_fourth_pass.rst
 fourth-pass-groute-margins,global route with two rounds of repair at 0.3 ns setup and 0.15 ns hold margins,3,-2.826,-676.770,0.004,177,,479171,19_fourth_pass.rst
 fourth-pass-groute,global route with two rounds of repair (routed),3,-0.181,-0.211,-0.021,177,,470140,19_fourth_pass.rst
+edge-strip-rows,global route with rows kept in the edge strips under a soft blockage (probe),3,-0.271,-0.287,0.051,696,,,19_fourth_pass.rst
+routing-on-probe,detailed routing called again on the third pass's routed database (eight rounds read),3,,,,,1598,,19_fourth_pass.rst
+fourth-pass-droute,detailed route of eleven rounds (eight threads),3,,,,,1496,,19_fourth_pass.rst

@@ -54,7 +54,9 @@ placement, and the repair stage on the routed database is gone, so fill
 reads the detailed route stage's database. On the fourth pass, built by
 this flow, the global route read -0.181 ns of setup at ss (-1.090 ns on the
 third pass) and -0.021 ns of hold at ff, and the marker spot held 47% of
-cell area (98%). Its detailed route and sign-off are the next record.
+cell area (98%). Its detailed route ended at 1,496 router markers after 11
+rounds in 3 h 34 min on eight threads (2,038 on the third pass), with no
+spot left at the frame control; its sign-off is not yet recorded.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -121,7 +123,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
   rounds; 636 lie in a 60 x 40 um spot at the frame control, which the
   global placer packed into a 24 um band and legalization filled to 98%
   (record 18). The fourth pass spreads the frame control (47% there on the
-  global route); its detailed route is not yet read (record 19).
+  global route), and its detailed route ends at 1,496 markers, spread over
+  the track loop's part of the spine (record 19).
 - The repair stage on the routed database restarted an unconverged route
   (2,038 to 22,173 markers, 9,321 after three rounds) and is removed; timing
   is repaired on the global route instead (record 19). The antenna repair
