@@ -157,3 +157,16 @@ The spot at the frame control is gone: the densest 100 x 50 um bin now holds
 appear in 111 markers against 705. The markers now spread over the track
 loop's part of the spine (x 400 to 1,200 um), whose nets appear in 1,749 of
 them, and the lane coders' (254 and 238).
+
+Final database
+--------------
+
+Fill, the final database and the GDS took 3 min (``make gds``). On the
+flow's own extraction the final database reads -0.614 ns of setup at ss
+(440 endpoints), from the front end's read pointer to a clock gate of the
+track loop's valid flags, and -0.042 ns of hold at ff (18 endpoints), on
+shift paths of the track loop's payload pipe whose capturing register's
+clock arrives 0.339 ns after the launching one's. Insertion at ss is 4.346
+ns and the spread over both clocks and the SRAMs 0.957 ns (4.061 and 0.591
+ns on the global route): ``clk``'s registers reach 3.754 to 4.346 ns and
+``axi_clk``'s 3.389 to 3.477 ns.

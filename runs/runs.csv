@@ -54,3 +54,4 @@ fourth-pass-groute,global route with two rounds of repair (routed),3,-0.181,-0.2
 edge-strip-rows,global route with rows kept in the edge strips under a soft blockage (probe),3,-0.271,-0.287,0.051,696,,,19_fourth_pass.rst
 routing-on-probe,detailed routing called again on the third pass's routed database (eight rounds read),3,,,,,1598,,19_fourth_pass.rst
 fourth-pass-droute,detailed route of eleven rounds (eight threads),3,,,,,1496,,19_fourth_pass.rst
+fourth-pass-final,final database (flow extraction),3,-0.614,-110.285,-0.042,,1496,470140,19_fourth_pass.rst
