@@ -170,3 +170,46 @@ clock arrives 0.339 ns after the launching one's. Insertion at ss is 4.346
 ns and the spread over both clocks and the SRAMs 0.957 ns (4.061 and 0.591
 ns on the global route): ``clk``'s registers reach 3.754 to 4.346 ns and
 ``axi_clk``'s 3.389 to 3.477 ns.
+
+Sign-off of the final database
+------------------------------
+
+``make handoff`` took 6 min. ``signoff run signoff/tcc.toml --record -j 8``
+took 28 min and ended ``SIGNOFF FAIL tcc (not signed off): 22 passed;
+failed: slack; open: routing, antenna, drc, lvs, clocks, electrical``. The
+failure is hold at ff in both modes, which passed on the third pass and had
+no pending row; a row now lists it. The misses are given below beside the
+third pass's final database (record 18).
+
+=================  ===========================================  ===========================================
+Check              Third pass (record 18)                       Fourth pass
+=================  ===========================================  ===========================================
+setup at ss        -2.896 ns, 603 endpoints                     -1.010 ns, 554 endpoints
+hold at ff         +0.046 ns                                    -0.022 ns, 8 endpoints (both modes)
+clock-pin slew     200.3 ps at tt, 539 pins                     210.7 ps at tt, 476 pins
+routing            8,983 markers, 1,730 shorts                  1,434 markers, 246 shorts
+antenna            28 nets                                      175 nets
+DRC                2,666 markers                                503 markers (m1.2 415, m2.2 65)
+LVS                4,499 SRAM faults, 249 shorts                no SRAM fault, 113 shorts
+electrical at ss   749 slew, 67 capacitance pins                726 slew, 78 capacitance pins
+=================  ===========================================  ===========================================
+
+The worst setup path runs from the front end's read pointer to a clock gate
+of the track loop's valid flags; setup passes at tt (+2.558 ns) and ff
+(+3.627 ns), and in mode shift (+14.980 ns at ss). Hold passes at ss
+(+0.119 ns) and tt (+0.0004 ns). ``clu_ready`` keeps 2.838 ns at ss, and on
+the flow's extraction the cluster inputs keep 3.52 ns and the coded outputs
+3.97 ns, beyond the revision's 1.2 and 1.3 ns. The port registers' spread
+passes (0.277 ns for ``clk`` at ss). Power on the workload is 74.7 mW and the
+static drop 0.238% (4.28 mV). Equivalence, the testbench (11 runs), gate-level
+simulation of both netlists, coverage (100% of 1,164 lines and 754
+branches) and mutants (30 of 30, 20 of 20) pass.
+
+The project's own checks ran on the final netlist and database. The scan
+shift simulation passes on all nine chains and fails, as it must, with a cut
+chain; the four-state check and its failing case pass; the clock gating
+check finds 7,738 of 8,011 registers (96.6%) behind 598 gates; the floorplan
+check passes its 88 items and fails, as it must, on a widened outline. The
+clock tree check fails, as its pending row says: insertion 4.455 ns and skew
+1.040 ns at ss, from ``u_axi_slave/wdata_port[18]`` at 3.415 ns to the track
+loop's payload pipe at 4.455 ns (third pass 4.311 and 0.774 ns).

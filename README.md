@@ -14,49 +14,38 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed third pass](runs/routed_third_pass.png)
+![Routed fourth pass](runs/routed_fourth_pass.png)
 
-The picture shows the routed third pass (run record 18): seven SRAMs in two
+The picture shows the routed fourth pass (run record 19): seven SRAMs in two
 rows, the spine between them, and the free east end of the north row with the
-register port. Earlier routed passes are in runs/routed_pass.png and
-runs/routed_second_pass.png.
+register port. Earlier routed passes are in runs/routed_pass.png,
+runs/routed_second_pass.png and runs/routed_third_pass.png.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off ran on the third pass,
-routed by the flow of commit 5311476 and built by `make gds` and
-`make handoff` from the cached stage databases of that flow (record 18). It
-ended `SIGNOFF FAIL tcc (not signed off): 22 passed; failed: slack, clocks,
-record; open: routing, antenna, drc, lvs, electrical`. The three failures
-are pending rows for items that now pass (hold in both modes at every
-corner, the spread of `clk`'s port registers, and the recorded figures);
-those rows have since been removed, so the same database reads OPEN on those
-checks. The figures in the table below come from that run unless a row names
-another. The east-bus revision ran on the same database and its sign-off ended
-`SIGNOFF FAIL tcc_eco (not signed off): 23 passed; failed: slack; open:
-routing, antenna, drc, lvs, clocks, electrical` (see the open items). The
-last whole `make signoff` from a clean checkout is record 11's, on the first
-pass.
+The design is **not signed off**. The latest sign-off ran on the fourth
+pass, built by the flow of commit a66f4c3 (record 19): stage databases made
+by that flow's scripts in probe folders (global placement, its repair and
+the tree on four threads, the global route on eight), then `make route`,
+`make gds` and `make handoff` on eight threads. `signoff run
+signoff/tcc.toml --record` ended `SIGNOFF FAIL tcc (not signed off): 22
+passed; failed: slack; open: routing, antenna, drc, lvs, clocks,
+electrical`. The failure is hold at ff (-0.022 ns on 8 endpoints of the
+track loop's payload pipe, in both modes), which had passed on the third
+pass and had no pending row; a row now lists it. The figures in the table
+below come from that run unless a row names another. The last whole
+`make signoff` from a clean checkout is record 11's, on the first pass.
 
-The detailed route stage of the third pass wrote its database after 11
-rounds (4 h 04 min on eight threads) with 2,038 router markers, 636 of them
-in one 60 x 40 um spot where the frame control and lane 1's coder stand.
-Sign-off on that database alone (a probe) read 1,944 markers, 569 DRC
-markers, 2 SRAM LVS faults, setup -1.210 ns at ss and hold passing. The
-repair stage on the routed database then restarted the detailed route and
-made things worse (8,983 markers, 2,666 DRC markers, 4,499 SRAM LVS faults,
--2.896 ns of setup on the final database).
-
-The flow has changed since (commit a66f4c3, record 19). Timing is repaired
-on the global route's own parasitics in two rounds before the antenna
-repair, the frame control is spread by a partial blockage during global
-placement, and the repair stage on the routed database is gone, so fill
-reads the detailed route stage's database. On the fourth pass, built by
-this flow, the global route read -0.181 ns of setup at ss (-1.090 ns on the
-third pass) and -0.021 ns of hold at ff, and the marker spot held 47% of
-cell area (98%). Its detailed route ended at 1,496 router markers after 11
-rounds in 3 h 34 min on eight threads (2,038 on the third pass), with no
-spot left at the frame control; its sign-off is not yet recorded.
+The flow of record 19 repairs timing on the global route's own parasitics
+in two rounds before the antenna repair, spreads the frame control with a
+partial blockage during global placement, and no longer repairs the routed
+database, whose new detailed route had restarted the third pass's route
+(8,983 markers and 4,499 SRAM LVS faults on its final database). The fourth
+pass's detailed route ended at 1,496 router markers after 11 rounds in
+3 h 34 min on eight threads (2,038 on the third pass), with no spot left at
+the frame control. Sign-off read 1,434 router markers, 503 DRC markers, no
+SRAM LVS fault and 113 shorts, setup -1.010 ns at ss (-2.896 ns) and a
+clock-pin slew of 210.7 ps at tt.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -75,27 +64,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS -2.896 ns at ss_100C_1v60 (603 endpoints), +1.199 ns at tt, +3.448 ns at ff (miss); -1.210 ns at ss on the detailed route stage's database | runs/18_routed_third_pass.rst |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/18_routed_third_pass.rst |
-| Scan shift | 25 MHz | mode `shift`: setup +14.480 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/18_routed_third_pass.rst |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.380 ns at ss, +0.117 ns at tt, +0.046 ns at ff | runs/18_routed_third_pass.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/18_routed_third_pass.rst |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | clu_ready +2.922 ns at ss; inputs -2.896 ns (clu_data[42], a weak buffer that the repair stage put on its net) (miss) | runs/18_routed_third_pass.rst |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | outputs at least +2.922 ns at ss (the worst output is clu_ready) | runs/18_routed_third_pass.rst |
-| North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/18_routed_third_pass.rst |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 4.311 ns and skew 0.774 ns at ss on extracted parasitics (miss, five trees tried) | `make clock-tree`, runs/18_routed_third_pass.rst |
-| Clock-pin slew | 150 ps at tt | 200.3 ps, 539 of 8,011 pins over (miss) | runs/18_routed_third_pass.rst |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 588 gates | `make scan-shift`, `make clock-gating`, runs/18_routed_third_pass.rst |
-| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/18_routed_third_pass.rst |
-| Spine density | at most 65% after scan, tree and repair | 63.2% after placement, 68.7% on the global route (miss) | runs/18_routed_third_pass.rst |
-| Layers | signals met1 to met4, met5 power | no net above met4; 8,983 router markers, 1,730 shorts, 2,666 DRC markers, 4,499 SRAM LVS faults (miss) | runs/18_routed_third_pass.rst |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.238% (4.28 mV) on the workload, 74.7 mW, met5 straps fed at both ends | runs/18_routed_third_pass.rst |
-| Cells | about 37,000 (estimate) | 48,441 synthesized at three lanes, 53,510 placed; estimate corrected | runs/03_three_lanes.rst, runs/18_routed_third_pass.rst |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/18_routed_third_pass.rst |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/18_routed_third_pass.rst |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/18_routed_third_pass.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/18_routed_third_pass.rst |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | runs/18_routed_third_pass.rst |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS -1.010 ns at ss_100C_1v60 (554 endpoints), +2.558 ns at tt, +3.627 ns at ff (miss); -0.181 ns at ss on the global route | runs/19_fourth_pass.rst |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/19_fourth_pass.rst |
+| Scan shift | 25 MHz | mode `shift`: setup +14.980 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/19_fourth_pass.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.119 ns at ss, +0.0004 ns at tt, -0.022 ns at ff on 8 endpoints in both modes (miss) | runs/19_fourth_pass.rst |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/19_fourth_pass.rst |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | clu_ready +2.838 ns at ss; inputs +3.52 ns at ss on the flow's extraction (not broken out by sign-off) | runs/19_fourth_pass.rst |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | outputs +3.97 ns and cod_ready +2.52 ns at ss on the flow's extraction; every output at least +2.838 ns in sign-off | runs/19_fourth_pass.rst |
+| North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/19_fourth_pass.rst |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 4.455 ns and skew 1.040 ns at ss on extracted parasitics (miss, five trees tried) | `make clock-tree`, runs/19_fourth_pass.rst |
+| Clock-pin slew | 150 ps at tt | 210.7 ps, 476 of 8,011 pins over (miss) | runs/19_fourth_pass.rst |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 598 gates | `make scan-shift`, `make clock-gating`, runs/19_fourth_pass.rst |
+| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
+| Spine density | at most 65% after scan, tree and repair | 63.2% after placement, 68.9% on the global route (miss) | runs/19_fourth_pass.rst |
+| Layers | signals met1 to met4, met5 power | no net above met4; 1,434 router markers, 246 shorts, 503 DRC markers, no SRAM LVS fault and 113 shorts (miss) | runs/19_fourth_pass.rst |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.238% (4.28 mV) on the workload, 74.7 mW, met5 straps fed at both ends | runs/19_fourth_pass.rst |
+| Cells | about 37,000 (estimate) | 48,441 synthesized at three lanes, 53,175 placed; estimate corrected | runs/03_three_lanes.rst, runs/19_fourth_pass.rst |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/19_fourth_pass.rst |
+| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/19_fourth_pass.rst |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/19_fourth_pass.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/19_fourth_pass.rst |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | runs/19_fourth_pass.rst |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -119,32 +108,33 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: the third pass's detailed route ends at 2,038 markers after 11
-  rounds; 636 lie in a 60 x 40 um spot at the frame control, which the
-  global placer packed into a 24 um band and legalization filled to 98%
-  (record 18). The fourth pass spreads the frame control (47% there on the
-  global route), and its detailed route ends at 1,496 markers, spread over
-  the track loop's part of the spine (record 19).
-- The repair stage on the routed database restarted an unconverged route
-  (2,038 to 22,173 markers, 9,321 after three rounds) and is removed; timing
-  is repaired on the global route instead (record 19). The antenna repair
-  on the global route leaves nets over the ratio on the detailed wires (185
-  on the third pass, 159 of them without a diode, nearly all on met3).
-- LVS faults at the SRAMs: 2 on the detailed route stage's database and 4,499
-  on the final one, each a wire across a macro's met1 left as a router
-  marker; they follow the routing.
-- Spine density 68.7% on the global route against the plan's 65%; the cells
-  alone need 67% of the placeable rows.
-- Clock insertion 4.311 ns and skew 0.774 ns at ss against 3.5 and 0.6 ns,
-  after five trees; clock-pin slew 200.3 ps at tt (539 pins) against 150 ps.
-- Electrical: 749 slew and 67 capacitance pins over at ss; antenna: 28 nets.
-- The east-bus revision ran on this base (record 18): 7 cells added and 38
-  moved (0.071% in sign-off's count, against 3%), its frozen check and own
-  check pass, `cod_ready` keeps 0.074 ns at 6.3 ns; it ended `SIGNOFF FAIL
+- Routing: the fourth pass's detailed route ends at 1,496 markers after 11
+  rounds (sign-off: 1,434 and 246 shorts), spread over the track loop's part
+  of the spine (x 400 to 1,200 um) and the lanes' read-port edges; the third
+  pass's spot at the frame control is gone (record 19). Called again on an
+  unchanged routed database, the router continues without restarting but
+  gains only 2 to 10% a round where it is stuck.
+- Hold at ff: -0.022 ns on 8 shift paths of the track loop's payload pipe,
+  where the tree places the capturing register 0.34 ns after the launching
+  one. Timing cannot be repaired after the global route's antenna repair in
+  the same session (EST-0104), which costs 0.07 ns of hold.
+- Setup at ss: -1.010 ns (554 endpoints) in sign-off, -0.614 ns on the
+  flow's extraction, -0.181 ns on the global route.
+- The repair on the global route put a `buf_16` in the row-less strip under
+  lane 0's SRAM, and legalization moved it 470.6 um into the spine. Rows kept
+  in the strips under a soft blockage fixed that but quadrupled the global
+  route's overflow (696 against 177), so the cause is open.
+- Antennas: 175 nets on the detailed wires, nearly all on met3, after the
+  global route's repair left 13 pins.
+- Spine density 68.9% on the global route against the plan's 65%; the cells
+  alone need 66 to 68% of the placeable rows.
+- Clock insertion 4.455 ns and skew 1.040 ns at ss against 3.5 and 0.6 ns,
+  after five trees; clock-pin slew 210.7 ps at tt (476 pins) against 150 ps.
+- Electrical: 726 slew and 78 capacitance pins over at ss.
+- The east-bus revision on the third pass (record 18) ended `SIGNOFF FAIL
   tcc_eco (not signed off): 23 passed; failed: slack; open: routing,
-  antenna, drc, lvs, clocks, electrical`, the failure -0.001 ns at tt on
-  `clu_data[10]` at 5.4 ns, now a pending row. Its other misses are the
-  base's.
+  antenna, drc, lvs, clocks, electrical`; its run on the fourth pass is in
+  record 19.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
