@@ -213,3 +213,54 @@ check passes its 88 items and fails, as it must, on a widened outline. The
 clock tree check fails, as its pending row says: insertion 4.455 ns and skew
 1.040 ns at ss, from ``u_axi_slave/wdata_port[18]`` at 3.415 ns to the track
 loop's payload pipe at 4.455 ns (third pass 4.311 and 0.774 ns).
+
+The east-bus revision
+---------------------
+
+``make eco`` ran the revision's script on this final database on four
+threads in 44.0 minutes: the 67 pins of the east bus moved 101.32 um down on
+met3, 37 port buffers followed their pins and 6 cells were added, the wires
+of 104 nets were destroyed, and 51 changed nets were routed inside the box
+of their pins. Its detailed route (22.5 min) ended at 4,385 markers, 1,300 of
+them on changed nets, so the changes restart part of the base's route; 3
+changed nets went over the antenna ratio and got 6 diodes. 43 of 53,175
+standard cells (0.081%) were added or moved, against the bound of 3%
+(1,595), none resized or removed. The revision's own check passed (pins on
+the lower half in the base's order, SRAMs unmoved) and failed, as it must,
+on the base and on a moved SRAM. The port slacks at the revision's budgets
+on the flow's extraction are given below.
+
+=========================  ==============  ==============
+Port paths at ss           Before          After
+=========================  ==============  ==============
+coded-output inputs        1.217 ns        0.998 ns
+coded outputs              2.665 ns        2.309 ns
+cluster inputs             2.321 ns        2.321 ns
+``clu_ready``              2.033 ns        2.033 ns
+=========================  ==============  ==============
+
+Hold at ff on the port paths stays at 0.204 ns or more.
+
+``make handoff-eco`` took 5 min and ``signoff run signoff/tcc_eco.toml
+--record -j 8`` 30 min. It ended ``SIGNOFF FAIL tcc_eco (not signed off): 23
+passed; failed: slack; open: routing, antenna, drc, lvs, clocks,
+electrical``. The failures are the base's hold miss at ff, which had no row
+under the revision's name, and the row for the revision's setup miss at tt
+on the third pass, under which nothing now fails; the rows are changed. The
+frozen check passes (ports, logic, clock tree, pin order and outline
+unchanged), and the goal on added and moved cells reads 0.070%. Setup at ss
+is the base's -1.010 ns, and ``clu_ready`` keeps 1.635 ns at the revision's
+5.4 ns. Routing reads 2,165 markers and 510 shorts, DRC 670 markers, LVS no
+SRAM fault and 122 shorts, 175 antenna nets (the base's), and 741 slew and
+85 capacitance pins over at ss. On the revision's database the scan shift
+simulation, the four-state check and the clock gating count pass, and the
+clock tree check fails with the base's figures (4.455 ns and 1.040 ns).
+
+What was not run
+----------------
+
+No stage of this pass ran from a clean build folder, and ``make signoff``
+was not run; global placement, its repair and the tree ran on four threads
+in probe folders with the scripts of commit a66f4c3, and the rest on eight.
+The lane-region and margin probes were judged at global placement and the
+global route only. The probe of routing on was stopped in its ninth round.

@@ -56,3 +56,4 @@ routing-on-probe,detailed routing called again on the third pass's routed databa
 fourth-pass-droute,detailed route of eleven rounds (eight threads),3,,,,,1496,,19_fourth_pass.rst
 fourth-pass-final,final database (flow extraction),3,-0.614,-110.285,-0.042,,1496,470140,19_fourth_pass.rst
 fourth-pass-signoff,whole sign-off of the final database,3,-1.010,,-0.022,,503,470140,19_fourth_pass.rst
+east-bus-revision-fourth,revision on the fourth pass's final database (sign-off figures at the revision's budgets),3,-1.010,,-0.022,,670,,19_fourth_pass.rst

@@ -24,17 +24,17 @@ tcc_eco,bench_cycles_per_cluster,13.0501
 tcc_eco,bench_lanes,3
 tcc_eco,bench_steady_end_ns,511704
 tcc_eco,bench_steady_start_ns,71028
-tcc_eco,cell_area_um2,470386
+tcc_eco,cell_area_um2,470155
 tcc_eco,core_area_um2,2.52379e+06
 tcc_eco,cycles_per_lane_bin,0.837386
 tcc_eco,die_area_um2,2.52379e+06
-tcc_eco,eco_cells_changed_pct,0.0710055
+tcc_eco,eco_cells_changed_pct,0.0695737
 tcc_eco,excepted_endpoints,0
 tcc_eco,exceptions,2
-tcc_eco,hold_slack_ns,0.045864
+tcc_eco,hold_slack_ns,-0.021523
 tcc_eco,period_ns,12
-tcc_eco,power_mw,74.6886
-tcc_eco,setup_slack_ns,-4.09671
+tcc_eco,power_mw,74.7009
+tcc_eco,setup_slack_ns,-1.00957
 tcc_eco,synth_cells,48441
-tcc_eco,timed_endpoints,34534
-tcc_eco,wire_length_um,2.55861e+06
+tcc_eco,timed_endpoints,34554
+tcc_eco,wire_length_um,2.48381e+06

@@ -33,8 +33,14 @@ passed; failed: slack; open: routing, antenna, drc, lvs, clocks,
 electrical`. The failure is hold at ff (-0.022 ns on 8 endpoints of the
 track loop's payload pipe, in both modes), which had passed on the third
 pass and had no pending row; a row now lists it. The figures in the table
-below come from that run unless a row names another. The last whole
-`make signoff` from a clean checkout is record 11's, on the first pass.
+below come from that run unless a row names another. The east-bus
+revision ran on the same database (6 cells added and 37 moved, 0.070% in
+sign-off's count against 3%; frozen check and own check pass) and its
+sign-off ended `SIGNOFF FAIL tcc_eco (not signed off): 23 passed; failed:
+slack; open: routing, antenna, drc, lvs, clocks, electrical`, the failure
+being the base's hold miss and a stale row of the third pass, both since
+changed. The last whole `make signoff` from a clean checkout is record
+11's, on the first pass.
 
 The flow of record 19 repairs timing on the global route's own parasitics
 in two rounds before the antenna repair, spreads the frame control with a
@@ -131,10 +137,11 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - Clock insertion 4.455 ns and skew 1.040 ns at ss against 3.5 and 0.6 ns,
   after five trees; clock-pin slew 210.7 ps at tt (476 pins) against 150 ps.
 - Electrical: 726 slew and 78 capacitance pins over at ss.
-- The east-bus revision on the third pass (record 18) ended `SIGNOFF FAIL
-  tcc_eco (not signed off): 23 passed; failed: slack; open: routing,
-  antenna, drc, lvs, clocks, electrical`; its run on the fourth pass is in
-  record 19.
+- The east-bus revision on the fourth pass (record 19) restarts part of the
+  base's route: 4,385 markers after its detailed route (1,300 on changed
+  nets) and 2,165 in sign-off. Its port paths keep 0.998 ns (coded-output
+  inputs) and 1.635 ns (`clu_ready`) at the revision's budgets. Its other
+  misses are the base's.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
