@@ -21,36 +21,37 @@ outside the incremental route, since run inside it the repair had made no
 progress in 25 minutes on one thread. Each probe below started from a tree
 stage's database. Setup is at ss and hold at ff, on the stage's own route.
 
-=====================================  ==============  ==============  ==============
-Global route stage                     Before repair   After repair    After antennas
-=====================================  ==============  ==============  ==============
-third pass (no repair)                 -0.823 / -0.009                 -1.090 / -0.018
-third pass's tree, one round           -0.823 / -0.009 -0.088 / +0.048 -0.298 / +0.049
-third pass's tree, two rounds          -0.823 / -0.009 +0.017 / +0.047 -0.098 / +0.010
-new placement, one round               -0.644 / -0.075 -0.976 / +0.050 -0.976 / -0.032
-new placement, two rounds with margins -0.644 / -0.075 -2.816 / +0.150 -2.826 / +0.004
-new placement, two rounds              -0.644 / -0.075 +0.005 / +0.050 -0.181 / -0.021
-=====================================  ==============  ==============  ==============
+======================================  ================  ================  ================
+Global route stage                      Before repair     After repair      After antennas
+======================================  ================  ================  ================
+third pass (no repair)                  -0.823 / -0.009                     -1.090 / -0.018
+third pass's tree, one round            -0.823 / -0.009   -0.088 / +0.048   -0.298 / +0.049
+third pass's tree, two rounds           -0.823 / -0.009   +0.017 / +0.047   -0.098 / +0.010
+new placement, one round                -0.644 / -0.075   -0.976 / +0.050   -0.976 / -0.032
+new placement, two rounds with margins  -0.644 / -0.075   -2.816 / +0.150   -2.826 / +0.004
+new placement, two rounds               -0.644 / -0.075   +0.005 / +0.050   -0.181 / -0.021
+======================================  ================  ================  ================
 
 After one round on the new placement, legalization moved a cell by 470.6 um,
 and the track loop's state update read -0.976 ns. A probe that listed the
-moves found it: ``wire3394``, a ``buf_16`` that the repair put at x 977.0,
-y 10.9 um on a net to lane 0's SRAM, in the strip between the macro and the
+moves found it: ``wire3394``, a ``buf_16`` that the repair put at x 977.0, y
+10.9 um on a net to lane 0's SRAM, in the strip between the macro and the
 south edge, which has no rows. The detailed placer moved it to the spine at
 y 481.4 um. A second ``buf_16`` (``wire3332``) moved 113 um from the same
 strip into a channel. A probe that kept the strips' rows under a soft
 blockage (so that only repair cells are placed there) moved no cell more
 than 34.7 um and ended at -0.271 ns and +0.051 ns after antennas, but its
 first global route overflowed in 696 cells against 177, most of them in the
-north strip and its channel mouths at x 0 to 1,250 um, where the rails and
-taps took the tracks of the far-side buses; it was not taken. A second round repairs on the new
-routes and took setup to +0.005 ns. A repair after the antenna repair, in
-the same session, stops with ``[ERROR EST-0104] inconsistent parasitics
-state``, so the antenna repair's cost (0.19 ns of setup, 0.07 ns of hold on
-the new placement) stays. Margins of 0.3 ns (setup) and 0.15 ns (hold) on
-both rounds, meant to cover that cost, found 941 hold endpoints in the first
-round and left -2.816 ns through an ``o21ai_0`` whose net had grown to
-0.087 pF (4.6 ns of slew). They were dropped.
+north strip and its channel mouths at x 0 to 1,250 um, which now hold rails
+and taps beside the far-side buses; it was not taken. A second round
+repairs on the new routes and took setup to +0.005 ns. A repair after the
+antenna repair, in the same session, stops with ``[ERROR EST-0104]
+inconsistent parasitics state``, so the antenna repair's cost (0.19 ns of
+setup, 0.07 ns of hold on the new placement) stays. Margins of 0.3 ns
+(setup) and 0.15 ns (hold) on both rounds, meant to cover that cost, found
+941 hold endpoints in the first round and left -2.816 ns through an
+``o21ai_0`` whose net had grown to 0.087 pF (4.6 ns of slew). They were
+dropped.
 
 The antenna repair placed 1,769, 532 and 256 diodes and 282 jumpers in its
 three rounds, and 13 pins stayed over the ratio on the global route.
@@ -59,11 +60,12 @@ The frame control spread
 ------------------------
 
 The frame control's 370 cells are packed by the global placer into a band
-about 24 um high below the error table. Global placement now puts a
-blockage of 50% density over the unit's place after the first placement
-(the 10th to 90th percentile of its cells' x and y, grown by 40 um on each
-side: x 1,769 to 2,085 um, y 629 to 790 um), and removes it before legalization, which would treat it
-as a hard blockage. The cell area in three windows is given below.
+about 24 um high below the error table. Global placement now puts a blockage
+of 50% density over the unit's place after the first placement (the 10th to
+90th percentile of its cells' x and y, grown by 40 um on each side: x 1,769
+to 2,085 um, y 629 to 790 um), and removes it before legalization, which
+would treat it as a hard blockage. The cell area in three windows is given
+below.
 
 =============================  ==========  ============  ============  ============
 Window (um)                    Third pass  Third pass    Fourth pass   Fourth pass
@@ -120,12 +122,13 @@ continued, but only slowly where it is stuck.
 Where the markers stand
 -----------------------
 
-Of the third pass's 2,038 last markers, 666 lie in the 100 x 50 um bin at
-x 1,800, y 650 um (the frame control), 312 in the bins at x 700 to 900 um,
-y 600 to 650 um, around the channel between the two north track stores, and
-184 at x 1,200 um, y 450 um, above the channel between lanes 0 and 1. After round 6 (10,161 markers) half of them lay in the band at y 600 to
-700 um along the north row's read-port edge. The SRAM signal pins are on
-met4 at the macro edge.
+Of the third pass's 2,038 last markers, 666 lie in the 100 x 50 um bin at x
+1,800, y 650 um (the frame control), 312 in the bins at x 700 to 900 um, y
+600 to 650 um, around the channel between the two north track stores, and
+184 at x 1,200 um, y 450 um, above the channel between lanes 0 and 1. After
+round 6 (10,161 markers) half of them lay in the band at y 600 to 700 um
+along the north row's read-port edge. The SRAM signal pins are on met4 at
+the macro edge.
 
 Detailed route
 --------------
