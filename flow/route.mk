@@ -13,10 +13,11 @@ SRAM_NAMES    := sky130_sram_2kbyte_1rw1r_32x512_8 \
                  sky130_sram_1kbyte_1rw1r_32x256_8 \
                  sky130_sram_1kbyte_1rw1r_8x1024_8
 
-.PHONY: cts route final gds
+.PHONY: cts route fix final gds
 
 cts:   $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
+fix:   $(FLOW_DIR)/5_3_fix.odb
 final: $(FLOW_DIR)/6_final.odb
 gds:   $(FLOW_DIR)/6_final.gds
 
@@ -46,7 +47,21 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl $(ROUTE_COMMON
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_COMMON)
 	$(call route_stage,droute)
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_2_route.odb flow/fill.tcl flow/open.tcl
+# The hold repair reads the routed database's parasitics, extracted in a
+# session of its own, and the repaired database is extracted again for its
+# reports.
+$(FLOW_DIR)/5_2_route_ss_100C_1v60.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl $(ROUTE_COMMON)
+	@mkdir -p $(ROUTE_LOGS) $(FLOW_DIR)/reports
+	EXTRACT_STAGE=5_2_route $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_2_route.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_2_route.log; exit 1; }
+
+$(FLOW_DIR)/5_3_fix.odb: $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef flow/route_fix.tcl $(ROUTE_COMMON)
+	$(call route_stage,route_fix)
+	EXTRACT_STAGE=5_3_fix $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_3_fix.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_fix.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_3_fix_extracted_summary.rpt
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_fix.odb flow/fill.tcl flow/open.tcl
 	$(call route_stage,fill)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb

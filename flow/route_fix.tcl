@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# route_fix.tcl    hold repair and further routing on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/open.tcl
+source flow/cts_clock.tcl
+source flow/route_report.tcl
+open_stage $flow_dir/5_2_route.odb
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# The routed database's parasitics come from flow/extract.tcl, run on it in
+# a session of its own, because extraction drops the router's patches.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/tcc_flow.sdc
+foreach corner $corners {
+    read_spef -corner $corner $flow_dir/5_2_route_$corner.spef
+}
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+
+# Every endpoint below the margin at ff gets delay cells in front of it, on
+# its own pin only, so no other load of the net is slowed. The margin covers
+# the wires of the new cells, which are not in the parasitics read above.
+set hold_margin 0.03
+set delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
+
+global_route -start_incremental
+
+set paths [find_timing_paths -path_delay min -scenes ff_n40C_1v95 -slack_max $hold_margin \
+               -group_path_count 1000 -endpoint_path_count 1]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set index 0
+foreach path $paths {
+    set pin   [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set name  [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} { error "route_fix: hold endpoint $name is not a cell pin" }
+
+    # The delay cell stands at its register, and one with more delay is
+    # taken when the first would not clear the margin.
+    set need  [expr {$hold_margin - $slack}]
+    set cell  [lindex $delay_cells [expr {$need > 0.15}]]
+    set box   [[$iterm getInst] getBBox]
+    set x     [expr {double([$box xMin]) / $dbu}]
+    set y     [expr {double([$box yMin]) / $dbu}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name hold_fix_$index -net_name hold_fix_net_$index
+    incr index
+    puts [format "route_fix: %-60s %7.3f ns  %s" $name $slack $cell]
+}
+
+# The new cells, and the nets on both sides of each
+set added   {}
+set changed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
+    }
+}
+puts "route_fix: [llength $added] delay cells added, [llength [lsort -unique $changed]] nets changed"
+
+# Only the new cells may move. Every other placed cell is locked while the
+# legalizer runs, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts [format "route_fix: %-14s at (%.2f, %.2f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The driver's old wire still reaches the pin that it no longer drives, so
+# the wires of every changed net are removed and routed again.
+foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion -verbose
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# The router goes on from the routed database without starting again. On
+# the third pass's database its first three rounds held the markers and each
+# later round cleared 2 to 11% of them, at 7 minutes a round on four threads
+# (runs/19_fourth_pass.rst).
+set route_rounds 16
+detailed_route -droute_end_iter [expr {$route_rounds - 1}] \
+    -output_drc $reports/5_3_fix_drc.rpt -drc_report_iter_step 4 -verbose 1
+if {![design_is_routed]} {
+    error "route_fix: nets are left unrouted"
+}
+set file [open $reports/5_3_fix_drc.rpt]
+puts "detailed route violations: [regexp -all {violation type} [read $file]]"
+close $file
+check_antennas -report_file $reports/5_3_fix_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+# Timing on the new wires follows from flow/extract.tcl on this stage.
+clock_tree_report $reports/5_3_fix_clock.rpt
+finish_stage 5_3_fix
