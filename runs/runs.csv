@@ -57,3 +57,7 @@ fourth-pass-droute,detailed route of eleven rounds (eight threads),3,,,,,1496,,1
 fourth-pass-final,final database (flow extraction),3,-0.614,-110.285,-0.042,,1496,470140,19_fourth_pass.rst
 fourth-pass-signoff,whole sign-off of the final database,3,-1.010,,-0.022,,503,470140,19_fourth_pass.rst
 east-bus-revision-fourth,revision on the fourth pass's final database (sign-off figures at the revision's budgets),3,-1.010,,-0.022,,670,,19_fourth_pass.rst
+fourth-pass-route-extract,routed database extracted with the kit's rules per corner and cut resistances,3,-1.010,-317.983,-0.022,,1496,470140,20_route_fix.rst
+fourth-pass-route-fix,repair stage on the routed database: 20 hold cells and 16 more detailed-route rounds (eight threads),3,-1.016,-321.383,0.038,,216,470315,20_route_fix.rst
+fourth-pass-route-fix-signoff,whole sign-off of the repaired database,3,-1.016,,0.038,,67,470315,20_route_fix.rst
+east-bus-revision-fourth-fixed,revision on the repaired fourth pass (sign-off figures; 827 router markers),3,-1.016,,0.038,,201,,20_route_fix.rst

@@ -14,44 +14,51 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed fourth pass](runs/routed_fourth_pass.png)
+![Routed fourth pass](runs/routed_fourth_pass_fixed.png)
 
-The picture shows the routed fourth pass (run record 19): seven SRAMs in two
-rows, the spine between them, and the free east end of the north row with the
-register port. Earlier routed passes are in runs/routed_pass.png,
-runs/routed_second_pass.png and runs/routed_third_pass.png.
+The picture shows the routed fourth pass after the repair stage on its
+routed database (run record 20): seven SRAMs in two rows, the spine between
+them, and the free east end of the north row with the register port.
+Earlier routed passes are in runs/routed_pass.png,
+runs/routed_second_pass.png, runs/routed_third_pass.png and
+runs/routed_fourth_pass.png.
 
 ## Status
 
 The design is **not signed off**. The latest sign-off ran on the fourth
-pass, built by the flow of commit a66f4c3 (record 19): stage databases made
-by that flow's scripts in probe folders (global placement, its repair and
-the tree on four threads, the global route on eight), then `make route`,
-`make gds` and `make handoff` on eight threads. `signoff run
-signoff/tcc.toml --record` ended `SIGNOFF FAIL tcc (not signed off): 22
-passed; failed: slack; open: routing, antenna, drc, lvs, clocks,
-electrical`. The failure is hold at ff (-0.022 ns on 8 endpoints of the
-track loop's payload pipe, in both modes), which had passed on the third
-pass and had no pending row; a row now lists it. The figures in the table
-below come from that run unless a row names another. The east-bus
-revision ran on the same database (6 cells added and 37 moved, 0.070% in
-sign-off's count against 3%; frozen check and own check pass) and its
-sign-off ended `SIGNOFF FAIL tcc_eco (not signed off): 23 passed; failed:
-slack; open: routing, antenna, drc, lvs, clocks, electrical`, the failure
-being the base's hold miss and a stale row of the third pass, both since
-changed. The last whole `make signoff` from a clean checkout is record
-11's, on the first pass.
+pass (flow of commit a66f4c3, record 19) after the repair stage on the
+routed database of commit 083abd4 (record 20), with `make gds` and `make
+handoff` on four threads. `signoff run signoff/tcc.toml --record` first
+ended `SIGNOFF FAIL` only on the two pending rows of the hold miss, which
+the stage had fixed. With those rows removed it ended `SIGNOFF OPEN tcc
+(not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+clocks, electrical`, so every miss stands in signoff/pending. The figures in
+the table below come from that run unless a row names another. The east-bus revision
+ran on the same database (37 port buffers moved and 6 diodes added, 0.070%
+against 3%; frozen check and own check pass) and its sign-off ended
+`SIGNOFF OPEN tcc_eco (not signed off): 23 passed; open: routing, antenna,
+drc, lvs, slack, clocks, electrical`.
+The last whole `make signoff` from a clean checkout is record 11's, on the
+first pass.
 
-The flow of record 19 repairs timing on the global route's own parasitics
-in two rounds before the antenna repair, spreads the frame control with a
-partial blockage during global placement, and no longer repairs the routed
-database, whose new detailed route had restarted the third pass's route
-(8,983 markers and 4,499 SRAM LVS faults on its final database). The fourth
-pass's detailed route ended at 1,496 router markers after 11 rounds in
-3 h 34 min on eight threads (2,038 on the third pass), with no spot left at
-the frame control. Sign-off read 1,434 router markers, 503 DRC markers, no
-SRAM LVS fault and 113 shorts, setup -1.010 ns at ss (-2.896 ns) and a
-clock-pin slew of 210.7 ps at tt.
+The repair stage (`flow/route_fix.tcl`) reads the routed database's
+parasitics, extracted per corner with the kit's rules and cut resistances
+(they match sign-off to the picosecond), puts delay cells before the hold
+endpoints at ff, and runs 16 more rounds of the detailed router, which goes
+on without starting again: router markers fell from 1,496 to 216, sign-off's
+DRC markers from 503 to 67 and LVS shorts from 113 to 23, and hold at ff
+went from -0.022 ns to +0.038 ns.
+
+Setup at ss (-1.016 ns on 555 endpoints) comes from the issue decision
+reaching the 512 track valid flags. The flags are now set from the C1
+registers (an RTL change after freeze, for that sign-off report; record
+21), and the fifth pass is being built with it: on its tree setup reads
+-0.103 ns on 33 endpoints against -0.497 ns on 211, and its first global
+route overflows in 18 cells against 177. The global route stage now repairs
+antennas with diodes only, repairs timing a third time after them, and
+holds detoured near-critical nets to the box of their pins. The fifth pass's detailed
+route was running when this was written, and its figures are not in this
+table.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -60,7 +67,8 @@ east-bus revision; the third (records 16 to 18) placed wires by a scaled
 wire model, routes clocks on met3 and met4, repairs antennas on the global
 route, registers the lane's forward select (an RTL change after freeze,
 record 13) and builds a tree with a buffer every 500 um and leaves of 32
-registers.
+registers; the fourth (record 19) repairs timing on the global route in
+two rounds and spreads the frame control during global placement.
 
 ## Targets and results
 
@@ -70,27 +78,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS -1.010 ns at ss_100C_1v60 (554 endpoints), +2.558 ns at tt, +3.627 ns at ff (miss); -0.181 ns at ss on the global route | runs/19_fourth_pass.rst |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/19_fourth_pass.rst |
-| Scan shift | 25 MHz | mode `shift`: setup +14.980 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/19_fourth_pass.rst |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.119 ns at ss, +0.0004 ns at tt, -0.022 ns at ff on 8 endpoints in both modes (miss) | runs/19_fourth_pass.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/19_fourth_pass.rst |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS -1.016 ns at ss_100C_1v60 (555 endpoints), +2.558 ns at tt, +3.626 ns at ff (miss) | runs/20_route_fix.rst |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/20_route_fix.rst |
+| Scan shift | 25 MHz | mode `shift`: setup +14.977 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/20_route_fix.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.254 ns at ss, +0.091 ns at tt, +0.038 ns at ff, in both modes | runs/20_route_fix.rst |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/20_route_fix.rst |
 | West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | clu_ready +2.838 ns at ss; inputs +3.52 ns at ss on the flow's extraction (not broken out by sign-off) | runs/19_fourth_pass.rst |
 | East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | outputs +3.97 ns and cod_ready +2.52 ns at ss on the flow's extraction; every output at least +2.838 ns in sign-off | runs/19_fourth_pass.rst |
 | North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/19_fourth_pass.rst |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 4.455 ns and skew 1.040 ns at ss on extracted parasitics (miss, five trees tried) | `make clock-tree`, runs/19_fourth_pass.rst |
-| Clock-pin slew | 150 ps at tt | 210.7 ps, 476 of 8,011 pins over (miss) | runs/19_fourth_pass.rst |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 4.461 ns and skew 1.047 ns at ss on extracted parasitics (miss, five trees tried) | `make clock-tree`, runs/20_route_fix.rst |
+| Clock-pin slew | 150 ps at tt | 210.6 ps, 476 of 8,011 pins over (miss) | runs/20_route_fix.rst |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 598 gates | `make scan-shift`, `make clock-gating`, runs/19_fourth_pass.rst |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
 | Spine density | at most 65% after scan, tree and repair | 63.2% after placement, 68.9% on the global route (miss) | runs/19_fourth_pass.rst |
-| Layers | signals met1 to met4, met5 power | no net above met4; 1,434 router markers, 246 shorts, 503 DRC markers, no SRAM LVS fault and 113 shorts (miss) | runs/19_fourth_pass.rst |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.238% (4.28 mV) on the workload, 74.7 mW, met5 straps fed at both ends | runs/19_fourth_pass.rst |
-| Cells | about 37,000 (estimate) | 48,441 synthesized at three lanes, 53,175 placed; estimate corrected | runs/03_three_lanes.rst, runs/19_fourth_pass.rst |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/19_fourth_pass.rst |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/19_fourth_pass.rst |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/19_fourth_pass.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/19_fourth_pass.rst |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | runs/19_fourth_pass.rst |
+| Layers | signals met1 to met4, met5 power | no net above met4; 209 router markers, 51 shorts, 67 DRC markers, no SRAM LVS fault and 23 shorts (miss) | runs/20_route_fix.rst |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.238% (4.28 mV) on the workload, 74.7 mW, met5 straps fed at both ends | runs/20_route_fix.rst |
+| Cells | about 37,000 (estimate) | 48,441 synthesized at three lanes, 53,195 placed; estimate corrected | runs/03_three_lanes.rst, runs/20_route_fix.rst |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/20_route_fix.rst |
+| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/20_route_fix.rst |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/20_route_fix.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/20_route_fix.rst |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | runs/20_route_fix.rst |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -114,34 +122,31 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: the fourth pass's detailed route ends at 1,496 markers after 11
-  rounds (sign-off: 1,434 and 246 shorts), spread over the track loop's part
-  of the spine (x 400 to 1,200 um) and the lanes' read-port edges; the third
-  pass's spot at the frame control is gone (record 19). Called again on an
-  unchanged routed database, the router continues without restarting but
-  gains only 2 to 10% a round where it is stuck.
-- Hold at ff: -0.022 ns on 8 shift paths of the track loop's payload pipe,
-  where the tree places the capturing register 0.34 ns after the launching
-  one. Timing cannot be repaired after the global route's antenna repair in
-  the same session (EST-0104), which costs 0.07 ns of hold.
-- Setup at ss: -1.010 ns (554 endpoints) in sign-off, -0.614 ns on the
-  flow's extraction, -0.181 ns on the global route.
-- The repair on the global route put a `buf_16` in the row-less strip under
-  lane 0's SRAM, and legalization moved it 470.6 um into the spine. Rows kept
-  in the strips under a soft blockage fixed that but quadrupled the global
-  route's overflow (696 against 177), so the cause is open.
-- Antennas: 175 nets on the detailed wires, nearly all on met3, after the
-  global route's repair left 13 pins.
-- Spine density 68.9% on the global route against the plan's 65%; the cells
-  alone need 66 to 68% of the placeable rows.
-- Clock insertion 4.455 ns and skew 1.040 ns at ss against 3.5 and 0.6 ns,
-  after five trees; clock-pin slew 210.7 ps at tt (476 pins) against 150 ps.
-- Electrical: 726 slew and 78 capacitance pins over at ss.
-- The east-bus revision on the fourth pass (record 19) restarts part of the
-  base's route: 4,385 markers after its detailed route (1,300 on changed
-  nets) and 2,165 in sign-off. Its port paths keep 0.998 ns (coded-output
-  inputs) and 1.635 ns (`clu_ready`) at the revision's budgets. Its other
-  misses are the base's.
+- Routing: 209 router markers and 51 shorts in sign-off after the repair
+  stage's 16 further rounds (216 in the router's own count), most of them
+  in the track loop's part of the spine at x 700 to 900 um (record 20).
+- Setup at ss: -1.016 ns (555 endpoints) in sign-off, from the issue
+  decision to the track valid flags; the fifth pass carries the RTL change
+  that removes the path (record 21) and is not yet routed.
+- The repair on the global route puts some cells in the row-less strips
+  under the SRAMs, and legalization moves them far into the spine (427 um on
+  the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
+  soft blockage fixed that but quadrupled the global route's overflow, so
+  the cause is open.
+- Antennas: 176 nets on the detailed wires, nearly all on met3, which the
+  repair stage reports and does not repair.
+- Spine density 68.9% on the fourth pass's global route against the plan's
+  65%; the cells alone need 66 to 68% of the placeable rows.
+- Clock insertion 4.461 ns and skew 1.047 ns at ss against 3.5 and 0.6 ns,
+  after five trees; clock-pin slew 210.6 ps at tt (476 pins) against 150 ps.
+- Electrical: 730 slew and 80 capacitance pins over at ss, the worst on an
+  antenna diode at a front-end port register's input and on a lane SRAM's
+  read data.
+- The east-bus revision's detailed route stops after three rounds and two
+  more after its diodes, and leaves 827 router markers and 253 shorts in
+  sign-off, most of them on the moved bus (record 20). Its port paths keep
+  0.929 ns (coded-output inputs) and 2.032 ns (`clu_ready`) at the
+  revision's budgets. Its other misses are the base's.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
