@@ -242,9 +242,14 @@ module tcc_track_loop #(
   endgenerate
 
   // Track valid flags, 16 groups of 32 behind their own clock gates
+  //
+  // A flag is set from the C1 registers, so that the late issue decision
+  // does not reach 512 flags and their gates. No read at issue misses the
+  // set, since a cluster of the same track waits while the older is in C1.
   wire [511 : 0] track_valid;
   wire           flag_read = track_valid[head_track];
-  wire           flag_set  = head_issue & head_tagged;
+  wire           flag_set  = valid[1] & tagged_at[1];
+  wire [8 : 0]   flag_track = track_at[1];
   wire [1 : 0]   head_mode = ~head_tagged ? MODE_U : (flag_read ? MODE_P : MODE_F);
 
   genvar group;
@@ -255,7 +260,7 @@ module tcc_track_loop #(
 
       tcc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (frame_start | (flag_set & (head_track[8 : 5] == group))),
+        .enable      (frame_start | (flag_set & (flag_track[8 : 5] == group))),
         .test_enable (test_enable),
         .reset       (reset),
         .gated_clk   (group_clk)
@@ -266,8 +271,8 @@ module tcc_track_loop #(
       always @(posedge group_clk) begin
         if (reset | frame_start) begin
           flags <= 32'd0;
-        end else if (flag_set & (head_track[8 : 5] == group)) begin
-          flags[head_track[4 : 0]] <= 1'b1;
+        end else if (flag_set & (flag_track[8 : 5] == group)) begin
+          flags[flag_track[4 : 0]] <= 1'b1;
         end
       end
 
