@@ -19,7 +19,7 @@ eco: $(ECO_DIR)/6_final.gds
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
 
-$(ECO_DIR)/6_final.odb: $(ECO_BASE_DIR)/6_final.odb eco/eco.tcl constraints/tcc_eco_func.sdc $(ROUTE_COMMON)
+$(ECO_DIR)/6_final.odb: $(ECO_BASE_DIR)/6_final.odb eco/eco.tcl flow/route_guides.tcl constraints/tcc_eco_func.sdc $(ROUTE_COMMON)
 	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
 	BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) FLOW_THREADS=$(ECO_THREADS) \
 	    openroad -exit -no_init eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco.log; exit 1; }

@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
+source flow/route_guides.tcl
 
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
 set eco_dir  [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
@@ -195,33 +196,7 @@ elapsed "global route"
 # whose route leaves the box of its pins, widened by two gcells, is given that
 # box instead, on every signal layer and between each pair of them, and the
 # detailed router finds its tracks inside.
-set gcells  [[$block getGCellGrid] getGridX]
-set gcell   [expr {[lindex $gcells 1] - [lindex $gcells 0]}]
-set die     [$block getDieArea]
-set tech    [[ord::get_db] getTech]
-set metals  [lmap name {li1 met1 met2 met3 met4} { $tech findLayer $name }]
-set boxed 0
-foreach net $touched_nets {
-    set boxes {}
-    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-    foreach bterm [$net getBTerms] { lappend boxes [[lindex [$bterm getBPins] 0] getBBox] }
-    set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] / $gcell - 2) * $gcell)}]
-    set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / $gcell - 2) * $gcell)}]
-    set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] / $gcell + 3) * $gcell)}]
-    set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / $gcell + 3) * $gcell)}]
-    set detour 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} { set detour 1 }
-    }
-    if {!$detour} continue
-    $net clearGuides
-    foreach lower [lrange $metals 0 end-1] upper [lrange $metals 1 end] {
-        odb::dbGuide_create $net $lower $upper [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        odb::dbGuide_create $net $upper $upper [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    incr boxed
-}
+set boxed [llength [box_detours $touched_nets]]
 puts "eco: $boxed changed nets routed inside the box of their pins"
 
 # The base's own markers lie all over the die, and every round of the router

@@ -6,6 +6,7 @@ source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
 source flow/slew_repair.tcl
+source flow/route_guides.tcl
 open_stage $flow_dir/4_cts.odb
 
 # A tie cell beside some cells breaks the n-well rule npc.2.
@@ -57,11 +58,9 @@ stage_summary 5_1_groute_before_repair
 # on the route's parasitics, and then the cells that it changed are legalized
 # and their nets routed again. Legalization moves some of the new cells far
 # from their nets (one by 470 um), which opened a new -0.976 ns path after
-# one round, so a second round repairs on the new routes. Timing cannot be
-# repaired after the antenna repair below in the same session (EST-0104,
-# inconsistent parasitics state). Margins of 0.3 ns for setup and 0.15 ns for
-# hold, to cover the antenna repair, doubled the legalization's moves and
-# left -2.816 ns.
+# one round, so a second round repairs on the new routes. Margins of 0.3 ns
+# for setup and 0.15 ns for hold, to cover the antenna repair, doubled the
+# legalization's moves and left -2.816 ns.
 proc repair_on_route {} {
     repair_timing -setup -repair_tns 100 -max_iterations 300
     repair_timing -hold -hold_margin 0.05
@@ -101,11 +100,44 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend locked $inst
     }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+#
+# Diodes only: with jumpers as well, the rerouted nets took detours of up to
+# 0.45 pF and setup read -7.378 ns after the repair, against -1.517 ns with
+# diodes alone, which also left fewer nets over the ratio (19 against 22).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
 foreach inst $locked { $inst setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Repair after the antennas
+# ---------------------------------------------------------------------------
+
+# The antenna repair leaves the parasitics in a state that stops the next
+# repair (EST-0104). Estimating them from the placement and then from the
+# route again clears it, and a third round repairs what the diodes' routes
+# cost.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+stage_summary 5_1_groute_antennas
+repair_on_route
+
+# A net that the incremental routes led round a congested spot can carry
+# several times its length (a head word bit to the framer took 0.44 pF and
+# 4 ns). Each net on a path within 0.5 ns of failing whose route leaves the
+# box of its pins is held to that box for the detailed router.
+set critical {}
+foreach path [find_timing_paths -path_delay max -scenes ss_100C_1v60 -slack_max 0.5 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {[$iterm getNet] ne "NULL"} { lappend critical [$iterm getNet] }
+    }
+}
+set critical [lsort -unique $critical]
+set boxed [box_detours $critical]
+puts "groute: [llength $boxed] of [llength $critical] nets on near-critical paths held to the box of their pins"
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -41,7 +41,7 @@ $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_COMMON)
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(ROUTE_COMMON)
 	$(call route_stage,cts_repair)
 
-$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl $(ROUTE_COMMON)
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/route_guides.tcl $(ROUTE_COMMON)
 	$(call route_stage,groute)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_COMMON)
