@@ -110,7 +110,7 @@ reason = "the state register only ever takes the ten named codes, so no input re
 
 [[coverage.exclude]]
 module = "tcc_track_loop"
-text   = ["end else if (flag_set & (head_track[8 : 5] == group)) begin"]
+text   = ["end else if (flag_set & (flag_track[8 : 5] == group)) begin"]
 reason = "a flag group's clock runs only when reset, frame_start or a flag set in that group opens its gate, so the arm with neither is reached in scan shift alone"
 
 # ---------------------------------------------------------------------------
