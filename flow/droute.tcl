@@ -31,15 +31,17 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# The router stops after iteration 10, its eleventh round, so that a route
-# that does not converge still leaves a database to read within a working
-# session. On eight threads the third pass took 3 h 43 min for its first ten
-# rounds (79,853 to 3,882 markers) and 43 minutes for the eleventh, whose
-# last workers ran on one thread (2,038 markers). Timing, hold and antennas
-# are repaired on the global route, since a repair on the routed database
-# restarted the router from 22,173 markers (runs/18_routed_third_pass.rst).
-# The layers, met1 to met4, come from set_routing_layers in flow/open.tcl.
-set route_args [list -droute_end_iter 10 \
+# The router stops after its eighth round, and the repair stage on the routed
+# database (flow/route_fix.tcl) goes on from there for 24 rounds without
+# starting again. On the fourth pass, on eight threads, the first call's
+# last three rounds took 9 to 27 minutes each (5,397 to 1,496 markers), and
+# the repair stage's 16 rounds 0.5 to 9 minutes each (1,828 to 216); the
+# fifth pass is the trial of the new split (runs/21_flag_and_antennas.rst).
+# Timing and antennas are repaired on the global route, and hold in the
+# repair stage, since a repair that moved routed cells restarted the router
+# from 22,173 markers (runs/18_routed_third_pass.rst). The layers, met1 to
+# met4, come from set_routing_layers in flow/open.tcl.
+set route_args [list -droute_end_iter 7 \
                     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -101,10 +101,10 @@ global_route -end_incremental -allow_congestion -verbose
 # ---------------------------------------------------------------------------
 
 # The router goes on from the routed database without starting again. On
-# the third pass's database its first three rounds held the markers and each
-# later round cleared 2 to 11% of them, at 7 minutes a round on four threads
-# (runs/19_fourth_pass.rst).
-set route_rounds 16
+# the fourth pass's database, 16 rounds took the markers from 1,496 to 216,
+# each round after the first clearing 1 to 32% of them in 1 to 4 minutes on eight threads
+# (runs/20_route_fix.rst).
+set route_rounds 24
 detailed_route -droute_end_iter [expr {$route_rounds - 1}] \
     -output_drc $reports/5_3_fix_drc.rpt -drc_report_iter_step 4 -verbose 1
 if {![design_is_routed]} {
