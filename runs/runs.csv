@@ -61,3 +61,9 @@ fourth-pass-route-extract,routed database extracted with the kit's rules per cor
 fourth-pass-route-fix,repair stage on the routed database: 20 hold cells and 16 more detailed-route rounds (eight threads),3,-1.016,-321.383,0.038,,216,470315,20_route_fix.rst
 fourth-pass-route-fix-signoff,whole sign-off of the repaired database,3,-1.016,,0.038,,67,470315,20_route_fix.rst
 east-bus-revision-fourth-fixed,revision on the repaired fourth pass (sign-off figures; 827 router markers),3,-1.016,,0.038,,201,,20_route_fix.rst
+fifth-pass-place,detailed placement with the flags set at C1 (four threads),3,-0.848,-9.974,0.113,,,432068,21_flag_and_antennas.rst
+fifth-pass-cts,clock tree and its repair (four threads),3,-0.103,-0.794,0.056,,,462682,21_flag_and_antennas.rst
+fifth-pass-groute-repaired,global route after two repair rounds (four threads),3,0.023,0.000,0.048,18,,,21_flag_and_antennas.rst
+fifth-pass-groute-jumpers,antenna repair with diodes and jumpers,3,-7.378,-43.924,-0.100,18,,,21_flag_and_antennas.rst
+fifth-pass-groute-diodes,antenna repair with diodes only,3,-1.517,-2.490,-0.070,18,,,21_flag_and_antennas.rst
+fifth-pass-groute-third,diodes only then a third repair round after re-estimating parasitics,3,-1.166,-3.176,-0.049,18,,,21_flag_and_antennas.rst
