@@ -111,10 +111,12 @@ placed timing: the front end's input buffer moved to read and write pointers,
 and the lane's coding step gained a step register ahead of a seven-entry step
 queue (record 09); the AXI slave reads the core's port reset register (review
 weakness W1). From here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. One change has come since: the lane's
+review or a failing test, named in its commit. Two changes have come since: the lane's
 coding step registers its forward select ahead of a single rLPS table
 (commit 6b8f4b1, record 13), for the global route's setup report of record 12
-and review finding C2. The outline that 46% starting
+and review finding C2; and the track valid flags are set from the C1
+registers instead of at issue (commit 3cb0ece, record 21), for the fourth
+pass's sign-off setup report. The outline that 46% starting
 utilization gives from the frozen netlist (403,348 um2 of cells with scan
 flops, 1,654,148 um2 of SRAMs) is a core of 2,530,991 um2, 2,249.9 x 1,124.9 um
 at 2:1. The fixed outline is 2,246.64 x 1,123.36 um (2,523,786 um2, die and
