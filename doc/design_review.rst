@@ -367,7 +367,40 @@ their figures through and found the faults below. The insertion delay of C3 is o
      - ``test=workload`` and sign-off's goal ``cycles_per_lane_bin`` (0.837
        in the first sign-off of the routed pass and in the whole sign-off)
 
-5  Status of the covering runs
+5  Review of the track flag change
+==================================
+
+The change that sets the track valid flags from the C1 registers (run
+record Fifth pass) was reviewed against the RTL of the track loop, the
+front end and the frame control. The review worked a flag read at issue
+against a set still in C1, a frame start against a set in C1, a reset with a
+cluster in C1, and scan shift through the flag groups. It found no fault in
+the logic: the scoreboard term for C1 uses the same registers as the set,
+every way into the frame header passes through a state that does not issue,
+and reset clears the stage's valid bit. A unit bench with a copy of the old
+rule beside the new one gave the same flag on all 951 tagged issues. It
+found the fault below in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The specification said that no cluster of a track can issue while an
+       older one of it is in C1. An untagged cluster carrying that track's
+       number can issue then, and the C1 row did not say which modes set
+       the flag.
+     - minor
+     - The text says tagged cluster, and the C1 row names modes F and P.
+     - the top-level testbench on the change (15 of 15 sign-off bench
+       items, coverage and mutants)
+
+6  Status of the covering runs
 ==============================
 
 The unit testbenches under tb/unit exist for the bin serializer, the coder lane,

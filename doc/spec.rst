@@ -213,7 +213,7 @@ row of the last update and ``hits`` the number of clusters, both unsigned 8-bit.
 A valid flag per track, held in 512 registers, tells whether the store holds a
 state of this frame. Reset and the start of every frame clear all flags. The
 flag of track T is set at the end of C1 of a tagged cluster of T, one cycle
-after it issues. No cluster of T can issue in that cycle, since the older one
+after it issues. No tagged cluster of T can issue in that cycle, since the older one
 is then in C1, so every read of the flag at issue sees the set.
 
 5  Coding modes
@@ -552,7 +552,7 @@ are given below.
 Stage       Work
 ==========  ==========================================================================================
 C0          issue register at the head of the input buffer, scoreboard compare against C1 to C8 and C10, valid flag read, mode and lane decided, credit check, issue
-C1          track store read address (port 1, three macros, mode P only) in the C1 register, latched by the macros at the end of C1; forward compare against C10; the track's valid flag set at the end of C1
+C1          track store read address (port 1, three macros, mode P only) in the C1 register, latched by the macros at the end of C1; forward compare against C10; the track's valid flag set at the end of C1 (modes F and P)
 C2          SRAM data registered at the end of C2 behind the 2:1 write-back forward mux and nothing else; lossless reference read and update
 C3          ``d`` and the rows of ``dd``, rows of ``slope_pad * d`` and ``slope_time * d``, error table index (registered at the end of C3); lossless subtraction of ``v_row``, ``v_pad`` and ``v_time``
 C4          ``dd`` finished, rows of ``curv * dd``, both slope residuals, which completes ``r_time``; error table address latched by the macro at the end of C4

@@ -31,8 +31,11 @@ happens only when a cluster issues, and a cluster of the same track cannot
 issue while the older one is in C1, since the scoreboard holds it. A frame
 marker clears the flags only with the loop empty, so a set and a clear
 never meet. The specification's track store section and stage table say
-so. The top-level testbench passed all its runs on the change (``signoff
-run --only lock,design,bench``: 15 of 15 items, 121 s).
+so. On the change, ``signoff run --only lock,design,bench,coverage,mutants``
+passed: 15 of 15 bench items, 100% of 1,164 lines and 754 branches (the
+flag group's exclusion now names the new line), and 30 of 30 and 20 of 20
+mutants. A review of the change found no fault in the logic and one in the
+specification's wording (design review, section 5).
 
 The change removes the path at every stage up to the global route.
 
