@@ -135,6 +135,13 @@ moved bus at the east edge; setup (-1.016 ns), antennas, clocks and the
 electrical faults are the base's. Its own checks passed except the clock
 tree, which is the base's.
 
+A probe of the revision with 16 further rounds of detailed routing after
+its diodes (four threads, same base) did not help: the first further round
+took the markers from 1,676 to 2,547, and eight rounds later they stood at
+1,953. Most of the revision's markers are shorts of the moved bus with the
+supply nets at the east edge, which more rounds do not clear, so the
+revision's script was left as it is.
+
 What failed or went unchecked
 -----------------------------
 
