@@ -138,9 +138,11 @@ tree, which is the base's.
 A probe of the revision with 16 further rounds of detailed routing after
 its diodes (four threads, same base) did not help: the first further round
 took the markers from 1,676 to 2,547, and eight rounds later they stood at
-1,953. Most of the revision's markers are shorts of the moved bus with the
-supply nets at the east edge, which more rounds do not clear, so the
-revision's script was left as it is.
+1,953. In the revision's sign-off, 619 of its 827 markers lie within
+150 um of the east edge and 476 name a net of the moved bus, against other
+signal nets, clock leaves and the supply, so the fault lies in where the
+moved bus and its buffers meet the base's wiring rather than in the number
+of rounds, and the revision's script was left as it is.
 
 What failed or went unchecked
 -----------------------------
