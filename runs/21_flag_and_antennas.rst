@@ -111,11 +111,17 @@ Round         Fourth pass  Fifth pass
 2             63,041       66,824
 3             59,473       62,663
 4             28,229       35,287
+5             15,664       22,841
+6             10,012       16,457
+7             6,829        12,693
 ============  ===========  ===========
 
-The route was still running when this record was written, so the effect of
-the boxes, the eight-round split and the flag change on the routed
-database and in sign-off is not known yet.
+The fifth pass's route converges more slowly, ending each round from the
+fifth on with 1.5 to 1.9 times the fourth pass's markers. Its eighth round
+and the repair stage were still running when this record was written, so
+the effect of the boxes, the eight-round split and the flag change on the
+routed database and in sign-off is not known yet, nor is the cause of the
+slower convergence.
 
 What failed or went unchecked
 -----------------------------
