@@ -114,11 +114,13 @@ Round         Fourth pass  Fifth pass
 5             15,664       22,841
 6             10,012       16,457
 7             6,829        12,693
+8             5,397        10,936
 ============  ===========  ===========
 
 The fifth pass's route converges more slowly, ending each round from the
-fifth on with 1.5 to 1.9 times the fourth pass's markers. Its eighth round
-and the repair stage were still running when this record was written, so
+fifth on with 1.5 to 2.0 times the fourth pass's markers. Its eight rounds
+took 3 h 54 min, and the repair stage on it was still running when this
+record was written, so
 the effect of the boxes, the eight-round split and the flag change on the
 routed database and in sign-off is not known yet, nor is the cause of the
 slower convergence.

@@ -67,3 +67,4 @@ fifth-pass-groute-repaired,global route after two repair rounds (four threads),3
 fifth-pass-groute-jumpers,antenna repair with diodes and jumpers,3,-7.378,-43.924,-0.100,18,,,21_flag_and_antennas.rst
 fifth-pass-groute-diodes,antenna repair with diodes only,3,-1.517,-2.490,-0.070,18,,,21_flag_and_antennas.rst
 fifth-pass-groute-third,diodes only then a third repair round after re-estimating parasitics,3,-1.166,-3.176,-0.049,18,,,21_flag_and_antennas.rst
+fifth-pass-droute,detailed route of eight rounds (eight threads),3,,,,,10936,,21_flag_and_antennas.rst

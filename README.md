@@ -57,9 +57,9 @@ registers (an RTL change after freeze, for that sign-off report; record
 route overflows in 18 cells against 177. The global route stage now repairs
 antennas with diodes only, repairs timing a third time after them, and
 holds detoured near-critical nets to the box of their pins. The fifth pass's detailed
-route was in its eighth round when this was written (12,693 markers after
-seven, against 6,829 on the fourth pass), and its figures are not in this
-table.
+route ended its eight rounds at 10,936 markers (5,397 on the fourth pass
+after as many), its repair stage was running when this was written, and its
+figures are not in this table.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
