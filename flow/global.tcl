@@ -63,6 +63,168 @@ foreach side {north south} {
 
 # Synthesis buffers go, and the placer and repair buffer afresh.
 remove_buffers
+buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Left to the placer, the registers of clu_data[30:0], their skid entries
+# and the front end's pointers went to the east end of the spine with the
+# head mux that feeds the framer's frame number, 1.1 mm from their pins. The
+# nets from the input buffers took up to 33 antenna diodes each, the read
+# pointer's path to the track loop crossed the die twice, and the fifth
+# pass's router markers gathered at that spot. Each cluster port's buffer and
+# register are therefore placed in the free sites nearest its pin, at the
+# west end of the rows, and held there through both global placements. With
+# the front end in the west, the placer drew the framer's output registers
+# up to 1.3 mm from the east edge, so the coded-output ports get the same
+# treatment at the east end of the rows. Their rows are centred on the middle
+# of the edge, between the base's pins and the revision's.
+
+# chain_cells bterm: the port's buffer and register, in signal order
+proc chain_cells {bterm} {
+    set cells {}
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            lappend cells $buffer
+            foreach output [$buffer getITerms] {
+                if {![$output isOutputSignal]} continue
+                set sinks {}
+                foreach sink [[$output getNet] getITerms] {
+                    if {[$sink isInputSignal]} { lappend sinks [$sink getInst] }
+                }
+                if {[llength $sinks] == 1} { lappend cells [lindex $sinks 0] }
+            }
+        }
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set buffer [$iterm getInst]
+            foreach input [$buffer getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                foreach driver [[$input getNet] getITerms] {
+                    if {[$driver isOutputSignal]} { lappend cells [$driver getInst] }
+                }
+            }
+            lappend cells $buffer
+        }
+    }
+    return $cells
+}
+
+# edge_rows side: each row's y, the row, and the occupied spans of its end
+# on that side (taps and hard blockages)
+proc edge_rows {side} {
+    global block dbu die_width
+    set reach [expr {150 * $dbu}]
+    set edge  [expr {round($die_width * $dbu)}]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        lappend obstacles [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { lappend obstacles [$blockage getBBox] }
+    }
+    set near {}
+    foreach box $obstacles {
+        if {$side eq "west" ? [$box xMin] <= $reach : [$box xMax] >= $edge - $reach} { lappend near $box }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$side eq "west" ? [$box xMin] > $reach : [$box xMax] < $edge - $reach} continue
+        set spans {}
+        foreach obstacle $near {
+            if {[$obstacle yMin] >= [$box yMax] || [$obstacle yMax] <= [$box yMin]} continue
+            lappend spans [list [$obstacle xMin] [$obstacle xMax]]
+        }
+        lappend rows [list [$box yMin] $row $spans]
+    }
+    return $rows
+}
+
+# free_span entry width side: the free span of that width nearest the row's
+# end on that side, as its west x and its distance from that end
+proc free_span {entry width side} {
+    lassign $entry y row spans
+    set site [[$row getSite] getWidth]
+    set x0 [[$row getBBox] xMin]
+    set x1 [[$row getBBox] xMax]
+    if {$side eq "west"} {
+        set x $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span west east
+            if {$west - $x >= $width} break
+            set x [expr {max($x, $x0 + int(ceil(double($east - $x0) / $site)) * $site)}]
+        }
+        return [list $x [expr {$x - $x0}]]
+    }
+    set x [expr {$x0 + ($x1 - $x0 - $width) / $site * $site}]
+    foreach span [lsort -integer -decreasing -index 1 $spans] {
+        lassign $span west east
+        if {$x >= $east} break
+        set x [expr {min($x, $x0 + ($west - $x0 - $width) / $site * $site)}]
+    }
+    return [list $x [expr {$x1 - $x - $width}]]
+}
+
+# hold_ports pattern side offset: place the chains of the matching ports in
+# the rows nearest their pins, moved by offset, and hold them
+proc hold_ports {pattern side offset} {
+    global block
+    set rows [edge_rows $side]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            set box [$bterm getBBox]
+            lappend ports [list [expr {([$box yMin] + [$box yMax]) / 2 + $offset}] $bterm]
+        }
+    }
+    set held {}
+    foreach port [lsort -integer -index 0 $ports] {
+        lassign $port target bterm
+        set cells [chain_cells $bterm]
+        if {([$bterm getIoType] eq "INPUT") != ($side eq "west")} { set cells [lreverse $cells] }
+        set width 0
+        foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+        set best ""
+        set index 0
+        foreach entry $rows {
+            lassign [free_span $entry $width $side] x distance
+            set cost [expr {abs([lindex $entry 0] - $target) + $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $index] }
+            incr index
+        }
+        lassign $best cost x index
+        lassign [lindex $rows $index] y row spans
+        foreach cell $cells {
+            set cell_width [[$cell getMaster] getWidth]
+            $cell setOrient [$row getOrient]
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+            lappend spans [list $x [expr {$x + $cell_width}]]
+            lappend held $cell
+            set x [expr {$x + $cell_width}]
+        }
+        lset rows $index [list $y $row $spans]
+    }
+    puts "port cells held on the $side side: [llength $held] for [llength $ports] ports"
+    return $held
+}
+
+set east_pins_y {}
+foreach bterm [$block getBTerms] {
+    if {[string match cod_* [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend east_pins_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set east_offset [expr {round($die_height * $dbu / 2) - ([tcl::mathfunc::min {*}$east_pins_y] + [tcl::mathfunc::max {*}$east_pins_y]) / 2}]
+set held [concat [hold_ports clu_* west 0] [hold_ports cod_* east $east_offset]]
 
 # A first placement without timing gives the flops the places that the scan
 # chains are stitched by.
@@ -92,8 +254,6 @@ set spread_region [list [expr {[lindex $xs $low] - 40}] [expr {[lindex $ys $low]
 create_blockage -region $spread_region -max_density 50
 puts [format "blockage frame control %.2f %.2f %.2f %.2f at 50%%" {*}$spread_region]
 
-buffer_ports -inputs -outputs
-
 # Timing-driven placement kept 18% of cell area in the resizer's changes
 # (76,000 um2) and left 4.9 m of global route against 3.9 m without it, so
 # placement goes by wire length and timing is repaired afterwards.
@@ -106,6 +266,8 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+foreach cell $held { $cell setPlacementStatus PLACED }
 
 # Supplies of the cells added since the power grid
 global_connect

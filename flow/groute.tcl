@@ -101,10 +101,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 #
-# Diodes only: with jumpers as well, the rerouted nets took detours of up to
-# 0.45 pF and setup read -7.378 ns after the repair, against -1.517 ns with
-# diodes alone, which also left fewer nets over the ratio (19 against 22).
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
+# Jumpers come first and diodes after them. On the fifth pass the jumpers'
+# reroutes led a head word bit round a congested spot (0.45 pF), but that
+# bit crossed the die only because the front end had drifted east. With the
+# port registers held at their pins, jumpers and diodes and diodes alone
+# both end at +0.002 ns after the third round, and the jumpers save 198 of
+# 1,966 diodes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 foreach inst $locked { $inst setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
