@@ -68,3 +68,12 @@ fifth-pass-groute-jumpers,antenna repair with diodes and jumpers,3,-7.378,-43.92
 fifth-pass-groute-diodes,antenna repair with diodes only,3,-1.517,-2.490,-0.070,18,,,21_flag_and_antennas.rst
 fifth-pass-groute-third,diodes only then a third repair round after re-estimating parasitics,3,-1.166,-3.176,-0.049,18,,,21_flag_and_antennas.rst
 fifth-pass-droute,detailed route of eight rounds (eight threads),3,,,,,10936,,21_flag_and_antennas.rst
+fifth-pass-droute-extracted,detailed route of eight rounds on the flow's extraction,3,-0.762,-48.734,-0.051,,10936,,22_port_registers.rst
+fifth-pass-route-fix-stopped,repair stage on the routed database stopped after four rounds,3,,,,,9908,,22_port_registers.rst
+sixth-pass-trial-cluster-ports,global route with only the cluster ports held (diodes only),3,-0.330,-2.078,0.044,,,,22_port_registers.rst
+sixth-pass-trial-cluster-ports-jumpers,the same with jumpers and diodes,3,-0.803,-10.884,0.024,,,,22_port_registers.rst
+sixth-pass-place,detailed placement with the port registers held at their pins (eight threads),3,-0.494,-5.212,0.103,,,432253,22_port_registers.rst
+sixth-pass-cts,clock tree and its repair (eight threads),3,-0.079,-0.084,0.052,,,460309,22_port_registers.rst
+sixth-pass-groute-repaired,global route after two repair rounds (four threads),3,0.002,0.000,0.051,2,,,22_port_registers.rst
+sixth-pass-groute-diodes,diodes only and a third repair round,3,0.002,0.000,0.054,2,,466838,22_port_registers.rst
+sixth-pass-groute-jumpers,jumpers and diodes and a third repair round,3,0.002,0.000,0.053,2,,466340,22_port_registers.rst

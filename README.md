@@ -52,14 +52,21 @@ went from -0.022 ns to +0.038 ns.
 Setup at ss (-1.016 ns on 555 endpoints) comes from the issue decision
 reaching the 512 track valid flags. The flags are now set from the C1
 registers (an RTL change after freeze, for that sign-off report; record
-21), and the fifth pass is being built with it: on its tree setup reads
--0.103 ns on 33 endpoints against -0.497 ns on 211, and its first global
-route overflows in 18 cells against 177. The global route stage now repairs
-antennas with diodes only, repairs timing a third time after them, and
-holds detoured near-critical nets to the box of their pins. The fifth pass's detailed
-route ended its eight rounds at 10,936 markers (5,397 on the fourth pass
-after as many), its repair stage was running when this was written, and its
-figures are not in this table.
+21). The fifth pass, built with that change, was not signed off: its
+detailed route reads -0.762 ns on 110 endpoints on the flow's extraction,
+and a third of its 10,936 router markers lay in one spot at the east end of
+the spine. Its cluster port registers, skid entries and read pointer sat up
+to 1.2 mm east of their pins, where nearly a thousand antenna diodes and the
+worst path followed them (record 22).
+
+The sixth pass holds every cluster port's buffer and register at its pin,
+and every coded-output port's at the east end of rows centred on the middle
+of the east edge, through global placement (flow of commit 56b8a38). On its
+global route it overflows in 2 cells (18 on the fifth pass, 177 on the
+fourth), setup reads +0.002 ns and hold +0.053 ns, 4 nets are over the
+antenna ratio (19), and the clock reads 3.748 ns of insertion and 0.498 ns
+of spread at ss (4.250 and 0.799 ns). Its detailed route was running when
+this was written, and its figures are not yet in the table below.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -128,9 +135,10 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - Routing: 209 router markers and 51 shorts in sign-off after the repair
   stage's 16 further rounds (216 in the router's own count), most of them
   in the track loop's part of the spine at x 700 to 900 um (record 20).
-- Setup at ss: -1.016 ns (555 endpoints) in sign-off, from the issue
-  decision to the track valid flags; the fifth pass carries the RTL change
-  that removes the path (record 21) and is not yet routed.
+- Setup at ss: -1.016 ns (555 endpoints) in sign-off of the fourth pass,
+  from the issue decision to the track valid flags; the RTL change that
+  removes the path is in the fifth and sixth passes (records 21 and 22),
+  and neither has a sign-off run yet.
 - The repair on the global route puts some cells in the row-less strips
   under the SRAMs, and legalization moves them far into the spine (427 um on
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
@@ -143,8 +151,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - Clock insertion 4.461 ns and skew 1.047 ns at ss against 3.5 and 0.6 ns,
   after five trees; clock-pin slew 210.6 ps at tt (476 pins) against 150 ps.
 - Electrical: 730 slew and 80 capacitance pins over at ss, the worst on an
-  antenna diode at a front-end port register's input and on a lane SRAM's
-  read data.
+  antenna diode at a front-end port register's input, which stood far east
+  of its pin before the sixth pass, and on a lane SRAM's read data.
 - The east-bus revision's detailed route stops after three rounds and two
   more after its diodes, and leaves 827 router markers and 253 shorts in
   sign-off, most of them on the moved bus (record 20). Its port paths keep
