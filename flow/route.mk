@@ -61,7 +61,10 @@ $(FLOW_DIR)/5_3_fix.odb: $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef flow/route_fix.
 	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_fix.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/5_3_fix_extracted_summary.rpt
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_fix.odb flow/fill.tcl flow/open.tcl
+$(FLOW_DIR)/5_3_antennas.odb: $(FLOW_DIR)/5_3_fix.odb flow/route_antennas.tcl $(ROUTE_COMMON)
+	$(call route_stage,route_antennas)
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_antennas.odb flow/fill.tcl flow/open.tcl
 	$(call route_stage,fill)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb

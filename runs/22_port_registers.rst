@@ -120,6 +120,35 @@ pass and the plan's 65%. The densest 50 um bins now lie at the west edge,
 where the held port cells and the front end sit (0.97 of the bin's area),
 against the fifth pass's 0.95 at x 1,650 to 1,750 um.
 
+A probe held back more of each layer from the global router (0.35, 0.30,
+0.15 and 0.15 of met1 to met4 against 0.20, 0.20, 0.10 and 0.10), as the
+sign-off command's notes on large sky130 blocks suggest, so that the global
+route's wires come nearer the detailed router's. On the sixth pass's tree its first
+global route overflowed in 1,400 cells (1,512 in all, 844 of them on met2)
+against 2, so the adjustments stay.
+
+Clock wires on extracted parasitics
+-----------------------------------
+
+On the fourth pass, the clock grew from 4.061 ns of insertion on the global
+route to 4.461 ns in sign-off, and its spread from 0.591 to 1.047 ns, most
+of it because the clk tree slowed while the axi_clk tree did not. The wire
+capacitance of the clock nets on the repaired fourth pass's extraction at
+ss, against the global route's estimate of the same nets, shows why:
+
+=================================  ==============  ==============  =======
+Clock nets                         Estimate        Extracted       Ratio
+=================================  ==============  ==============  =======
+clk root net                       0.599 pF        0.677 pF        1.13
+clk first levels (8 nets)          0.124-0.310 pF  0.150-0.392 pF  1.14-1.29
+all 875 nets over 5 fF             33.6 pF         36.1 pF         1.07
+=================================  ==============  ==============  =======
+
+The long upper levels of the clk tree carry 13 to 29% more capacitance than
+the estimate on which the tree was built and axi_clk's root padded, while
+the leaf nets carry about 5% more. A tree built on wire figures scaled to
+the extraction is left to the next pass.
+
 What failed or went unchecked
 -----------------------------
 

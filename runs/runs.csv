@@ -77,3 +77,5 @@ sixth-pass-cts,clock tree and its repair (eight threads),3,-0.079,-0.084,0.052,,
 sixth-pass-groute-repaired,global route after two repair rounds (four threads),3,0.002,0.000,0.051,2,,,22_port_registers.rst
 sixth-pass-groute-diodes,diodes only and a third repair round,3,0.002,0.000,0.054,2,,466838,22_port_registers.rst
 sixth-pass-groute-jumpers,jumpers and diodes and a third repair round,3,0.002,0.000,0.053,2,,466340,22_port_registers.rst
+sixth-pass-groute-adjustment-probe,first global route with met1 to met4 held back by 0.35 0.30 0.15 0.15 (three threads),3,,,,1400,,,22_port_registers.rst
+sixth-pass-antenna-trial,one round of antenna diodes on the detailed route and two router rounds (three threads),3,,,,,2517,,22_port_registers.rst
