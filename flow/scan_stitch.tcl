@@ -123,6 +123,18 @@ proc sweep {net} {
     }
 }
 
+# The port buffers go in before the chains are stitched, so each scan port
+# gets its own buffer here, as every other port has.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+proc port_buffer {name input_net} {
+    global block port_buffer
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $output_net
+    return $output_net
+}
+
 set report [open $flow_dir/reports/scan_chains.txt w]
 puts $report [format "%-6s %-8s %7s  %-40s %s" chain clock flops first last]
 for {set chain 0} {$chain < 9} {incr chain} {
@@ -133,6 +145,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
+    set net [port_buffer scan_in_buffer_$chain $net]
     foreach inst $chains($chain) {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
@@ -140,7 +153,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set tie [$scan_out getNet]
     $scan_out disconnect
     sweep $tie
-    $scan_out connect $net
+    $scan_out connect [port_buffer scan_out_buffer_$chain $net]
 
     puts $report [format "%-6d %-8s %7d  %-40s %s" $chain $chain_clock($chain) \
         [llength $chains($chain)] [[lindex $chains($chain) 0] getName] [[lindex $chains($chain) end] getName]]
