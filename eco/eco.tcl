@@ -134,6 +134,9 @@ foreach name $moved_pins {
         foreach other [$buffer getITerms] {
             if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} { set inner [$other getNet] }
         }
+
+        # An antenna diode on the port net stays beside the gate it guards.
+        if {$inner eq ""} continue
         set far 0
         foreach other [$inner getITerms] {
             set inst [$other getInst]

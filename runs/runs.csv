@@ -79,3 +79,6 @@ sixth-pass-groute-diodes,diodes only and a third repair round,3,0.002,0.000,0.05
 sixth-pass-groute-jumpers,jumpers and diodes and a third repair round,3,0.002,0.000,0.053,2,,466340,22_port_registers.rst
 sixth-pass-groute-adjustment-probe,first global route with met1 to met4 held back by 0.35 0.30 0.15 0.15 (three threads),3,,,,1400,,,22_port_registers.rst
 sixth-pass-antenna-trial,one round of antenna diodes on the detailed route and two router rounds (three threads),3,,,,,2517,,22_port_registers.rst
+sixth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,0.054,0.000,0.047,,1773,466340,22_port_registers.rst
+sixth-pass-route-fix,repair stage on the routed database: no delay cells and 24 rounds (twelve threads),3,0.039,0.000,0.047,,5,466340,22_port_registers.rst
+sixth-pass-route-antennas,antenna stage: 273 diodes on the detailed wires and 13 rounds (twelve threads),3,0.048,0.000,0.040,,0,467023,22_port_registers.rst
