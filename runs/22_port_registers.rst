@@ -127,6 +127,164 @@ route's wires come nearer the detailed router's. On the sixth pass's tree its fi
 global route overflowed in 1,400 cells (1,512 in all, 844 of them on met2)
 against 2, so the adjustments stay.
 
+The sixth pass's detailed route
+-------------------------------
+
+The detailed route ran eight rounds on twelve threads in 1 h 25 min, and
+reached fewer markers in each round than either earlier pass.
+
+============  ===========  ===========  ===========
+Round         Fourth pass  Fifth pass   Sixth pass
+============  ===========  ===========  ===========
+1             79,612       86,715       65,980
+2             63,041       66,824       47,362
+3             59,473       62,663       45,789
+4             28,229       35,287       19,267
+5             15,664       22,841       8,582
+6             10,012       16,457       4,806
+7             6,829        12,693       2,687
+8             5,397        10,936       1,773
+============  ===========  ===========  ===========
+
+After eight rounds the markers were spread along the spine: the largest
+100 um square held 569 of the sixth round's 4,806, beside the frame
+control, and the west edge with the held port cells held none of note.
+
+On the flow's extraction the detailed route reads +0.054 ns of setup at ss
+and +0.047 ns of hold at ff, with no failing endpoint. The repair stage
+(record 20) therefore added no delay cell, since no hold endpoint lay within
+its 0.03 ns margin, and its 24 rounds took the markers from 1,773 to 5 in
+52 minutes (1,252, 993, 696, 638, 510, 458, 415, 217, 160, 96, 82, 81, 75,
+75, 188, 54, 6, 5, 5, 5 by round). It left 122 nets over the antenna ratio
+on the detailed wires, nearly all on met3, at sdfxtp and sdlclkp inputs.
+
+A new stage (``flow/route_antennas.tcl``, database 5_3_antennas) repairs
+them on the detailed wires. Every placed cell is locked, repair_antennas
+puts diodes beside the gates of the nets over the ratio, the legalizer
+moves only the diodes, and the router goes on. A trial of one round on the
+detailed route before the repair stage put in 229 diodes, left 7 nets over,
+and took the markers from 1,773 to 5,200 and 2,517 in two rounds. In the
+flow the stage runs after the repair stage with three rounds of diodes: it
+put in 273 and left 8 nets over, and the router went from 5 markers to
+3,730, 925, 876, 335, 160, 102, 72, 49, 46, 46, 9, 9 and 0, where it stopped
+after 13 of its 16 rounds (30 minutes on twelve threads).
+
+The table compares the database that goes to fill with the fourth pass's.
+The fourth pass's timing is sign-off's, and the sixth pass's is the flow's
+extraction, which matched sign-off on the fourth pass.
+
+=================================  ===============  ===============
+Routed database                    Fourth pass      Sixth pass
+=================================  ===============  ===============
+router markers                     216              0
+nets over the antenna ratio        176              8
+setup at ss                        -1.016 ns (555)  +0.048 ns
+hold at ff                         +0.038 ns        +0.040 ns
+standard cells                     53,195           52,745
+=================================  ===============  ===============
+
+Sign-off of the sixth pass
+--------------------------
+
+``make gds`` ran the antenna stage, fill and the final stage on twelve
+threads, and ``make handoff`` the views on four. The first ``signoff run
+signoff/tcc.toml --record`` ran with the pending rows of routing, DRC, LVS
+and setup removed, since the router's own check read 0 markers and the
+flow's extraction +0.048 ns. It ended::
+
+    SIGNOFF FAIL tcc (not signed off): 24 passed; failed: routing, lvs;
+    open: antenna, clocks, electrical
+
+Setup and hold passed in both modes at every corner (36 of 36 items; setup
++0.048 ns at ss, hold +0.040 ns at ff, as the flow's extraction read), and
+DRC passed (3 of 3). Routing and LVS failed on one new cause::
+
+    fail shorts: 8 shorts: VDD to axi_wdata[28] on met2 at 2143.380 1123.267 um,
+      VDD to axi_wdata[27] on met2 at 2144.290 1123.267 um, VDD to axi_wstrb[2]
+      on met2 at 2170.970 1123.267 um, ...
+    fail shorts: 1 shorts: VDD [_08_/VPB (1073.87, 480.08)] with axi_rresp[1]
+      [output194/X (2224.10, 1108.40)] with axi_rresp[0] ...
+
+The register port's pins on met2 meet VDD at the north edge, where die and
+core share an edge. Each met4 strap of the grid is joined to the top row's
+met1 rail by a via stack whose met2 pad lies at the edge: the strap at x
+2,143.26 to 2,144.86 um puts a pad at y 1,123.18 to 1,123.55 um, and the
+pin of axi_wdata[28] (x 2,143.30 to 2,143.44 um, y 1,122.88 to 1,123.36
+um) lies on it. The pin stage places the north pins without regard to the
+straps, which the power grid stage draws after it. The fourth pass's LVS listed the same VDD short among its
+23, so the fault is older than this pass; the router's own check does not
+see it. The two items were added to signoff/pending with that cause, and
+the run was repeated: ``SIGNOFF OPEN tcc (not signed off): 24 passed; open: routing,
+antenna, lvs, clocks, electrical``.
+
+The other misses are those already listed: 8 nets over the antenna ratio,
+171.4 ps of clock-pin slew at tt (371 pins, against 210.6 ps and 476 on the
+fourth pass), and 270 slew and 54 capacitance pins over at ss (730 and 80),
+with one new electrical item: 7 scan ports meet their chains without a
+buffer. The port buffers now go in before the chains are stitched, so the
+stitching connected the scan ports straight to the flops. The stitching
+now buffers them (commit 4ee711f); the sixth pass's database predates it.
+
+The project's own checks on the final database: scan shift through all 9
+chains and its failing case, four-state, clock gating and floorplan with
+their failing cases pass. The clock tree check fails on insertion alone::
+
+    insertion   4.016 ns   limit 3.5 ns   u_frame_control/frame_clusters[26]$_SDFF_PP0_/CLK
+    skew        0.582 ns   limit 0.6 ns   g_lane[0].u_coder/u_memory/u_macro/clk0 to
+                                          u_frame_control/frame_clusters[26]$_SDFF_PP0_/CLK
+
+The east-bus revision on the sixth pass
+---------------------------------------
+
+``make eco`` first stopped on an antenna diode that the global route's
+repair had put on cod_ready's net: the script took every cell on a moved
+port's net for a buffer. A diode now stays beside the gate it guards. The
+revision then ran in 21.0 minutes on four threads.
+
+===========================================  ============
+Revision on the sixth pass                   Figure
+===========================================  ============
+bus moved down the east edge                 101.32 um
+cells added, moved, resized in place         0, 1, 0
+share of the base's 52,745 cells             0.002%
+nets whose wires were removed and rerouted   68
+of them held to the box of their pins        15
+changed nets over the antenna ratio          0
+router markers after three rounds            29, all on changed nets
+===========================================  ============
+
+The port slacks are read on the flow's extraction with the revision's
+budgets (5.4 ns on the cluster port, 6.3 ns on the coded output), before
+and after the revision.
+
+==================================  ==========  ==========
+Port paths at the revision budgets  Before      After
+==================================  ==========  ==========
+coded-output inputs, setup at ss    1.154 ns    1.186 ns
+coded outputs, setup at ss          3.136 ns    3.029 ns
+cluster inputs, setup at ss         3.157 ns    3.157 ns
+clu_ready, setup at ss              4.746 ns    4.747 ns
+coded-output inputs, hold at ff     0.110 ns    0.082 ns
+coded outputs, hold at ff           0.343 ns    0.355 ns
+==================================  ==========  ==========
+
+``signoff run signoff/tcc_eco.toml --record``, with the revision's setup
+row removed, ended::
+
+    SIGNOFF OPEN tcc_eco (not signed off): 24 passed; open: routing,
+    antenna, drc, lvs, clocks, electrical
+
+Setup and hold pass in both modes at every corner with the revision's
+budgets, and the frozen check passes (5 of 5). The revision's own misses
+all lie at its 29 router markers on the moved bus at the east edge: the
+routing check's 29 rule markers and 23 shorts (cod_data nets against VSS,
+VDD and lane 2's nets on met1 and met2), 12 m2.2 spacing faults in DRC,
+and 7 shorts in LVS, one of which joins VDD and VSS through those nets.
+Its detailed route stops after three rounds. On the earlier bases a
+fourth round ripped up whole regions and had not ended after 15 minutes;
+with the base now at 0 markers, more rounds may clear them, which was not
+tried. The antenna, clock and electrical misses are the base's.
+
 Clock wires on extracted parasitics
 -----------------------------------
 

@@ -82,3 +82,5 @@ sixth-pass-antenna-trial,one round of antenna diodes on the detailed route and t
 sixth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,0.054,0.000,0.047,,1773,466340,22_port_registers.rst
 sixth-pass-route-fix,repair stage on the routed database: no delay cells and 24 rounds (twelve threads),3,0.039,0.000,0.047,,5,466340,22_port_registers.rst
 sixth-pass-route-antennas,antenna stage: 273 diodes on the detailed wires and 13 rounds (twelve threads),3,0.048,0.000,0.040,,0,467023,22_port_registers.rst
+sixth-pass-signoff,sign-off of the base: SIGNOFF OPEN (24 passed; open routing antenna lvs clocks electrical),3,0.048,0.000,0.040,,0,467023,22_port_registers.rst
+sixth-pass-revision-signoff,east-bus revision (1 cell moved) and its sign-off: SIGNOFF OPEN (24 passed; open routing antenna drc lvs clocks electrical),3,0.048,0.000,0.040,,12,467023,22_port_registers.rst

@@ -5,36 +5,36 @@ tcc,bench_cycles_per_cluster,13.0501
 tcc,bench_lanes,3
 tcc,bench_steady_end_ns,511704
 tcc,bench_steady_start_ns,71028
-tcc,cell_area_um2,470315
+tcc,cell_area_um2,467023
 tcc,core_area_um2,2.52379e+06
 tcc,cycles_per_lane_bin,0.837386
 tcc,die_area_um2,2.52379e+06
 tcc,excepted_endpoints,0
 tcc,exceptions,2
-tcc,hold_slack_ns,0.0384
+tcc,hold_slack_ns,0.040372
 tcc,period_ns,12
-tcc,power_mw,74.7037
-tcc,setup_slack_ns,-1.01598
-tcc,synth_cells,48441
-tcc,timed_endpoints,34554
-tcc,wire_length_um,2.48008e+06
+tcc,power_mw,73.709
+tcc,setup_slack_ns,0.047971
+tcc,synth_cells,48707
+tcc,timed_endpoints,34356
+tcc,wire_length_um,2.21634e+06
 tcc_eco,bench_bins_per_cluster,46.753
 tcc_eco,bench_cycles,43796
 tcc_eco,bench_cycles_per_cluster,13.0501
 tcc_eco,bench_lanes,3
 tcc_eco,bench_steady_end_ns,511704
 tcc_eco,bench_steady_start_ns,71028
-tcc_eco,cell_area_um2,470330
+tcc_eco,cell_area_um2,467023
 tcc_eco,core_area_um2,2.52379e+06
 tcc_eco,cycles_per_lane_bin,0.837386
 tcc_eco,die_area_um2,2.52379e+06
-tcc_eco,eco_cells_changed_pct,0.0695476
+tcc_eco,eco_cells_changed_pct,0.00189591
 tcc_eco,excepted_endpoints,0
 tcc_eco,exceptions,2
-tcc_eco,hold_slack_ns,0.038425
+tcc_eco,hold_slack_ns,0.040144
 tcc_eco,period_ns,12
-tcc_eco,power_mw,74.7051
-tcc_eco,setup_slack_ns,-1.01555
-tcc_eco,synth_cells,48441
-tcc_eco,timed_endpoints,34554
-tcc_eco,wire_length_um,2.48626e+06
+tcc_eco,power_mw,73.7105
+tcc_eco,setup_slack_ns,0.047971
+tcc_eco,synth_cells,48707
+tcc_eco,timed_endpoints,34356
+tcc_eco,wire_length_um,2.21791e+06

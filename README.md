@@ -14,59 +14,55 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed fourth pass](runs/routed_fourth_pass_fixed.png)
+![Routed sixth pass](runs/routed_sixth_pass.png)
 
-The picture shows the routed fourth pass after the repair stage on its
-routed database (run record 20): seven SRAMs in two rows, the spine between
-them, and the free east end of the north row with the register port.
-Earlier routed passes are in runs/routed_pass.png,
-runs/routed_second_pass.png, runs/routed_third_pass.png and
-runs/routed_fourth_pass.png.
+The picture shows the routed sixth pass (run record 22): seven SRAMs in two
+rows, the spine between them, and the free east end of the north row with
+the register port. Earlier routed passes are in runs/routed_pass.png,
+runs/routed_second_pass.png, runs/routed_third_pass.png,
+runs/routed_fourth_pass.png and runs/routed_fourth_pass_fixed.png.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off ran on the fourth
-pass (flow of commit a66f4c3, record 19) after the repair stage on the
-routed database of commit 083abd4 (record 20), with `make gds` and `make
-handoff` on four threads. `signoff run signoff/tcc.toml --record` first
-ended `SIGNOFF FAIL` only on the two pending rows of the hold miss, which
-the stage had fixed. With those rows removed it ended `SIGNOFF OPEN tcc
-(not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
-clocks, electrical`, so every miss stands in signoff/pending. The figures in
-the table below come from that run unless a row names another. The east-bus revision
-ran on the same database (37 port buffers moved and 6 diodes added, 0.070%
-against 3%; frozen check and own check pass) and its sign-off ended
-`SIGNOFF OPEN tcc_eco (not signed off): 23 passed; open: routing, antenna,
-drc, lvs, slack, clocks, electrical`.
-The last whole `make signoff` from a clean checkout is record 11's, on the
-first pass.
+The design is **not signed off**. The latest sign-off ran on the sixth
+pass, built with the flow of commit 64d9f6e (its scan ports are not yet
+buffered, which commit 4ee711f adds for the next pass) on eight threads up
+to the clock tree, four for the global route and twelve from the detailed
+route to the GDS; `make handoff` ran on four. `signoff run signoff/tcc.toml
+--record` ended `SIGNOFF FAIL tcc (not signed off): 24 passed; failed:
+routing, lvs; open: antenna, clocks, electrical`, since the rows of
+routing, DRC, LVS and setup had been removed ahead of it and two of those
+checks still failed, on a cause that the earlier passes' many shorts had
+hidden: 8 shorts between VDD and register-port
+pins on met2 at the north edge, where die and core share an edge. With
+those two items listed, the run was repeated: `SIGNOFF OPEN tcc (not signed off): 24 passed; open: routing,
+antenna, lvs, clocks, electrical`. The figures
+in the table below come from the sixth pass's sign-off unless a row names
+another. Setup and hold now pass in both modes at every corner (+0.048 ns
+at ss, +0.040 ns at ff), and DRC passes.
 
-The repair stage (`flow/route_fix.tcl`) reads the routed database's
-parasitics, extracted per corner with the kit's rules and cut resistances
-(they match sign-off to the picosecond), puts delay cells before the hold
-endpoints at ff, and runs 16 more rounds of the detailed router, which goes
-on without starting again: router markers fell from 1,496 to 216, sign-off's
-DRC markers from 503 to 67 and LVS shorts from 113 to 23, and hold at ff
-went from -0.022 ns to +0.038 ns.
+The east-bus revision ran on the same database: 1 port buffer moved and
+none added (0.002% against 3%), the frozen check and its own check pass,
+and its detailed route ends at 29 router markers, all on the moved bus's
+nets. Its sign-off ended `SIGNOFF OPEN tcc_eco (not signed off): 24
+passed; open: routing, antenna, drc, lvs, clocks, electrical`, with setup
+and hold and the frozen check passing. The last whole `make signoff` from a clean checkout is
+record 11's, on the first pass.
 
-Setup at ss (-1.016 ns on 555 endpoints) comes from the issue decision
-reaching the 512 track valid flags. The flags are now set from the C1
-registers (an RTL change after freeze, for that sign-off report; record
-21). The fifth pass, built with that change, was not signed off: its
-detailed route reads -0.762 ns on 110 endpoints on the flow's extraction,
-and a third of its 10,936 router markers lay in one spot at the east end of
-the spine. Its cluster port registers, skid entries and read pointer sat up
-to 1.2 mm east of their pins, where nearly a thousand antenna diodes and the
-worst path followed them (record 22).
-
-The sixth pass holds every cluster port's buffer and register at its pin,
-and every coded-output port's at the east end of rows centred on the middle
-of the east edge, through global placement (flow of commit 56b8a38). On its
-global route it overflows in 2 cells (18 on the fifth pass, 177 on the
-fourth), setup reads +0.002 ns and hold +0.053 ns, 4 nets are over the
-antenna ratio (19), and the clock reads 3.748 ns of insertion and 0.498 ns
-of spread at ss (4.250 and 0.799 ns). Its detailed route was running when
-this was written, and its figures are not yet in the table below.
+What made the difference is the placement of the port registers (record
+22). In the fifth pass the cluster port registers, skid entries and read
+pointer sat up to 1.2 mm east of their pins, with nearly a thousand antenna
+diodes and the worst path (-0.762 ns) following them. The sixth pass holds
+every cluster port's buffer and register at its pin, and every coded-output
+port's at the east end of rows centred on the middle of the east edge,
+through global placement. Its first global route overflows in 2 cells (18
+and 177 on the fifth and fourth passes), its detailed route reaches 1,773
+markers in eight rounds (10,936 and 5,397), the repair stage on the routed
+database takes them to 5, and a new antenna stage on the detailed wires
+puts in 273 diodes and ends at 0 markers with 8 nets over the antenna ratio
+(176 on the fourth pass). The clock's skew across both clocks and the SRAM
+clock pins is 0.582 ns at ss on extracted parasitics, inside 0.6 ns, and
+its insertion 4.016 ns, still over 3.5 ns.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -76,7 +72,9 @@ wire model, routes clocks on met3 and met4, repairs antennas on the global
 route, registers the lane's forward select (an RTL change after freeze,
 record 13) and builds a tree with a buffer every 500 um and leaves of 32
 registers; the fourth (record 19) repairs timing on the global route in
-two rounds and spreads the frame control during global placement.
+two rounds and spreads the frame control during global placement; the
+fifth (record 21) sets the track valid flags from the C1 registers and
+holds detoured near-critical nets to the box of their pins.
 
 ## Targets and results
 
@@ -86,27 +84,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS -1.016 ns at ss_100C_1v60 (555 endpoints), +2.558 ns at tt, +3.626 ns at ff (miss) | runs/20_route_fix.rst |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/20_route_fix.rst |
-| Scan shift | 25 MHz | mode `shift`: setup +14.977 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/20_route_fix.rst |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.254 ns at ss, +0.091 ns at tt, +0.038 ns at ff, in both modes | runs/20_route_fix.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/20_route_fix.rst |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | clu_ready +2.838 ns at ss; inputs +3.52 ns at ss on the flow's extraction (not broken out by sign-off) | runs/19_fourth_pass.rst |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | outputs +3.97 ns and cod_ready +2.52 ns at ss on the flow's extraction; every output at least +2.838 ns in sign-off | runs/19_fourth_pass.rst |
-| North AXI4-Lite port | 11 ns in/out | met in the routed setup check at ss | runs/19_fourth_pass.rst |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | insertion 4.461 ns and skew 1.047 ns at ss on extracted parasitics (miss, five trees tried) | `make clock-tree`, runs/20_route_fix.rst |
-| Clock-pin slew | 150 ps at tt | 210.6 ps, 476 of 8,011 pins over (miss) | runs/20_route_fix.rst |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 598 gates | `make scan-shift`, `make clock-gating`, runs/19_fourth_pass.rst |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.048 ns at ss_100C_1v60, +2.648 ns at tt, +3.244 ns at ff; no failing endpoint | runs/22_port_registers.rst |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/22_port_registers.rst |
+| Scan shift | 25 MHz | mode `shift`: setup +14.272 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/22_port_registers.rst |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.326 ns at ss, +0.122 ns at tt, +0.040 ns at ff, in both modes | runs/22_port_registers.rst |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/22_port_registers.rst |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns, inputs +3.157 ns and clu_ready +4.746 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | runs/22_port_registers.rst |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +1.154 ns and outputs +3.136 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | runs/22_port_registers.rst |
+| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | runs/22_port_registers.rst |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.582 ns (met) and insertion 4.016 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, runs/22_port_registers.rst |
+| Clock-pin slew | 150 ps at tt | 171.4 ps, 371 of 8,011 pins over (miss) | runs/22_port_registers.rst |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 499 gates | `make scan-shift`, `make clock-gating`, runs/22_port_registers.rst |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
-| Spine density | at most 65% after scan, tree and repair | 63.2% after placement, 68.9% on the global route (miss) | runs/19_fourth_pass.rst |
-| Layers | signals met1 to met4, met5 power | no net above met4; 209 router markers, 51 shorts, 67 DRC markers, no SRAM LVS fault and 23 shorts (miss) | runs/20_route_fix.rst |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.238% (4.28 mV) on the workload, 74.7 mW, met5 straps fed at both ends | runs/20_route_fix.rst |
-| Cells | about 37,000 (estimate) | 48,441 synthesized at three lanes, 53,195 placed; estimate corrected | runs/03_three_lanes.rst, runs/20_route_fix.rst |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/20_route_fix.rst |
-| Testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/20_route_fix.rst |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/20_route_fix.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/20_route_fix.rst |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | runs/20_route_fix.rst |
+| Spine density | at most 65% after scan, tree and repair | 63.4% after placement, 68.3% on the global route (miss) | runs/22_port_registers.rst |
+| Layers | signals met1 to met4, met5 power | no net above met4; 0 router markers; DRC passes; 8 shorts between VDD and north-edge pins in the routing check and 1 in LVS (miss) | runs/22_port_registers.rst |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.25 mV) on VSS and 0.23% on VDD on the workload, 73.7 mW, met5 straps fed at both ends | runs/22_port_registers.rst |
+| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 52,745 placed; estimate corrected | runs/03_three_lanes.rst, runs/22_port_registers.rst |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
+| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/22_port_registers.rst |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/22_port_registers.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; the check passes again in the sixth pass's sign-off | runs/21_flag_and_antennas.rst |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions; the check passes again in the sixth pass's sign-off | runs/21_flag_and_antennas.rst |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -132,32 +130,37 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Routing: 209 router markers and 51 shorts in sign-off after the repair
-  stage's 16 further rounds (216 in the router's own count), most of them
-  in the track loop's part of the spine at x 700 to 900 um (record 20).
-- Setup at ss: -1.016 ns (555 endpoints) in sign-off of the fourth pass,
-  from the issue decision to the track valid flags; the RTL change that
-  removes the path is in the fifth and sixth passes (records 21 and 22),
-  and neither has a sign-off run yet.
+- Shorts at the north edge: 8 shorts in sign-off's routing check, and 1 in
+  LVS, between VDD and register-port pins on met2 at y 1,123.27 um, where
+  die and core share an edge (record 22). The pin stage must keep the pins
+  off the supply's shapes at the top row; the router's own check sees
+  none of them.
+- Antennas: 8 nets over the ratio on the detailed wires after the antenna
+  stage (record 22).
+- Clock insertion 4.016 ns at ss against 3.5 ns, after five trees; the
+  upper levels of the clk tree carry 13 to 29% more wire capacitance once
+  extracted than on the estimate the tree is built on (record 22).
+  Clock-pin slew 171.4 ps at tt (371 pins) against 150 ps.
+- Electrical: 270 slew and 54 capacitance pins over at ss, the worst slew on
+  antenna diodes and the worst load on a track store SRAM's read data; 7
+  scan ports meet their chains without a buffer in the sixth pass, which
+  commit 4ee711f fixes for the next one.
+- Spine density 68.3% on the sixth pass's global route against the plan's
+  65%; the cells alone need 66 to 68% of the placeable rows. The first
+  global route still overflows in 2 cells.
 - The repair on the global route puts some cells in the row-less strips
   under the SRAMs, and legalization moves them far into the spine (427 um on
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- Antennas: 176 nets on the detailed wires, nearly all on met3, which the
-  repair stage reports and does not repair.
-- Spine density 68.9% on the fourth pass's global route against the plan's
-  65%; the cells alone need 66 to 68% of the placeable rows.
-- Clock insertion 4.461 ns and skew 1.047 ns at ss against 3.5 and 0.6 ns,
-  after five trees; clock-pin slew 210.6 ps at tt (476 pins) against 150 ps.
-- Electrical: 730 slew and 80 capacitance pins over at ss, the worst on an
-  antenna diode at a front-end port register's input, which stood far east
-  of its pin before the sixth pass, and on a lane SRAM's read data.
-- The east-bus revision's detailed route stops after three rounds and two
-  more after its diodes, and leaves 827 router markers and 253 shorts in
-  sign-off, most of them on the moved bus (record 20). Its port paths keep
-  0.929 ns (coded-output inputs) and 2.032 ns (`clu_ready`) at the
-  revision's budgets. Its other misses are the base's.
+- The east-bus revision's detailed route stops after three rounds and
+  leaves 29 router markers on the moved bus (record 22). Its port paths
+  keep 1.186 ns (coded-output inputs), 3.029 ns (coded outputs) and
+  4.747 ns (`clu_ready`) at the revision's budgets on the flow's
+  extraction. Its other misses are the base's.
+- The sixth pass was built stage by stage from the committed scripts, not
+  by one clean `make signoff`, which at eight threads takes longer than a
+  working session.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
