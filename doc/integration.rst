@@ -129,7 +129,12 @@ Skew, sign-off's clocks check               1.008 ns
 Port skew, sign-off's clocks check          0.445 ns
 ==========================================  =================  ========
 
-In that pass the ``clk`` registers' clock arrived up to 1.9 ns after
+On the sixth pass (run record Sixth pass: port registers held at their
+pins) the project's clock check reads 4.016 ns of insertion and 0.582 ns of
+skew at ss on extracted parasitics, and sign-off's clock-pin slew at tt is
+171.4 ps against 150 ps.
+
+In the first pass the ``clk`` registers' clock arrived up to 1.9 ns after
 ``axi_clk``'s, and hold from ``axi_clk`` to ``clk`` failed by 0.868 ns at ss.
 The global route of the second pass read 4.068 ns of insertion and 0.816 ns
 of spread at ss (Spine routability and the clock tree). Its extracted figures
@@ -332,7 +337,12 @@ The revision is proved equivalent to the frozen RTL and signed off under the
 same limits by its own sign-off configuration. On the routed second pass
 (run record 15, RTL before the coding-step change) the revision moved 37 cells
 and added 19 diodes, passed equivalence and the frozen check, and kept
-1.854 ns on the coded outputs at ss against 6.3 ns. It is not signed off.
+1.854 ns on the coded outputs at ss against 6.3 ns. On the sixth pass (run
+record Sixth pass: port registers held at their pins) it moved 1 cell and
+added none, passed setup, hold, equivalence and the frozen check, and kept
+1.186 ns on the coded-output inputs and 3.029 ns on the coded outputs at ss
+with the revision's budgets. It is not signed off: its detailed route leaves
+29 markers on the moved bus.
 
 11  Hand-off views
 ==================

@@ -283,7 +283,10 @@ and 7 shorts in LVS, one of which joins VDD and VSS through those nets.
 Its detailed route stops after three rounds. On the earlier bases a
 fourth round ripped up whole regions and had not ended after 15 minutes;
 with the base now at 0 markers, more rounds may clear them, which was not
-tried. The antenna, clock and electrical misses are the base's.
+tried. The antenna, clock and electrical misses are the base's. The
+revision's own check and its failing case pass, and on its final netlist
+and database scan shift, four-state and clock gating pass; the clock check
+reads the base's figures (4.016 ns of insertion, 0.583 ns of skew at ss).
 
 Clock wires on extracted parasitics
 -----------------------------------

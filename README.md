@@ -161,6 +161,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - The sixth pass was built stage by stage from the committed scripts, not
   by one clean `make signoff`, which at eight threads takes longer than a
   working session.
+- The integration notes give the sixth pass's clock and revision figures,
+  but most of their tables still carry the first routed pass's.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
