@@ -41,7 +41,8 @@ in the table below come from the sixth pass's sign-off unless a row names
 another. Setup and hold now pass in both modes at every corner (+0.048 ns
 at ss, +0.040 ns at ff), and DRC passes.
 
-The east-bus revision ran on the same database: 1 port buffer moved and
+The east-bus revision (eco/eco.tcl of commit 8297047) ran on the same
+database: 1 port buffer moved and
 none added (0.002% against 3%), the frozen check and its own check pass,
 and its detailed route ends at 29 router markers, all on the moved bus's
 nets. Its sign-off ended `SIGNOFF OPEN tcc_eco (not signed off): 24
