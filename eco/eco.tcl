@@ -202,13 +202,15 @@ elapsed "global route"
 set boxed [llength [box_detours $touched_nets]]
 puts "eco: $boxed changed nets routed inside the box of their pins"
 
-# The base's own markers lie all over the die, and every round of the router
-# works on all of them. The first three rounds stay near the markers and take
-# a few minutes each on three threads. The fourth rips up whole regions and
-# had not ended after 15 minutes, so the route stops after three. Markers on
+# The router works on every marker of the database in each round. On a base
+# with markers all over the die the fourth round ripped up whole regions and
+# had not ended after 15 minutes, so the route stopped after three rounds,
+# and on the sixth pass 29 markers on the changed nets were left. The base
+# now reaches this stage with none of its own, so the later rounds see only
+# the changed nets' markers, and the route is given 16 rounds. Markers on
 # the changed nets are counted below.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-detailed_route -droute_end_iter 2 {*}$route_args
+detailed_route -droute_end_iter 15 {*}$route_args
 elapsed "detailed route"
 
 # ---------------------------------------------------------------------------

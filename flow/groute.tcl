@@ -120,10 +120,15 @@ check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
 # The antenna repair leaves the parasitics in a state that stops the next
 # repair (EST-0104). Estimating them from the placement and then from the
 # route again clears it, and a third round repairs what the diodes' routes
-# cost.
+# cost. The jumpers' reroutes and the diodes also load some nets beyond
+# their drivers' limits (the sixth pass ended this stage with 101 slew,
+# capacitance and fanout faults, an SRAM output at 0.21 pF against 0.03 pF),
+# so the design rules are repaired first.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 stage_summary 5_1_groute_antennas
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/5_1_groute_antennas_electrical.rpt
+repair_design
 repair_on_route
 
 # A net that the incremental routes led round a congested spot can carry

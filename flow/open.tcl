@@ -25,6 +25,13 @@ set clock_layers  met3-met4
 # by 1.45.
 set signal_wire_scale 1.45
 
+# met4 straps of the power grid, centred at the offset (VSS) and half a
+# pitch on (VDD). Where a strap meets a rail at the die edge, its via stack
+# reaches the edge on met2 and met3, so the pin stage keeps pins off it.
+set strap_width  1.60
+set strap_pitch  27.14
+set strap_offset 13.57
+
 # The constraints relax the scan enable's setup in the flow's stages only.
 set ::flow_stage 1
 

@@ -76,15 +76,42 @@ set_io_pin_constraint -pin_names $east_pins -group -order \
 # ---------------------------------------------------------------------------
 
 # The register port and its clock enter over the free east end of the north
-# row, east of the error table.
+# row, east of the error table, in this order from the west.
 set axi_pins [concat axi_clk axi_rst_n \
     axi_awvalid axi_awready [bus axi_awaddr 15 0] \
     axi_wvalid axi_wready [bus axi_wdata 31 0] [bus axi_wstrb 3 0] \
     axi_bvalid axi_bready [bus axi_bresp 1 0] \
     axi_arvalid axi_arready [bus axi_araddr 15 0] \
     axi_rvalid axi_rready [bus axi_rdata 31 0] [bus axi_rresp 1 0]]
-set_io_pin_constraint -pin_names $axi_pins -group -order \
-    -region [format "top:%.2f-%.2f" [expr {$error_table_east + 20}] [expr {$die_width - 20}]]
+
+# The top row's rail lies on the die edge, and every met4 strap's via stack
+# down to it puts met2 and met3 on the edge. On the sixth pass eight of these
+# pins met such stacks and shorted to VDD. The pins therefore take every
+# second met2 track westwards from 20 um short of the east corner, skipping
+# each strap's width and 0.7 um on either side, and are placed one by one,
+# since the placer keeps a group only within one run of free slots.
+set keep_off   [expr {$strap_width / 2 + 0.7}]
+set met2       [[ord::get_db_tech] findLayer met2]
+lassign [[$block findTrackGrid $met2] getGridPatternX 0] track_origin - track_step
+set slot_step  [expr {2 * $track_step}]
+set slot       [expr {$track_origin + ((int(($die_width - 20) * $dbu) - $track_origin) / $slot_step) * $slot_step}]
+set slots {}
+while {[llength $slots] < [llength $axi_pins]} {
+    set x [um $slot]
+    set strap [expr {round(($x - $strap_offset) / ($strap_pitch / 2))}]
+    if {abs($x - $strap_offset - $strap * $strap_pitch / 2) > $keep_off} {
+        set slots [linsert $slots 0 $x]
+    }
+    set slot [expr {$slot - $slot_step}]
+}
+if {[lindex $slots 0] < $error_table_east + 20} {
+    error "pins: the register port does not fit east of the error table"
+}
+foreach pin $axi_pins x $slots {
+    place_pin -pin_name $pin -layer met2 -location [list $x $die_height] -pin_size {0.14 0.485} \
+        -force_to_die_boundary
+}
+puts [format "register port pins from %.2f to %.2f um" [lindex $slots 0] [lindex $slots end]]
 
 # ---------------------------------------------------------------------------
 # South: scan
@@ -136,7 +163,16 @@ dict for {gap pins} $pins_by_gap {
     puts [format "scan pins at %.2f um: %s" $gap [join $pins]]
 }
 
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+# The bottom row's rail lies on the south edge in the same way, so the scan
+# pins keep off the straps there too.
+set excludes {}
+for {set k 0} {$strap_offset + $k * $strap_pitch / 2 < $die_width} {incr k} {
+    set x [expr {$strap_offset + $k * $strap_pitch / 2}]
+    lappend excludes -exclude [format "bottom:%.2f-%.2f" [expr {max(0.0, $x - $keep_off)}] \
+                                   [expr {min($die_width, $x + $keep_off)}]]
+}
+
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 foreach pin {clk rst_n clu_data[0] cod_data[0] axi_rst_n scan_in[0] scan_out[8] scan_en} {
     set bterm [$block findBTerm $pin]

@@ -4,8 +4,9 @@
 
 FLOW_DIR      ?= build/flow
 FLOW_THREADS  ?= 8
+ROUTE_THREADS ?= 12
 ROUTE_LOGS    := $(FLOW_DIR)/logs
-ROUTE_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init
+ROUTE_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 ROUTE_VIEWS   := build/flow/views

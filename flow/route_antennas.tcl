@@ -28,6 +28,41 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# The repair leaves alone every net that already carries a diode from the
+# global route's repair (GRT-0243), and on the sixth pass each of the eight
+# nets left over the ratio was one of those. Each gate over the ratio on
+# such a net gets a diode of its own beside it here.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set file [open $reports/5_3_antennas_before.rpt]
+set gates {}
+set net_name ""
+set pin_name ""
+foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} { set net_name $name }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin_name [string map {\\ ""} $name] }
+    if {[string match *VIOLATED* $line]} { lappend gates [list $net_name $pin_name] }
+}
+close $file
+set extra 0
+foreach gate [lsort -unique $gates] {
+    lassign $gate net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "route_antennas: net $net_name of the antenna report is not in the design" }
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $diode_master} { set has_diode 1 }
+    }
+    if {!$has_diode} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set diode [odb::dbInst_create $block $diode_master "route_diode_$extra"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[[$iterm getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    puts "route_antennas: diode route_diode_$extra at $pin_name"
+    incr extra
+}
+
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
 set diodes {}
 foreach inst [$block getInsts] {
@@ -37,7 +72,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
-puts "route_antennas: [llength $diodes] diodes"
+puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had one"
 
 # ---------------------------------------------------------------------------
 # Detailed route

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# route_fix.tcl    hold repair and further routing on the routed database
+# route_fix.tcl    electrical and hold repair on the routed database
 # ---------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -23,6 +23,48 @@ foreach corner $corners {
     read_spef -corner $corner $flow_dir/5_2_route_$corner.spef
 }
 
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+
+# Some nets reach the detailed route far longer than their estimate, where
+# the global route led them round a congested spot or the antenna repair
+# added diodes: on the sixth pass an SRAM output carried 0.26 pF against its
+# 0.03 pF limit, and 270 pins were over the 1.5 ns slew limit at ss. Every
+# net with a pin over its slew or capacitance limit on the extracted wires
+# gets a buffer beside its driver that takes over all of its loads. Ports
+# are left alone, since each has a buffer of its own.
+set electrical_cell sky130_fd_sc_hd__buf_8
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_fix_electrical_before.rpt
+set file [open $reports/5_3_fix_electrical_before.rpt]
+set faulty [dict create]
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    dict set faulty [get_full_name [get_nets -of_objects $pin]] 1
+}
+close $file
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set index 0
+foreach name [dict keys $faulty] {
+    set net     [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set iterm [sta::sta_to_db_pin $drivers]
+    lassign [$iterm getAvgXY] - x y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell $electrical_cell -net $net -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name electrical_fix_$index -net_name electrical_fix_net_$index
+    puts [format "route_fix: %-60s %3d loads, buffered" $name [llength $loads]]
+    incr index
+}
+puts "route_fix: $index nets over their slew or capacitance limit buffered at their drivers"
+
 # ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
@@ -32,13 +74,8 @@ foreach corner $corners {
 # the wires of the new cells, which are not in the parasitics read above.
 set hold_margin 0.03
 set delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
-
-global_route -start_incremental
-
 set paths [find_timing_paths -path_delay min -scenes ff_n40C_1v95 -slack_max $hold_margin \
                -group_path_count 1000 -endpoint_path_count 1]
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set index 0
 foreach path $paths {
     set pin   [get_property $path endpoint]
@@ -70,7 +107,7 @@ foreach inst [$block getInsts] {
         if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
     }
 }
-puts "route_fix: [llength $added] delay cells added, [llength [lsort -unique $changed]] nets changed"
+puts "route_fix: [llength $added] buffers and delay cells added, [llength [lsort -unique $changed]] nets changed"
 
 # Only the new cells may move. Every other placed cell is locked while the
 # legalizer runs, and placed again afterwards.
