@@ -122,9 +122,14 @@ proc new_driver {master name from_net points location} {
     return $inst
 }
 
-# The leaf buffer of a cluster, by its load
-proc leaf_master {points} {
-    expr {[llength $points] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}
+# add_leaves from_net points: leaf buffers on from_net, each beside at most
+# leaf_drive of the points
+proc add_leaves {from_net points} {
+    global leaf_drive leaf_span leaves
+    foreach group [clusters $points $leaf_drive $leaf_span] {
+        new_driver sky130_fd_sc_hd__clkbuf_16 "clock_leaf_$leaves" $from_net $group [centre $group]
+        incr leaves
+    }
 }
 
 # Every register hangs on a leaf buffer that drives one cluster of at most
@@ -141,9 +146,15 @@ proc leaf_master {points} {
 # over it (worst 174.7 ps). Leaves of 24 within 150 um left 36 on the tree
 # stage's database, but on the flow's global route after antenna repair the
 # tree read 4.415 ns of insertion and 1.014 ns of spread at ss, against
-# 3.937 and 0.500 ns, with hold at ff -0.069 ns, so the leaves stay at 32.
-set leaf_size 32
-set leaf_span 200.0
+# 3.937 and 0.500 ns, with hold at ff -0.069 ns, so the gates keep clusters
+# of 32. On the sixth pass's extracted wires 414 clock pins were over 150 ps
+# at typical: 180 on clkbuf_8 leaves of 12 to 16 registers and 191 on
+# clkbuf_16 leaves of 29 to 32. Each gate's cluster is therefore shared out
+# among clkbuf_16 leaves of at most 16 registers, all on the gate's output,
+# so the tree above sees the same sinks.
+set leaf_size  32
+set leaf_drive 16
+set leaf_span  200.0
 set head_master sky130_fd_sc_hd__clkbuf_4
 set clones 0
 set leaves 0
@@ -166,8 +177,7 @@ foreach gate [$block getInsts] {
             incr clones
         }
         $driver setLocation {*}[centre $group]
-        new_driver [leaf_master $group] "clock_leaf_$leaves" [[$driver findITerm GCLK] getNet] $group [centre $group]
-        incr leaves
+        add_leaves [[$driver findITerm GCLK] getNet] $group
     }
 }
 set heads 0
@@ -181,9 +191,8 @@ foreach port {clk axi_clk} {
     if {![llength $registers]} continue
     foreach group [clusters $registers $leaf_size $leaf_span] {
         set head [new_driver $head_master "clock_head_$heads" $root {} [centre $group]]
-        new_driver [leaf_master $group] "clock_leaf_$leaves" [[$head findITerm X] getNet] $group [centre $group]
+        add_leaves [[$head findITerm X] getNet] $group
         incr heads
-        incr leaves
     }
 }
 puts "clock gates added by splitting: $clones"
