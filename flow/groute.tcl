@@ -28,13 +28,24 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 # The route is kept even when it overflows, and the overflow is reported, so
-# that detailed routing can show which of it is real.
+# that detailed routing can show which of it is real. The router writes the
+# congestion report only when some cell overflows, so the total of its final
+# congestion table decides whether the report must exist.
 set congestion $flow_dir/reports/5_1_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
-set file [open $congestion]
-set overflow [regexp -all {overflow:} [read $file]]
-close $file
-puts "groute: $overflow global routing cells overflow"
+file delete $congestion
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+                             -congestion_report_file $congestion]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> - - total_overflow]} {
+    error "groute: no total in the router's congestion table"
+}
+if {$total_overflow == 0 && ![file exists $congestion]} {
+    set overflow 0
+} else {
+    set file [open $congestion]
+    set overflow [regexp -all {overflow:} [read $file]]
+    close $file
+}
+puts "groute: $overflow global routing cells overflow (total $total_overflow)"
 
 # ---------------------------------------------------------------------------
 # Constraints on routed estimates
