@@ -6,6 +6,76 @@ source flow/open.tcl
 open_stage $flow_dir/5_3_fix.odb
 set block   [ord::get_db_block]
 set reports $flow_dir/reports
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+
+# gates_over report: {net pin} of every gate over the ratio in a report of
+# check_antennas, the net as the database names it
+proc gates_over {report} {
+    set file [open $report]
+    set gates {}
+    set net_name ""
+    set pin_name ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} { set net_name $name }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin_name [string map {\\ ""} $name] }
+        if {[string match *VIOLATED* $line]} { lappend gates [list $net_name $pin_name] }
+    }
+    close $file
+    return [lsort -unique $gates]
+}
+
+# add_diodes gates prefix only_with_diode: a diode beside each gate, on the
+# nets that already carry one if only_with_diode is set
+proc add_diodes {gates prefix only_with_diode} {
+    global block diode_master
+    set added {}
+    foreach gate $gates {
+        lassign $gate net_name pin_name
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "route_antennas: net $net_name of the antenna report is not in the design" }
+        set has_diode 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] eq $diode_master} { set has_diode 1 }
+        }
+        if {$only_with_diode && !$has_diode} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        set diode [odb::dbInst_create $block $diode_master "${prefix}_[llength $added]"]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation {*}[[$iterm getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        puts "route_antennas: diode [$diode getName] at $pin_name"
+        lappend added $diode
+    }
+    return $added
+}
+
+# lock_placed: every placed cell locked, returned for unlock_placed
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_placed {locked} {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# route rounds report: the router's further rounds on the routed database
+proc route {rounds report} {
+    detailed_route -droute_end_iter [expr {$rounds - 1}] \
+        -output_drc $report -drc_report_iter_step 4 -verbose 1
+    if {![design_is_routed]} {
+        error "route_antennas: nets are left unrouted"
+    }
+    set file [open $report]
+    puts "detailed route violations: [regexp -all {violation type} [read $file]]"
+    close $file
+}
 
 # ---------------------------------------------------------------------------
 # Diodes
@@ -18,58 +88,21 @@ set reports $flow_dir/reports
 # each diode takes a free site beside its gate and no routed cell moves. On
 # that route one round of it put in 229 diodes and left 7 nets over.
 check_antennas -report_file $reports/5_3_antennas_before.rpt
-
 set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set locked [lock_placed]
 
 # The repair leaves alone every net that already carries a diode from the
-# global route's repair (GRT-0243), and on the sixth pass each of the eight
-# nets left over the ratio was one of those. Each gate over the ratio on
-# such a net gets a diode of its own beside it here.
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set file [open $reports/5_3_antennas_before.rpt]
-set gates {}
-set net_name ""
-set pin_name ""
-foreach line [split [read $file] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} { set net_name $name }
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin_name [string map {\\ ""} $name] }
-    if {[string match *VIOLATED* $line]} { lappend gates [list $net_name $pin_name] }
-}
-close $file
-set extra 0
-foreach gate [lsort -unique $gates] {
-    lassign $gate net_name pin_name
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} { error "route_antennas: net $net_name of the antenna report is not in the design" }
-    set has_diode 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] eq $diode_master} { set has_diode 1 }
-    }
-    if {!$has_diode} continue
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set diode [odb::dbInst_create $block $diode_master "route_diode_$extra"]
-    [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[[$iterm getInst] getLocation]
-    $diode setPlacementStatus PLACED
-    puts "route_antennas: diode route_diode_$extra at $pin_name"
-    incr extra
-}
-
+# global route's repair (GRT-0243). Each gate over the ratio on such a net
+# gets a diode of its own beside it here.
+set extra [llength [add_diodes [gates_over $reports/5_3_antennas_before.rpt] route_diode 1]]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
 set diodes {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend diodes $inst }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+unlock_placed $locked
 check_placement -verbose
 global_connect
 puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had one"
@@ -82,15 +115,28 @@ puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had 
 # nets. In the trial its markers rose from 1,773 to 5,200 in the first round
 # and fell to 2,517 in the second, so it is given as many rounds as the
 # repair stage's tail needs.
-set route_rounds 16
-detailed_route -droute_end_iter [expr {$route_rounds - 1}] \
-    -output_drc $reports/5_3_antennas_drc.rpt -drc_report_iter_step 4 -verbose 1
-if {![design_is_routed]} {
-    error "route_antennas: nets are left unrouted"
+route 16 $reports/5_3_antennas_drc.rpt
+check_antennas -report_file $reports/5_3_antennas_first.rpt
+
+# ---------------------------------------------------------------------------
+# Second round
+# ---------------------------------------------------------------------------
+
+# On the sixth pass six nets stayed over the ratio although the repair had
+# put a diode about 10 um from the gate, once the router had joined it. Each
+# gate still over the ratio gets one more diode beside it, and the router
+# runs again.
+set gates [gates_over $reports/5_3_antennas_first.rpt]
+if {[llength $gates]} {
+    set locked [lock_placed]
+    set second [add_diodes $gates second_diode 0]
+    detailed_placement
+    unlock_placed $locked
+    check_placement -verbose
+    global_connect
+    puts "route_antennas: [llength $second] diodes in the second round"
+    route 8 $reports/5_3_antennas_drc.rpt
 }
-set file [open $reports/5_3_antennas_drc.rpt]
-puts "detailed route violations: [regexp -all {violation type} [read $file]]"
-close $file
 check_antennas -report_file $reports/5_3_antennas.rpt
 
 finish_stage 5_3_antennas
