@@ -35,9 +35,11 @@ and no run record gives its figures.
 
 Each interface has one edge. Pins stand two routing tracks apart, which is
 1.36 um on met3 on the west and east edges and 0.92 um on met2 on the north
-and south edges. The groups are given below, each in its order from the
-south end of the edge (west and east) or from the west end (north), as the
-pin stage placed them in the first routed pass.
+and south edges, and no north or south pin stands within 1.5 um of a met4
+strap's centre line, where the strap's via stack reaches the die edge. The
+groups are given below, each in its order from the south end of the edge
+(west and east) or from the west end (north), as the pin stage placed them
+in the seventh pass.
 
 =====  ====  ==========================================================  ====================================================
 Edge   Pins  Order                                                       Placement
@@ -46,7 +48,7 @@ West   85    ``clu_data[79:40]``, ``clk``, ``rst_n``, ``clu_valid``,     in the 
              ``clu_frame``, ``clu_ready``, ``clu_data[39:0]``             10 um clear of both
 East   67    ``cod_valid``, ``cod_last``, ``cod_ready``,                 upper half, 567.3 to 657.1 um, starting just above
              ``cod_data[63:0]``                                          the midline at 561.7 um
-North  116   ``axi_clk``, ``axi_rst_n``, then the write address, write   east of the error table, 2,120.3 to 2,226.1 um
+North  116   ``axi_clk``, ``axi_rst_n``, then the write address, write   east of the error table, 2,091.4 to 2,223.9 um
              data, write response, read address and read data
              channels, each as valid, ready and its buses MSB first
 South  19    ``scan_in[k]`` and ``scan_out[k]`` side by side, and        in the gaps of the south row of SRAMs

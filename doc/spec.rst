@@ -836,14 +836,16 @@ height. The spine is lowest between track store 1 and lanes 0 and 1.
 
 The pins are placed by interface, as given below. Pins stand two routing tracks
 apart, which is 1.36 um on met3 for the west and east edges and 0.92 um on met2
-for the north and south edges.
+for the north and south edges, and no north or south pin stands within 1.5 um
+of a met4 strap's centre line, where the strap's via stack down to the edge
+row's rail reaches the die edge.
 
 =================  =====  ===========================================================================
 Interface          Edge   Placement
 =================  =====  ===========================================================================
 Cluster input      west   85 pins, the 83 of the cluster input with ``clk`` and ``rst_n`` in their middle, in the 211 um spine between track stores 0 and 2 and at least 10 um clear of both. They take 114 um, from 542.8 to 657.1 um.
 Coded output       east   67 pins in the upper half, from just above the midline at 561.7 um, beside the framer and the east end of the spine. They take 90 um, from 567.3 to 657.1 um.
-Register port      north  116 pins with ``axi_clk`` and ``axi_rst_n``, east of the error table and at least 20 um clear of it and of the north-east corner. They take 106 um, from 2,120.3 to 2,226.1 um.
+Register port      north  116 pins with ``axi_clk`` and ``axi_rst_n``, east of the error table and at least 20 um clear of it and of the north-east corner. Each met4 strap's via stack reaches the edge, so the pins keep 1.5 um clear of every strap's centre line and take 132 um, from 2,091.4 to 2,223.9 um.
 Scan               south  19 pins in the gaps of the south row, since the south strip holds no cells for their buffers. Chain k (0 to 7) has its pair in the gap nearest the middle of the k-th eighth of the width, chain 8 in the gap nearest the middle of the north row's free east end, and ``scan_en`` in the gap nearest the middle of the edge.
 =================  =====  ===========================================================================
 
@@ -868,11 +870,12 @@ utilization stays.
 ----------------
 
 Both trees are built by the project's clock tree stage, with the SRAM clock
-pins on the register tree. Every register hangs on a leaf buffer that drives
-one cluster of at most 32 registers within 200 um of half perimeter. Each
-leaf buffer hangs on a clock gate or, for the registers that no gate holds,
-on a head buffer. A gate whose registers form more than one cluster is
-cloned, one copy beside each cluster, with the same enable and test enable.
+pins on the register tree. The registers of each clock gate, or of each
+head buffer for the registers that no gate holds, form clusters of at most
+32 registers within 200 um of half perimeter. A gate whose registers form
+more than one cluster is cloned, one copy beside each cluster, with the same
+enable and test enable. Each cluster is shared out among leaf buffers of at
+most 16 registers, all on the output of its gate or head buffer.
 Each SRAM clock pin has a head buffer of its own, 8 um outside the macro. The
 tree builder then builds one balanced tree for each clock over its gates and
 head buffers only, so every register sees the same depth below it. The
@@ -884,9 +887,8 @@ Level        Cells                                   Drives
 Port         ``sky130_fd_sc_hd__clkbuf_16``          the tree's first level, beside the clock pin
 Tree         ``clkbuf_16``, from the tree builder    gates and head buffers, in clusters of 10 within 200 um,
                                                      with a buffer every 500 um on the top levels
-Gate, head   ``sdlclkp_4``, or ``clkbuf_4``          one leaf buffer, or one SRAM clock pin
-Leaf         ``clkbuf_16``, or ``clkbuf_8`` for 16   one cluster of registers
-             registers or fewer
+Gate, head   ``sdlclkp_4``, or ``clkbuf_4``          one or two leaf buffers, or one SRAM clock pin
+Leaf         ``clkbuf_16``                           at most 16 registers
 ===========  ======================================  ==========================================
 
 Gates that drove clusters of up to 32 registers directly left 6,470 of 8,610
@@ -900,8 +902,12 @@ resistance is a sixth of met1's and met2's. Leaves of 48 registers within
 pass's sign-off, so the leaves were made smaller (run record Third pass).
 Leaves of 24 within 150 um cut the clock pins over the limit at typical from
 734 to 36 on the tree stage's database, but spread the tree on the global
-route to 1.014 ns at ss, so the leaves stay at 32 within 200 um (run record
-Third pass routed).
+route to 1.014 ns at ss, so the gates keep clusters of 32 within 200 um (run
+record Third pass routed). On the sixth pass's extracted wires 414 clock pins
+were still over 150 ps at typical, 180 of them on ``clkbuf_8`` leaves of 12
+to 16 registers and 191 on ``clkbuf_16`` leaves of 29 to 32, so each leaf
+now drives at most 16 registers on a ``clkbuf_16`` (run record Seventh
+pass).
 
 16  Power grid
 ==============

@@ -84,3 +84,9 @@ sixth-pass-route-fix,repair stage on the routed database: no delay cells and 24 
 sixth-pass-route-antennas,antenna stage: 273 diodes on the detailed wires and 13 rounds (twelve threads),3,0.048,0.000,0.040,,0,467023,22_port_registers.rst
 sixth-pass-signoff,sign-off of the base: SIGNOFF OPEN (24 passed; open routing antenna lvs clocks electrical),3,0.048,0.000,0.040,,0,467023,22_port_registers.rst
 sixth-pass-revision-signoff,east-bus revision (1 cell moved) and its sign-off: SIGNOFF OPEN (24 passed; open routing antenna drc lvs clocks electrical),3,0.048,0.000,0.040,,12,467023,22_port_registers.rst
+seventh-pass-place,detailed placement with the pins off the straps' via stacks (eight threads),3,-0.456,-4.926,0.104,,,432779,23_seventh_pass.rst
+seventh-pass-cts-leaves-32,clock tree with leaves of up to 32 registers (twelve threads),3,-0.031,-0.073,0.051,,,461481,23_seventh_pass.rst
+seventh-pass-cts-leaves-16,clock tree with clkbuf_16 leaves of up to 16 registers (three threads),3,-0.202,-0.401,0.050,,,471503,23_seventh_pass.rst
+seventh-pass-groute-leaves-32,global route with design repair after the antennas (twelve threads),3,-1.531,-1.538,0.021,0,,468469,23_seventh_pass.rst
+seventh-pass-groute-leaves-16,global route with design repair after the antennas (three threads),3,-0.046,-0.046,0.056,0,,477554,23_seventh_pass.rst
+sixth-pass-revision-rounds,east-bus revision on the sixth pass with 16 detailed-route rounds (four threads),3,,,,,0,,23_seventh_pass.rst

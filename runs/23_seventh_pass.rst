@@ -1,0 +1,117 @@
+Seventh pass: pins off the straps, leaves of 16, repair on the routed wires
+===========================================================================
+
+The sixth pass (record 22) reached sign-off with its setup, hold and DRC
+passing, and left five classes open: 8 shorts between VDD and register-port
+pins, 8 nets over the antenna ratio, the clock-pin slew at typical, 270 slew
+and 54 capacitance pins over at ss, and the unbuffered scan ports. This
+record gives the cause of each, the fixes put into the seventh pass, and
+the pass built with them. Floorplan and placement ran on eight threads, the
+clock tree and global route of the chosen variant on three, and the
+detailed route, the repair and antenna stages and the final stage on twelve.
+
+Causes on the sixth pass
+------------------------
+
+Shorts at the north edge. The die and the core are one rectangle, so the
+top row's VDD rail lies on the die edge, and every met4 strap's via stack
+down to it puts met2 and met3 up to the edge (y 1,123.12 to 1,123.60 um).
+The register port's met2 pins stand on the same edge at a two-track pitch,
+and eight of them overlapped a stack. The router sees pins and the grid as
+fixed shapes and reported none of it.
+
+Antennas. The antenna stage's own log reads::
+
+    [INFO GRT-0012] Found 147 antenna violations.
+    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+
+Two of the 8 nets left over the ratio already carried a diode from the
+global route's repair before the stage, and ``repair_antennas`` leaves such
+nets alone. The other six got a diode from the stage, about 10 um from the
+gate over the ratio, and stayed over it once the router had joined the
+diodes (``request_write_data[20]``: 1,599.7 against 400 on met2).
+
+Clock-pin slew. Read pin by pin at typical on the extracted wires, 414 clock
+pins were over 150 ps. Grouped by their driver:
+
+=================================================  =======  ==========
+Driver                                             Drivers  Pins over
+=================================================  =======  ==========
+``clkbuf_8`` leaf, 12 to 16 registers              12       180
+``clkbuf_16`` leaf, 29 to 32 registers             8        191
+tree builder's buffer, about 11 gates over 230 to  5        43
+390 um, with 0.29 to 0.41 ns at its input
+=================================================  =======  ==========
+
+Slew and capacitance. The worst capacitance was a track store SRAM's read
+data, 0.255 pF against 0.028 pF, on a net from the SRAM pin to a buffer
+60 um away. Its global route ran from the pin 250 um west along the
+macro's edge on met3, up through the spine and back, since the direct way
+was full; a lane SRAM's read data bit did the same. The global route stage
+ended with 101 slew, capacitance and fanout faults: its third repair round,
+after the antenna repair, repairs timing only, and the jumpers' reroutes
+and the diodes load nets beyond their drivers' limits. The 110 worst slew
+pins at ss were antenna diodes on long nets driven by small cells (a
+``nand2_1`` of the register core with 11 diodes, 0.280 pF and 2.287 ns).
+
+Fixes
+-----
+
+=================================  =======================================================================
+Stage                              Change
+=================================  =======================================================================
+flow/pins.tcl                      The register port's pins are placed one by one, in order, on every
+                                   second met2 track westwards from 20 um short of the north-east corner,
+                                   skipping each met4 strap's width and 0.7 um on either side. The scan
+                                   pins on the south edge keep off the straps in the same way. The strap
+                                   grid is set once in flow/open.tcl for this stage and flow/pdn.tcl.
+flow/cts.tcl                       Each gate's cluster of up to 32 registers is shared out among
+                                   ``clkbuf_16`` leaves of at most 16, all on the gate's output, so the
+                                   tree above sees the same sinks.
+flow/groute.tcl                    ``repair_design`` runs after the antenna repair, before the third
+                                   timing repair. The overflow is read from the router's own table,
+                                   since the router writes no congestion report when nothing overflows.
+flow/route_fix.tcl                 Every net with a pin over its slew or capacitance limit on the
+                                   extracted wires gets a ``buf_8`` beside its driver, which takes over
+                                   all of its loads; the nets are routed again with the hold cells.
+flow/route_antennas.tcl            Each gate over the ratio on a net that already has a diode gets a
+                                   diode of its own before ``repair_antennas`` runs. The six nets whose
+                                   new diode did not clear them have no fix here.
+flow/scan_stitch.tcl               A buffer on each scan port (commit 4ee711f, first routed here).
+=================================  =======================================================================
+
+The leaves were judged against the sixth pass's leaves on the same placement
+at the global route, with the rest of the seventh pass's flow in both:
+
+=================================================  ==============  ===============
+Global route, ss unless named                      Leaves of 32    Leaves of 16
+=================================================  ==============  ===============
+leaf buffers                                       543             782
+insertion / spread on the tree stage's estimate    3.523 / 0.522   3.597 / 0.490
+first global route overflow                        0               0
+setup WNS after the stage                          -1.531 ns (2)   -0.046 ns (1)
+insertion / spread                                 3.843 / 0.890   3.603 / 0.481
+clock pins over 150 ps at tt                       not read        7
+=================================================  ==============  ===============
+
+Read the same way on the global route, the sixth pass had 551 clock pins
+over 150 ps at typical (414 once extracted). With leaves of 32 the worst
+path ran from a track store SRAM through 13 repeaters that ``repair_design``
+had put on a read data net led round a congested spot, and the tree spread
+to 0.890 ns. The leaves of 16 were taken.
+
+The revision's rounds
+---------------------
+
+The revision (eco/eco.tcl) stopped its detailed route after three rounds,
+because on the earlier bases the router's later rounds worked on markers
+all over the die. The sixth pass's base reaches the revision with none, so
+the revision was run again on it with 16 rounds on four threads::
+
+    eco: detailed route                 22.6 min
+    eco: changed nets over the antenna ratio: 0
+    eco: router markers 0, on changed nets 0
+    eco: done                           26.2 min
+
+It moved 1 cell and added none, as before. The 29 markers of record 22 on
+the moved bus are gone; this run had no sign-off.

@@ -24,7 +24,19 @@ runs/routed_fourth_pass.png and runs/routed_fourth_pass_fixed.png.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off ran on the sixth
+The design is **not signed off**. The seventh pass (record 23) carries
+fixes for the sixth pass's open classes: the pin stage keeps the north and
+south pins off the supply straps' via stacks, clock leaves drive at most 16
+registers on a `clkbuf_16`, the global route repairs the design rules
+after its antenna repair, the repair stage on the routed database buffers
+every net over its slew or capacitance limit, and the antenna stage gives a
+diode of its own to each gate still over the ratio. Its first global route
+overflows in no cell, and the global route ends at -0.046 ns at ss with
+the tree at 3.603 ns of insertion and 0.481 ns of spread; 7 clock pins are
+over 150 ps at tt on it. Its detailed route and sign-off are not yet in a
+record, so the figures below are still the sixth pass's.
+
+The latest sign-off ran on the sixth
 pass, built with the flow of commit 64d9f6e (its scan ports are not yet
 buffered, which commit 4ee711f adds for the next pass) on eight threads up
 to the clock tree, four for the global route and twelve from the detailed
@@ -154,8 +166,10 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The east-bus revision's detailed route stops after three rounds and
-  leaves 29 router markers on the moved bus (record 22). Its port paths
+- The east-bus revision's detailed route stopped after three rounds and
+  left 29 router markers on the moved bus (record 22). Given 16 rounds on
+  the same base (commit bbe516d), it ends at 0 markers in 26 minutes on
+  four threads; that run has no sign-off yet. Its port paths
   keep 1.186 ns (coded-output inputs), 3.029 ns (coded outputs) and
   4.747 ns (`clu_ready`) at the revision's budgets on the flow's
   extraction. Its other misses are the base's.
