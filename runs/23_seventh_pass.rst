@@ -115,3 +115,10 @@ the revision was run again on it with 16 rounds on four threads::
 
 It moved 1 cell and added none, as before. The 29 markers of record 22 on
 the moved bus are gone; this run had no sign-off.
+
+Not yet run
+-----------
+
+The seventh pass's detailed route, repair stage, antenna stage (with its
+second round, commit 8b54587), sign-off and revision have not yet ended, so
+this record gives no routed figure of it.
