@@ -66,6 +66,57 @@ foreach name [dict keys $faulty] {
 puts "route_fix: $index nets over their slew or capacitance limit buffered at their drivers"
 
 # ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+
+# The seventh pass's detailed route left 7 endpoints failing at ss (-0.344
+# ns), each behind drivers whose edges the extracted wires had slowed: a
+# lane's decode path through a nand3_2 on 0.097 pF (1.47 ns), and a track
+# store read through ten repeaters, most of them buf_2, one on 0.103 pF.
+# Each driver on a path within the margin whose output slew is over 0.2 ns
+# takes the next larger cell of its kind, for up to four rounds, and a
+# delay buffer on such a path becomes a plain buffer.
+set setup_margin 0.05
+set slow_edge    0.2
+set resized [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss_100C_1v60 -slack_max $setup_margin \
+                   -group_path_count 1000 -endpoint_path_count 1]
+    set count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set ref  [get_property $cell ref_name]
+            if {[string match *dlclkp* $ref] || [string match *clkbuf* $ref]} continue
+            set delay_cell [regexp {^sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal)} $ref]
+            if {!$delay_cell && [get_property $pin slew_max] < $slow_edge} continue
+            if {$delay_cell} {
+                set larger sky130_fd_sc_hd__buf_4
+            } elseif {[regexp {^(.*_)(\d+)$} $ref -> kind size]} {
+                set larger {}
+                foreach lib_cell [get_lib_cells -quiet */${kind}*] {
+                    if {[regexp "^${kind}(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size} {
+                        lappend larger [list $other [get_name $lib_cell]]
+                    }
+                }
+                set larger [lindex [lsort -integer -index 0 $larger] 0 1]
+            } else {
+                continue
+            }
+            if {$larger eq ""} continue
+            replace_cell $cell $larger
+            dict set resized [[sta::sta_to_db_inst $cell] getName] 1
+            puts [format "route_fix: %-60s %s to %s" [get_full_name $cell] $ref $larger]
+            incr count
+        }
+    }
+    puts "route_fix: setup round $round: [llength $paths] paths within the margin, $count cells resized"
+    if {!$count} break
+}
+
+# ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
 
@@ -97,19 +148,19 @@ foreach path $paths {
     puts [format "route_fix: %-60s %7.3f ns  %s" $name $slack $cell]
 }
 
-# The new cells, and the nets on both sides of each
+# The new and resized cells, and the nets on both sides of each
 set added   {}
 set changed {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
+    if {[dict exists $before [$inst getName]] && ![dict exists $resized [$inst getName]]} continue
     lappend added $inst
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
     }
 }
-puts "route_fix: [llength $added] buffers and delay cells added, [llength [lsort -unique $changed]] nets changed"
+puts "route_fix: [llength $added] cells added or resized, [llength [lsort -unique $changed]] nets changed"
 
-# Only the new cells may move. Every other placed cell is locked while the
+# Only the new and resized cells may move. Every other placed cell is locked while the
 # legalizer runs, and placed again afterwards.
 set locked {}
 foreach inst [$block getInsts] {
