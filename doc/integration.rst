@@ -55,15 +55,13 @@ South  19    ``scan_in[k]`` and ``scan_out[k]`` side by side, and        in the 
              ``scan_en``
 =====  ====  ==========================================================  ====================================================
 
-The west group follows the macro rows, so its position moved with the 10 um
-macro offsets of the current floorplan. In the first routed pass ``clk``
-stood at 610.83 um and ``rst_n`` at 612.19 um. The positions of the current
-floorplan are not yet recorded by a run, and the abstract LEF of each build
-(section 11) holds the positions that apply.
+The west group follows the macro rows and takes 454.6 to 568.8 um, with
+``clk`` at 509.0 um and ``rst_n`` at 510.3 um (pin centres of the seventh
+pass). The abstract LEF of each build (section 11) holds the positions that
+apply.
 
 The scan ports share the gaps of the south row as given below, at the gap
-centres of the first routed pass. The south row's macros keep their x
-positions in the current floorplan.
+centres of the seventh pass.
 
 =============  ==========================================
 Gap centre     Pins

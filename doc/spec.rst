@@ -843,7 +843,7 @@ row's rail reaches the die edge.
 =================  =====  ===========================================================================
 Interface          Edge   Placement
 =================  =====  ===========================================================================
-Cluster input      west   85 pins, the 83 of the cluster input with ``clk`` and ``rst_n`` in their middle, in the 211 um spine between track stores 0 and 2 and at least 10 um clear of both. They take 114 um, from 542.8 to 657.1 um.
+Cluster input      west   85 pins, the 83 of the cluster input with ``clk`` and ``rst_n`` in their middle, in the 211 um spine between track stores 0 and 2 and at least 10 um clear of both. They take 114 um, from 454.6 to 568.8 um.
 Coded output       east   67 pins in the upper half, from just above the midline at 561.7 um, beside the framer and the east end of the spine. They take 90 um, from 567.3 to 657.1 um.
 Register port      north  116 pins with ``axi_clk`` and ``axi_rst_n``, east of the error table and at least 20 um clear of it and of the north-east corner. Each met4 strap's via stack reaches the edge, so the pins keep 1.5 um clear of every strap's centre line and take 132 um, from 2,091.4 to 2,223.9 um.
 Scan               south  19 pins in the gaps of the south row, since the south strip holds no cells for their buffers. Chain k (0 to 7) has its pair in the gap nearest the middle of the k-th eighth of the width, chain 8 in the gap nearest the middle of the north row's free east end, and ``scan_en`` in the gap nearest the middle of the edge.

@@ -116,9 +116,42 @@ the revision was run again on it with 16 rounds on four threads::
 It moved 1 cell and added none, as before. The 29 markers of record 22 on
 the moved bus are gone; this run had no sign-off.
 
+Detailed route
+--------------
+
+Eight rounds on twelve threads took 1 h 58 min, against 1 h 25 min for the
+sixth pass, with the router's markers at 69,328, 53,986, 50,594, 20,996,
+9,968, 5,678, 3,879 and 2,888 (1,773 on the sixth pass). On the flow's
+extraction it reads::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60       -0.344     -1.306        7      0.286      0.000        0
+    ff_n40C_1v95        3.310      0.000        0      0.018      0.000        0
+
+Two paths lead. A lane's decode path ends in a ``nand3_2`` on 0.097 pF
+(1.47 ns) and a ``nor2_1`` on 0.029 pF (1.28 ns), and a track store read runs
+through a delay buffer and ten repeaters, most of them ``buf_2``, that the
+global route's repair had put on its read data net::
+
+    u_track_loop/u_track_store/bank[2].u_sram/u_macro/dout1[1]     9.855
+    fanout3518/X (clkdlybuf4s15_1)                                10.292
+    u_track_loop/wire3419/X (buf_2, 0.103 pF)                     13.540
+    u_track_loop/_13519_/X (mux2_4)                               15.155
+    slack (VIOLATED)                                              -0.340
+
+The repair stage on the routed database repaired hold only, so a setup
+step went into it (commit 235694f): each driver on a path within
+0.05 ns whose output slew is over 0.2 ns takes the next larger cell of its
+kind, and a delay buffer on such a path becomes a ``buf_4``. Its cells are
+legalized and their nets routed again with the electrical buffers and the
+hold cells. On the route's parasitics, before the nets were routed again,
+the first round resized 84 cells on the 11 paths within the margin and
+left none; the stage then added 39 electrical buffers and 6 hold cells,
+changed 116 cells in all and 249 nets.
+
 Not yet run
 -----------
 
-The seventh pass's detailed route, repair stage, antenna stage (with its
-second round, commit 8b54587), sign-off and revision have not yet ended, so
-this record gives no routed figure of it.
+The repair stage's rounds, the antenna stage (with its second round,
+commit 8b54587), sign-off and the revision of the seventh pass had not
+ended when this part of the record was written.

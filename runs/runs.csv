@@ -90,3 +90,4 @@ seventh-pass-cts-leaves-16,clock tree with clkbuf_16 leaves of up to 16 register
 seventh-pass-groute-leaves-32,global route with design repair after the antennas (twelve threads),3,-1.531,-1.538,0.021,0,,468469,23_seventh_pass.rst
 seventh-pass-groute-leaves-16,global route with design repair after the antennas (three threads),3,-0.046,-0.046,0.056,0,,477554,23_seventh_pass.rst
 sixth-pass-revision-rounds,east-bus revision on the sixth pass with 16 detailed-route rounds (four threads),3,,,,,0,,23_seventh_pass.rst
+seventh-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.344,-1.306,0.018,,2888,477554,23_seventh_pass.rst

@@ -29,12 +29,15 @@ fixes for the sixth pass's open classes: the pin stage keeps the north and
 south pins off the supply straps' via stacks, clock leaves drive at most 16
 registers on a `clkbuf_16`, the global route repairs the design rules
 after its antenna repair, the repair stage on the routed database buffers
-every net over its slew or capacitance limit, and the antenna stage gives a
-diode of its own to each gate still over the ratio. Its first global route
+every net over its slew or capacitance limit and resizes the slow drivers
+of every path within 0.05 ns of failing setup, and the antenna stage gives
+a diode of its own to each gate still over the ratio. Its first global route
 overflows in no cell, and the global route ends at -0.046 ns at ss with
 the tree at 3.603 ns of insertion and 0.481 ns of spread; 7 clock pins are
-over 150 ps at tt on it. Its detailed route and sign-off are not yet in a
-record, so the figures below are still the sixth pass's.
+over 150 ps at tt on it. Its detailed route ends eight rounds at 2,888
+markers and -0.344 ns at ss on the flow's extraction (7 endpoints), which
+the repair stage's setup step is for. Its repair stages and sign-off are
+not yet in a record, so the figures below are still the sixth pass's.
 
 The latest sign-off ran on the sixth
 pass, built with the flow of commit 64d9f6e (its scan ports are not yet
