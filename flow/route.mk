@@ -56,7 +56,7 @@ $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.
 	EXTRACT_STAGE=5_2_route $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_2_route.log 2>&1 \
 	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_2_route.log; exit 1; }
 
-$(FLOW_DIR)/5_3_fix.odb: $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef flow/route_fix.tcl $(ROUTE_COMMON)
+$(FLOW_DIR)/5_3_fix.odb: $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef flow/route_fix.tcl flow/route_guides.tcl $(ROUTE_COMMON)
 	$(call route_stage,route_fix)
 	EXTRACT_STAGE=5_3_fix $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_3_fix.log 2>&1 \
 	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_fix.log; exit 1; }

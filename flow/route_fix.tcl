@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/cts_clock.tcl
 source flow/route_report.tcl
+source flow/route_guides.tcl
 open_stage $flow_dir/5_2_route.odb
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -183,6 +184,13 @@ foreach net [lsort -unique $changed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -allow_congestion -verbose
+
+# The incremental route leads some changed nets round congested spots. On
+# the seventh pass a resized a21oi_4's net took 0.560 pF and 4.1 ns, and 85
+# endpoints failed at ss by up to 5.090 ns. Each changed net whose route
+# leaves the box of its pins is held to that box for the detailed router.
+set boxed [box_detours [lsort -unique $changed]]
+puts "route_fix: [llength $boxed] changed nets held to the box of their pins"
 
 # ---------------------------------------------------------------------------
 # Detailed route
