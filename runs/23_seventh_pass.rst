@@ -149,9 +149,37 @@ the first round resized 84 cells on the 11 paths within the margin and
 left none; the stage then added 39 electrical buffers and 6 hold cells,
 changed 116 cells in all and 249 nets.
 
+The repair stage's first run
+----------------------------
+
+The repair stage then ran its 24 rounds in 1 h 32 min, and the router's
+markers went from 5,807 to 14 (after 2,888 at the end of the detailed
+route). Its extraction read far worse than the detailed route::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60       -5.090    -51.164       85      0.300      0.000        0
+    ff_n40C_1v95        3.382      0.000        0      0.031      0.000        0
+
+Every failing path of lane 1's decode ran through the ``a21oi_4`` that the
+setup step had made of an ``a21oi_2``, now on 0.560 pF (4.08 ns) against
+0.064 pF before::
+
+    g_lane[1].u_coder/_3325_/Y (nand3_1)                 11.956
+    g_lane[1].u_coder/_3326_/Y (a21oi_4, 0.560 pF)       16.035
+    g_lane[1].u_coder/_4571_/Y (nand3_4)                 18.927
+    slack (VIOLATED)                                     -5.090
+
+The net's six pins lie within 150 x 55 um (x 1,847 to 1,997 um, y 675 to
+730 um), but the incremental global route of the changed nets led it over
+x 1,690 to 2,222 um and down to y 7 um, round the congested lane. The
+global route stage holds such detours to the box of their pins on the
+near-critical nets, and the revision on its changed nets, but the repair
+stage did not. It now does the same on every net that it changes (commit
+16e4cc8), and the stage was run again from the detailed route.
+
 Not yet run
 -----------
 
-The repair stage's rounds, the antenna stage (with its second round,
+The repair stage's second run, the antenna stage (with its second round,
 commit 8b54587), sign-off and the revision of the seventh pass had not
 ended when this part of the record was written.

@@ -91,3 +91,4 @@ seventh-pass-groute-leaves-32,global route with design repair after the antennas
 seventh-pass-groute-leaves-16,global route with design repair after the antennas (three threads),3,-0.046,-0.046,0.056,0,,477554,23_seventh_pass.rst
 sixth-pass-revision-rounds,east-bus revision on the sixth pass with 16 detailed-route rounds (four threads),3,,,,,0,,23_seventh_pass.rst
 seventh-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.344,-1.306,0.018,,2888,477554,23_seventh_pass.rst
+seventh-pass-route-fix-detoured,repair stage with electrical buffers and setup resizing and 24 rounds; changed nets not held to their boxes (twelve threads),3,-5.090,-51.164,0.031,,14,478478,23_seventh_pass.rst

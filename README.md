@@ -36,8 +36,12 @@ overflows in no cell, and the global route ends at -0.046 ns at ss with
 the tree at 3.603 ns of insertion and 0.481 ns of spread; 7 clock pins are
 over 150 ps at tt on it. Its detailed route ends eight rounds at 2,888
 markers and -0.344 ns at ss on the flow's extraction (7 endpoints), which
-the repair stage's setup step is for. Its repair stages and sign-off are
-not yet in a record, so the figures below are still the sixth pass's.
+the repair stage's setup step is for. The repair stage's first run ended
+at 14 markers but -5.090 ns, because the incremental global route led a
+resized driver's net round a congested lane (0.560 pF); the stage now
+holds every net that it changes to the box of its pins (commit 16e4cc8)
+and is being run again. The seventh pass has no sign-off yet, so the
+figures below are still the sixth pass's.
 
 The latest sign-off ran on the sixth
 pass, built with the flow of commit 64d9f6e (its scan ports are not yet
