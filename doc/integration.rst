@@ -18,14 +18,12 @@ handoff``. The east-bus revision is an ECO on the routed base with no RTL
 change. It moves the coded output to the lower half of the east edge and
 tightens the budgets of the two streaming ports.
 
-The block is not signed off. Measured figures below come from the first
-routed pass (run records First routed pass, First sign-off of the routed
-pass and Whole sign-off from a clean checkout) unless a row names another
-run. The floorplan, the slew limit and the clock tree have changed since
-(run record Spine routability and the clock tree), and the second pass built
-with those changes stopped before its routed database, so its sign-off
-figures are not yet measured. The revision has run on the first pass only,
-and no run record gives its figures.
+The block is not signed off. Measured figures below come from the sign-off
+of the sixth pass and of its revision (run record Sixth pass: port registers
+held at their pins) unless a row names another run. Pin positions come from
+the seventh pass's pin stage (run record Seventh pass), which keeps the
+north and south pins off the supply straps; the seventh pass has no
+sign-off yet.
 
 2  Pins
 =======
@@ -81,9 +79,9 @@ The revision moves the whole coded output (``cod_valid``, ``cod_last``,
 east edge. The bus keeps its base order and its two-track pitch, and moves
 down by whole met3 tracks until its top pin (``cod_data[0]``) stands 5 um
 below the midline, as the base bus starts 5 um above it. It then runs 90 um
-down the edge, beside the open spine and the channel east of lane 2. Every
-other pin stays where the base has it. The pin positions of the revision are
-not yet recorded by a run.
+down the edge, beside the open spine and the channel east of lane 2. On the
+sixth pass the bus moved down by 101.32 um, to pin centres from 466.1 to
+555.9 um. Every other pin stays where the base has it.
 
 3  Clocks
 =========
@@ -115,30 +113,26 @@ Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock in both
 modes.
 
 The specification allows 3.5 ns of insertion and 0.6 ns of skew over both
-trees and the SRAM clock pins. The first routed pass missed both on extracted
-parasitics, as given below (First sign-off of the routed pass).
+trees and the SRAM clock pins. The sixth pass meets the skew and misses the
+insertion on extracted parasitics, as given below. The arrivals count from
+each clock pin, without derate.
 
-==========================================  =================  ========
-Figure                                      First routed pass  Limit
-==========================================  =================  ========
-Insertion at ss, project's clock check      5.471 ns           3.5 ns
-Skew at ss, project's clock check           1.885 ns           0.6 ns
-Skew at ff, project's clock check           0.613 ns           0.6 ns
-Latency, sign-off's clocks check            4.877 ns
-Skew, sign-off's clocks check               1.008 ns
-Port skew, sign-off's clocks check          0.445 ns
-==========================================  =================  ========
+==========================================  ==============  ==============  ========
+Figure                                      ss_100C_1v60    ff_n40C_1v95    Limit
+==========================================  ==============  ==============  ========
+``clk`` registers, earliest to latest       3.575-4.016 ns  1.255-1.428 ns
+``axi_clk`` registers, earliest to latest   3.475-3.631 ns  1.253-1.300 ns
+SRAM clock pins, earliest to latest         3.433-3.912 ns  1.207-1.401 ns
+Insertion, both clocks and SRAMs            4.016 ns        1.428 ns        3.5 ns
+Skew, both clocks and SRAMs                 0.582 ns        0.220 ns        0.6 ns
+Clock-pin slew at tt, sign-off              171.4 ps, 371 of 8,011 pins     150 ps
+==========================================  ==============  ==============  ========
 
-On the sixth pass (run record Sixth pass: port registers held at their
-pins) the project's clock check reads 4.016 ns of insertion and 0.582 ns of
-skew at ss on extracted parasitics, and sign-off's clock-pin slew at tt is
-171.4 ps against 150 ps.
-
-In the first pass the ``clk`` registers' clock arrived up to 1.9 ns after
-``axi_clk``'s, and hold from ``axi_clk`` to ``clk`` failed by 0.868 ns at ss.
-The global route of the second pass read 4.068 ns of insertion and 0.816 ns
-of spread at ss (Spine routability and the clock tree). Its extracted figures
-are not yet measured.
+Hold between the two clocks passes at every corner in the sixth pass's
+sign-off, whose worst hold slack over the block is +0.040 ns at ff. On the seventh pass's global route
+the tree reads 3.603 ns of insertion and 0.481 ns of spread at ss, with 7
+clock pins over 150 ps at tt (run record Seventh pass); its extracted
+figures are not yet measured.
 
 4  Resets
 =========
@@ -192,30 +186,31 @@ as loaded with 20 fF. The scan ports are budgeted at a quarter of their
 clock's period. In the functional mode ``scan_en`` is held at 0, and its setup
 is timed in the shift mode only.
 
-The slack that the first routed pass kept at ss on the flow's extraction is
-given below (First sign-off of the routed pass). The revision needs 1.2 ns
-more on the cluster input and 1.3 ns more on the coded output.
+The slack that the sixth pass keeps at ss on the flow's extraction is given
+below, timed with the revision's budgets on the base and on the revision's
+own database. Every figure is positive, so the base keeps at least 1.2 ns
+more on the cluster input and 1.3 ns more on the coded output at its own
+budgets.
 
-=====================  =============  ===========================================
-Ports                  Slack at ss    Against the revision
-=====================  =============  ===========================================
-``clu`` inputs         +1.930 ns      keeps the 1.2 ns
-``clu_ready``          +0.890 ns      0.310 ns short, and -0.197 ns in sign-off
-``cod_ready``          +2.400 ns      keeps the 1.3 ns
-``cod`` outputs        +3.332 ns      keeps the 1.3 ns
-=====================  =============  ===========================================
+=====================  ===========================  ===========================
+Ports                  Base, revision's budgets     Revision
+=====================  ===========================  ===========================
+``clu`` inputs         +3.157 ns                    +3.157 ns
+``clu_ready``          +4.746 ns                    +4.747 ns
+``cod`` inputs         +1.154 ns                    +1.168 ns
+``cod`` outputs        +3.136 ns                    +3.025 ns
+=====================  ===========================  ===========================
 
-The port slack of the revision's own database is not yet measured.
+The revision figures are those of its run with 16 detailed-route rounds on
+the sixth pass (run record Seventh pass).
 
 6  Scan
 =======
 
 Every register is a scan flop, and the SRAMs are not in the chains. There
 are nine chains, given below, so no chain crosses clocks and no lockup latch
-is needed. The first routed pass held 8,017 scan flops, and its scan shift
-simulation passed on every chain of the final netlist (First sign-off of the
-routed pass). Chain 8 held 170 flops in the placement of Placement at three
-lanes.
+is needed. The sixth pass holds 8,011 scan flops, 170 of them on chain 8,
+and its scan shift simulation passes on every chain of the final netlist.
 
 =======  ===========  ===================================================
 Chain    Clock        Flops
@@ -226,8 +221,8 @@ Chain    Clock        Flops
 
 In the shift mode ``scan_en`` is 1, which selects the scan input of every
 flop and opens every clock gate, and both clocks run at 40 ns with aligned
-rising edges. The shift mode was timed in the first sign-off of the routed
-pass with +13.162 ns of setup slack at ss.
+rising edges. The shift mode keeps +14.272 ns of setup slack at ss in the
+sixth pass's sign-off.
 
 7  Power
 ========
@@ -251,22 +246,21 @@ straps.
 
 Static IR drop is limited to 2% of 1.80 V, which is 36 mV on each rail. That
 is the block's share from the strap ends to the cell and macro pins, and the
-drop of the concentrator up to its ring adds to it. The figures of the first
-routed pass are given below (First sign-off of the routed pass). The power
-comes from the activity of the sustained workload.
+drop of the concentrator up to its ring adds to it. The figures of the sixth
+pass's sign-off are given below. The power comes from the activity of the
+sustained workload.
 
 ===================================  ===============================================
-Figure                               First routed pass
+Figure                               Sixth pass
 ===================================  ===============================================
-Static IR drop                       4.17 mV (0.23%), every met5 strap fed at both ends
-Power on the workload                75.8 mW
-Power in the SRAMs                   54.7 mW (estimate)
+Static IR drop, VSS                  4.25 mV (0.24%), every met5 strap fed at both ends
+Static IR drop, VDD                  4.15 mV (0.23%)
+Power on the workload                73.7 mW
+Power in the SRAMs                   26.7 mW (estimate)
 SRAM power taken for IR drop         4 mW each, 28 mW for the seven (estimate)
 ===================================  ===============================================
 
-Both SRAM figures rest on the SRAMs' typical-only model. The power check puts
-more in the SRAMs than the 4 mW each that the IR drop limit takes. The IR drop
-of the current floorplan is not yet measured.
+Both SRAM figures rest on the SRAMs' typical-only model.
 
 8  SRAM timing view
 ===================
@@ -341,8 +335,10 @@ and added 19 diodes, passed equivalence and the frozen check, and kept
 record Sixth pass: port registers held at their pins) it moved 1 cell and
 added none, passed setup, hold, equivalence and the frozen check, and kept
 1.186 ns on the coded-output inputs and 3.029 ns on the coded outputs at ss
-with the revision's budgets. It is not signed off: its detailed route leaves
-29 markers on the moved bus.
+with the revision's budgets. It is not signed off: its detailed route
+stopped after three rounds with 29 markers on the moved bus. Run again with
+16 rounds on the same base, it ends at 0 markers (run record Seventh pass),
+but that run has no sign-off.
 
 11  Hand-off views
 ==================

@@ -152,22 +152,34 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 - Shorts at the north edge: 8 shorts in sign-off's routing check, and 1 in
   LVS, between VDD and register-port pins on met2 at y 1,123.27 um, where
-  die and core share an edge (record 22). The pin stage must keep the pins
-  off the supply's shapes at the top row; the router's own check sees
-  none of them.
+  die and core share an edge (record 22). The pin stage now keeps the north
+  and south pins 1.5 um clear of every strap (commit bbe516d, record 23);
+  not yet signed off.
 - Antennas: 8 nets over the ratio on the detailed wires after the antenna
-  stage (record 22).
+  stage (record 22). The stage now gives a diode of its own to each gate on
+  a net that already had one, and runs a second round with a diode beside
+  each gate still over (commits bbe516d and 8b54587); not yet run.
 - Clock insertion 4.016 ns at ss against 3.5 ns, after five trees; the
   upper levels of the clk tree carry 13 to 29% more wire capacitance once
-  extracted than on the estimate the tree is built on (record 22).
-  Clock-pin slew 171.4 ps at tt (371 pins) against 150 ps.
+  extracted than on the estimate the tree is built on (record 22). The
+  seventh pass's global route reads 3.603 ns (record 23).
+  Clock-pin slew 171.4 ps at tt (371 pins) against 150 ps; with leaves of
+  at most 16 registers the seventh pass's global route has 7 pins over
+  (record 23), not yet extracted.
 - Electrical: 270 slew and 54 capacitance pins over at ss, the worst slew on
   antenna diodes and the worst load on a track store SRAM's read data; 7
-  scan ports meet their chains without a buffer in the sixth pass, which
-  commit 4ee711f fixes for the next one.
+  scan ports meet their chains without a buffer in the sixth pass (fixed
+  by commit 4ee711f). The global route now repairs the design rules after
+  its antenna repair, and the repair stage on the routed wires buffers
+  every net still over; not yet routed to the end.
+- Setup on the seventh pass's routed wires: -0.344 ns at ss after the
+  detailed route, and -5.090 ns after the repair stage's first run, whose
+  incremental route detoured a resized driver's net (record 23). The stage
+  now holds its changed nets to their boxes; its second run had not ended
+  when this was written.
 - Spine density 68.3% on the sixth pass's global route against the plan's
-  65%; the cells alone need 66 to 68% of the placeable rows. The first
-  global route still overflows in 2 cells.
+  65%; the cells alone need 66 to 68% of the placeable rows. The sixth
+  pass's first global route overflowed in 2 cells, the seventh's in none.
 - The repair on the global route puts some cells in the row-less strips
   under the SRAMs, and legalization moves them far into the spine (427 um on
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
@@ -183,8 +195,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - The sixth pass was built stage by stage from the committed scripts, not
   by one clean `make signoff`, which at eight threads takes longer than a
   working session.
-- The integration notes give the sixth pass's clock and revision figures,
-  but most of their tables still carry the first routed pass's.
+- The integration notes give the sixth pass's sign-off figures and the
+  seventh pass's pin positions.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
