@@ -320,7 +320,10 @@ their figures through and found the faults below. The insertion delay of C3 is o
        0.367 pF), and the ``clk`` registers' mean arrival fell by only
        0.046 ns at ss (run record Third pass routed). It would change the
        base's interface for that, so the pins stay. Insertion stays open
-       after five trees.
+       after five trees. On the sixth pass the skew met 0.6 ns (0.582 ns)
+       and the insertion read 4.016 ns. The seventh pass drives at most 16
+       registers from each leaf buffer, for the clock-pin slew, and its
+       global route reads 3.603 ns and 0.481 ns (run record Seventh pass).
      - ``make clock-tree`` and sign-off's clocks check on the next routed
        pass
    * - C4
