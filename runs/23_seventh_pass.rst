@@ -177,9 +177,19 @@ near-critical nets, and the revision on its changed nets, but the repair
 stage did not. It now does the same on every net that it changes (commit
 16e4cc8), and the stage was run again from the detailed route.
 
+The repair stage's second run
+-----------------------------
+
+Run again with the same cells changed, the stage held 83 of the 249
+changed nets to the box of their pins. Its router's markers went 6,330,
+4,473, 4,213, 3,134, 2,589, 2,211, 1,934, 1,789, 1,558 and 1,372 in the
+first ten rounds, more slowly than in the first run (1,428 after seven),
+with rounds of up to 12 minutes.
+
 Not yet run
 -----------
 
-The repair stage's second run, the antenna stage (with its second round,
-commit 8b54587), sign-off and the revision of the seventh pass had not
-ended when this part of the record was written.
+The repair stage's second run had not ended when this part of the record
+was written, so its extraction, the antenna stage (with its second round,
+commit 8b54587), sign-off and the revision of the seventh pass give no
+figure here.
