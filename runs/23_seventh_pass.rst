@@ -184,7 +184,14 @@ Run again with the same cells changed, the stage held 83 of the 249
 changed nets to the box of their pins. Its router's markers went 6,330,
 4,473, 4,213, 3,134, 2,589, 2,211, 1,934, 1,789, 1,558 and 1,372 in the
 first ten rounds, more slowly than in the first run (1,428 after seven),
-with rounds of up to 12 minutes.
+with rounds of up to 12 minutes, then 902 and 722; its thirteenth round
+had run for more than 26 minutes when this was written. After eight rounds
+the markers lay in the same congested spots as in the first run, and the
+nets named most often were the electrical buffers' new nets (72, 66 and 53
+markers on three of them) beside VDD and VSS. Those nets replace routes
+that had detoured round the same spots, so holding them to the box of
+their pins puts them into the congestion that the first route had avoided.
+Holding only the nets of resized cells to their boxes is the next step.
 
 Not yet run
 -----------

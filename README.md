@@ -40,8 +40,9 @@ the repair stage's setup step is for. The repair stage's first run ended
 at 14 markers but -5.090 ns, because the incremental global route led a
 resized driver's net round a congested lane (0.560 pF); the stage now
 holds every net that it changes to the box of its pins (commit 16e4cc8).
-Its second run had reached 1,372 markers after ten of its 24 rounds when
-this was written (record 23). The seventh pass has no sign-off yet, so the
+Its second run had reached 722 markers after twelve of its 24 rounds, with
+the electrical buffers' boxed nets among the most marked, when this was
+written (record 23). The seventh pass has no sign-off yet, so the
 figures below are still the sixth pass's.
 
 The latest sign-off ran on the sixth
