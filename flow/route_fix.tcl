@@ -188,9 +188,20 @@ global_route -end_incremental -allow_congestion -verbose
 # The incremental route leads some changed nets round congested spots. On
 # the seventh pass a resized a21oi_4's net took 0.560 pF and 4.1 ns, and 85
 # endpoints failed at ss by up to 5.090 ns. Each changed net whose route
-# leaves the box of its pins is held to that box for the detailed router.
-set boxed [box_detours [lsort -unique $changed]]
-puts "route_fix: [llength $boxed] changed nets held to the box of their pins"
+# leaves the box of its pins is held to that box for the detailed router,
+# except the nets of the electrical buffers: those replace routes that had
+# already gone round a congested spot, and held to their boxes they drew
+# the most router markers and slowed its rounds to over 26 minutes.
+set boxable {}
+foreach net [lsort -unique $changed] {
+    set electrical 0
+    foreach iterm [$net getITerms] {
+        if {[string match *electrical_fix_* [[$iterm getInst] getName]]} { set electrical 1 }
+    }
+    if {!$electrical} { lappend boxable $net }
+}
+set boxed [box_detours $boxable]
+puts "route_fix: [llength $boxed] of [llength $boxable] changed nets held to the box of their pins"
 
 # ---------------------------------------------------------------------------
 # Detailed route
