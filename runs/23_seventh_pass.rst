@@ -191,7 +191,10 @@ nets named most often were the electrical buffers' new nets (72, 66 and 53
 markers on three of them) beside VDD and VSS. Those nets replace routes
 that had detoured round the same spots, so holding them to the box of
 their pins puts them into the congestion that the first route had avoided.
-Holding only the nets of resized cells to their boxes is the next step.
+The run was stopped in its thirteenth round. The stage now leaves the
+electrical buffers' nets out of the box holding (commit d451ce9); on the same
+changes it holds 54 of the other 173 changed nets to their boxes. That
+version has not yet routed.
 
 Not yet run
 -----------

@@ -40,9 +40,10 @@ the repair stage's setup step is for. The repair stage's first run ended
 at 14 markers but -5.090 ns, because the incremental global route led a
 resized driver's net round a congested lane (0.560 pF); the stage now
 holds every net that it changes to the box of its pins (commit 16e4cc8).
-Its second run had reached 722 markers after twelve of its 24 rounds, with
-the electrical buffers' boxed nets among the most marked, when this was
-written (record 23). The seventh pass has no sign-off yet, so the
+Its second run reached 722 markers after twelve of its 24 rounds, with the
+electrical buffers' boxed nets among the most marked, and was stopped; the
+stage now leaves those nets out of the box holding (commit d451ce9), which has
+not yet routed (record 23). The seventh pass has no sign-off yet, so the
 figures below are still the sixth pass's.
 
 The latest sign-off ran on the sixth
@@ -177,8 +178,8 @@ core one rectangle), which gives 46.4% by the plan's definition.
 - Setup on the seventh pass's routed wires: -0.344 ns at ss after the
   detailed route, and -5.090 ns after the repair stage's first run, whose
   incremental route detoured a resized driver's net (record 23). The stage
-  now holds its changed nets to their boxes; its second run had not ended
-  when this was written.
+  now holds its changed nets to their boxes, except the electrical
+  buffers' nets; that version has not yet routed.
 - Spine density 68.3% on the sixth pass's global route against the plan's
   65%; the cells alone need 66 to 68% of the placeable rows. The sixth
   pass's first global route overflowed in 2 cells, the seventh's in none.
