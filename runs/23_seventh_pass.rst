@@ -193,8 +193,11 @@ that had detoured round the same spots, so holding them to the box of
 their pins puts them into the congestion that the first route had avoided.
 The run was stopped in its thirteenth round. The stage now leaves the
 electrical buffers' nets out of the box holding (commit d451ce9); on the same
-changes it holds 54 of the other 173 changed nets to their boxes. That
-version has not yet routed.
+changes it holds 54 of the other 173 changed nets to their boxes. Run with
+it, the stage's first eight rounds took 30 minutes, with markers at 5,720,
+3,820, 3,664, 2,363, 1,948, 1,681, 1,497 and 1,334 (1,347 after eight in
+the first run, 1,789 in the second); that run had not ended when this was
+written, so it gives no timing figure.
 
 Not yet run
 -----------
