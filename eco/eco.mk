@@ -4,7 +4,9 @@
 
 ECO_DIR      ?= build/eco
 ECO_BASE_DIR ?= $(FLOW_DIR)
-ECO_THREADS  ?= $(FLOW_THREADS)
+# The revision's detailed route is pinned to four threads, so that it
+# repeats exactly beside the base's sign-off.
+ECO_THREADS  ?= 4
 ECO_LOGS     := $(ECO_DIR)/logs
 ECO_CONFIG   ?= signoff/tcc_eco.toml
 ECO_ONLY     ?=
