@@ -97,6 +97,9 @@ revision() {
 # Each branch reports its own counts, which are added up at the end.
 branch() {
     local name=$1
+    passed=0
+    failed=0
+    failures=()
     "$name" > build/signoff_steps_$name.log 2>&1
     echo "$passed $failed ${failures[*]}" > build/signoff_steps_$name.count
 }
