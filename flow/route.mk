@@ -64,8 +64,16 @@ $(FLOW_DIR)/5_3_fix.odb: $(FLOW_DIR)/5_2_route_ss_100C_1v60.spef flow/route_fix.
 
 $(FLOW_DIR)/5_3_antennas.odb: $(FLOW_DIR)/5_3_fix.odb flow/route_antennas.tcl $(ROUTE_COMMON)
 	$(call route_stage,route_antennas)
+	EXTRACT_STAGE=5_3_antennas $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_3_antennas.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_antennas.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_3_antennas_extracted_summary.rpt
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_antennas.odb flow/fill.tcl flow/open.tcl
+# The clock balance reads the antenna stage's extracted parasitics.
+$(FLOW_DIR)/5_3_balance.odb: $(FLOW_DIR)/5_3_antennas.odb flow/clock_balance.tcl $(ROUTE_COMMON)
+	$(call route_stage,clock_balance)
+	@grep '^clock_balance: ' $(ROUTE_LOGS)/clock_balance.log
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_balance.odb flow/fill.tcl flow/open.tcl
 	$(call route_stage,fill)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
