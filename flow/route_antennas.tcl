@@ -125,16 +125,25 @@ check_antennas -report_file $reports/5_3_antennas_first.rpt
 # On the sixth pass six nets stayed over the ratio although the repair had
 # put a diode about 10 um from the gate, once the router had joined it. Each
 # gate still over the ratio gets one more diode beside it, and the router
-# runs again.
+# runs again. The detailed router joins only pins that a global route
+# guides it to, and on the seventh pass it left all six of these diodes
+# open with no marker, so their nets are routed again from the global route.
 set gates [gates_over $reports/5_3_antennas_first.rpt]
 if {[llength $gates]} {
+    global_route -start_incremental
     set locked [lock_placed]
     set second [add_diodes $gates second_diode 0]
     detailed_placement
     unlock_placed $locked
     check_placement -verbose
     global_connect
-    puts "route_antennas: [llength $second] diodes in the second round"
+    set nets {}
+    foreach diode $second { lappend nets [[$diode findITerm DIODE] getNet] }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion -verbose
+    puts "route_antennas: [llength $second] diodes in the second round, [llength [lsort -unique $nets]] nets routed again"
     route 8 $reports/5_3_antennas_drc.rpt
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
