@@ -909,6 +909,18 @@ to 16 registers and 191 on ``clkbuf_16`` leaves of 29 to 32, so each leaf
 now drives at most 16 registers on a ``clkbuf_16`` (run record Seventh
 pass).
 
+The trees are balanced on the global route's estimate, and the extracted
+wires slow the ``clk`` trunk more than the ``axi_clk`` root chain, whose
+delay lies in its pad cells. On the seventh pass this spread the arrivals
+across both clocks and the SRAM clock pins from 0.481 to 0.782 ns at ss.
+A stage on the routed wires therefore reads the extracted parasitics and
+swaps single-load clock buffers in front of every sink earlier than the
+latest less 0.55 ns for a ``clkdlybuf4s15_1``: the head buffers of early
+SRAM clock pins first, then the pads of each clock's root chain, one at a
+time. It adds no clock cell, and its swapped cells are legalized and their
+nets routed again. On the seventh pass seven swaps brought the spread to
+0.548 ns (run record Seventh pass).
+
 16  Power grid
 ==============
 

@@ -255,7 +255,11 @@ if {[llength $antenna_nets]} {
     legalize $diodes
     global_connect
     global_route -end_incremental -allow_congestion -verbose
-    detailed_route -droute_end_iter 1 {*}$route_args
+
+    # Two rounds left 35 markers on the seventh pass's base, where the first
+    # round after the diodes reopened the whole route (133 markers), so the
+    # route gets as many rounds as the first.
+    detailed_route -droute_end_iter 15 {*}$route_args
     puts "eco: [llength $diodes] diodes on [llength $antenna_nets] nets"
     elapsed "antenna repair"
 }

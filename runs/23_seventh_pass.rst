@@ -196,13 +196,96 @@ electrical buffers' nets out of the box holding (commit d451ce9); on the same
 changes it holds 54 of the other 173 changed nets to their boxes. Run with
 it, the stage's first eight rounds took 30 minutes, with markers at 5,720,
 3,820, 3,664, 2,363, 1,948, 1,681, 1,497 and 1,334 (1,347 after eight in
-the first run, 1,789 in the second); that run had not ended when this was
-written, so it gives no timing figure.
+the first run, 1,789 in the second).
 
-Not yet run
------------
+The repair stage's third run
+----------------------------
 
-The repair stage's second run had not ended when this part of the record
-was written, so its extraction, the antenna stage (with its second round,
-commit 8b54587), sign-off and the revision of the seventh pass give no
-figure here.
+The third run was stopped in its twelfth round by the end of a session and
+was started again from the detailed route with the same flow. It made the
+same changes as before (116 cells and 249 nets), held 54 of the 173 boxable nets to their boxes, and
+ran its 24 rounds on twelve threads in 2 h 6 min. The markers went::
+
+    5,720 3,820 3,664 2,363 1,948 1,681 1,497 1,334 1,182 1,039 603 303
+    189 167 132 97 35 35 25 25 24 24 2 2
+
+Rounds 11 to 14 took 5 to 10 minutes each, most of it in one or two
+workers on the last congested spots. Its extraction reads::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60        0.116      0.000        0      0.300      0.000        0
+    ff_n40C_1v95        3.448      0.000        0      0.031      0.000        0
+
+Setup passes at ss, against -0.344 ns after the detailed route and -5.090
+ns after the first run; the worst paths are the lanes' coding steps at
++0.12 to +0.13 ns.
+
+Antenna stage
+-------------
+
+On the repair stage's wires 126 nets (162 gates) were over the antenna
+ratio. The stage put in 311 diodes, 14 of them on nets that already had
+one, and its route ended at 0 markers after 12 rounds (3,276, 893, 703,
+202, 94, 52, 50, 50, 4, 4, 4, 0). Five nets with six gates were still over
+the ratio, so the second round put a diode beside each of the six gates,
+and the route ended again at 0 markers. The same five nets stayed over it,
+all on the side-area ratio of one layer::
+
+    net                    gate over the ratio                             layer   ratio  limit
+    table_read_data[27]    wire1697/A (buf_2)                              met3    544.2  400
+    u_front_end/_008_      u_front_end/ready/D (sdfxtp_1)                  met1    520.8  400
+    net1414                u_track_loop/u_error_table/_40_/A (inv_1)       met2    413.3  400
+    net3193                gate[9] clock gate splits 6 and 8, GATE         met3    766.0  400
+    net3204                gate[4] clock gate split 1, GATE                met3  1,997.2  400
+
+The limit reads 400 on each, which is the limit with no diode, so the
+diode beside the gate is not joined to the over-long piece below the
+layer that is over. The stage took 43 minutes on twelve threads. This is
+the third fix of the antenna class that has left nets over the ratio (the
+global route's repair, the stage on the detailed wires, the second round
+beside the gate), so the class stays on the pending list with these five
+nets.
+
+Clock balance
+-------------
+
+The antenna stage's extraction read setup +0.125 ns at ss and hold
++0.031 ns at ff, but the spread across both clocks and the SRAM clock pins
+had grown from 0.481 ns on the global route to 0.782 ns at ss, over the
+specification's 0.6 ns (0.582 ns on the sixth pass)::
+
+    clock      corner         sinks      count      min     mean      max   spread
+    clk        ss_100C_1v60   register    7841    3.404    3.645    3.952    0.547
+    clk        ss_100C_1v60   sram          14    3.283    3.523    3.740    0.457
+    axi_clk    ss_100C_1v60   register     170    3.172    3.259    3.326    0.154
+
+The latest registers are the same on both databases (the frame control's
+cluster count behind ``clock_leaf_389``, 3.603 ns on the global route and
+3.952 ns extracted). Their path runs through the clk trunk, whose nets
+carry 0.27 to 0.43 pF with edges of 0.42 to 0.65 ns at ss on the extracted
+wires, and gained 0.35 ns there. The axi_clk tree reaches the clk
+registers' latency through a chain of ten ``clkbuf_8`` pads at its root,
+whose delay is in the cells and did not grow, and the SRAMs' write-port
+clocks (clk0) ended 0.1 to 0.2 ns ahead of their read-port clocks.
+
+A new stage, flow/clock_balance.tcl, reads the extracted parasitics and
+swaps single-load clock buffers in front of every sink earlier than the
+latest less 0.55 ns for a ``clkdlybuf4s15_1`` (about 0.15 ns more at ss):
+first the head buffer of each such SRAM clock pin, then the pads of each
+clock's root chain, one at a time, until its earliest register is no
+longer early. No clock cell is added and the tree keeps its shape. It
+swapped five SRAM heads (the clk0 pins of three track store banks and two
+lane SRAMs) and two axi_clk pads, legalized them, routed their nets again
+and ended at 0 markers in 2 minutes. Its own estimate on the old wires
+gave a spread of 0.548 ns, with hold at ff going from 0.031 to 0.020 ns.
+Extracted, the stage reads::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60        0.125      0.000        0      0.270      0.000        0
+    ff_n40C_1v95        3.447      0.000        0      0.020      0.000        0
+
+    insertion, both clocks and SRAMs   ss_100C_1v60      3.954 ns
+    spread, both clocks and SRAMs      ss_100C_1v60      0.548 ns
+
+Insertion is still 3.954 ns against 3.5 ns; this stage only delays early
+sinks and cannot shorten the tree.
