@@ -116,36 +116,12 @@ puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had 
 # and fell to 2,517 in the second, so it is given as many rounds as the
 # repair stage's tail needs.
 route 16 $reports/5_3_antennas_drc.rpt
-check_antennas -report_file $reports/5_3_antennas_first.rpt
 
-# ---------------------------------------------------------------------------
-# Second round
-# ---------------------------------------------------------------------------
-
-# On the sixth pass six nets stayed over the ratio although the repair had
-# put a diode about 10 um from the gate, once the router had joined it. Each
-# gate still over the ratio gets one more diode beside it, and the router
-# runs again. The detailed router joins only pins that a global route
-# guides it to, and on the seventh pass it left all six of these diodes
-# open with no marker, so their nets are routed again from the global route.
-set gates [gates_over $reports/5_3_antennas_first.rpt]
-if {[llength $gates]} {
-    global_route -start_incremental
-    set locked [lock_placed]
-    set second [add_diodes $gates second_diode 0]
-    detailed_placement
-    unlock_placed $locked
-    check_placement -verbose
-    global_connect
-    set nets {}
-    foreach diode $second { lappend nets [[$diode findITerm DIODE] getNet] }
-    foreach net [lsort -unique $nets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -allow_congestion -verbose
-    puts "route_antennas: [llength $second] diodes in the second round, [llength [lsort -unique $nets]] nets routed again"
-    route 8 $reports/5_3_antennas_drc.rpt
-}
+# A second round put a diode beside each gate still over the ratio. On the
+# seventh pass the router left all six of its diodes open when it ran alone,
+# and shorted one of the five nets in a congested spot, with 16 markers and
+# a setup miss, when their nets were routed again from the global route, so
+# there is no second round.
 check_antennas -report_file $reports/5_3_antennas.rpt
 
 finish_stage 5_3_antennas
