@@ -322,9 +322,14 @@ their figures through and found the faults below. The insertion delay of C3 is o
        base's interface for that, so the pins stay. Insertion stays open
        after five trees. On the sixth pass the skew met 0.6 ns (0.582 ns)
        and the insertion read 4.016 ns. The seventh pass drives at most 16
-       registers from each leaf buffer, for the clock-pin slew, and its
-       global route reads 3.603 ns and 0.481 ns (run record Seventh pass).
-     - ``make clock-tree`` and sign-off's clocks check on the next routed
+       registers from each leaf buffer, and its clock-pin slew at typical
+       reads 116.9 ps in sign-off, with no pin over 150 ps. Its extracted
+       spread grew to 0.782 ns, because the ``clk`` trunk slows on the
+       extracted wires and the ``axi_clk`` root chain does not, so a stage
+       on the routed wires delays the early sinks by swapping single-load
+       clock buffers, which gives 0.548 ns. Insertion reads 3.954 ns (run
+       record Seventh pass).
+     - ``make clock-tree`` and sign-off's clocks check on the seventh
        pass
    * - C4
      - The constraints of the two modes held different slew limits and

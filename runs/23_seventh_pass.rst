@@ -289,3 +289,71 @@ Extracted, the stage reads::
 
 Insertion is still 3.954 ns against 3.5 ns; this stage only delays early
 sinks and cannot shorten the tree.
+
+First sign-off
+--------------
+
+``signoff run signoff/tcc.toml --record -j 8`` on the seventh pass (flow of
+commit fbf440f, GDS, hand-off views at four threads) took 28 minutes and
+ended::
+
+    SIGNOFF FAIL tcc (not signed off): 23 passed; failed: routing, lvs,
+    parasitics, clocks; open: antenna, electrical
+
+Setup, hold and DRC pass, and the four classes that the seventh pass's
+fixes were for read as follows.
+
+==========================================  ==================================  ===============================
+Item                                        Sixth pass                          Seventh pass, first run
+==========================================  ==================================  ===============================
+shorts in routing and LVS                   8 and 1, VDD to north pins          0 and 0
+clock-pin slew at tt                        171.4 ps, 371 pins over             116.9 ps, none over
+slew / capacitance pins over at ss          270 / 54                            21 / 5
+nets over the antenna ratio                 8                                   5
+opens in routing and LVS                    0                                   5, at the second-round diodes
+setup / hold WNS                            +0.048 / +0.040 ns                  +0.125 / +0.048 ns
+static IR drop, VSS                         4.25 mV                             4.27 mV
+power on the workload, tt                   73.7 mW                             75.3 mW
+==========================================  ==================================  ===============================
+
+The clocks check failed only on the pending row of the clock-pin slew,
+under which nothing failed any more. The routing check named each open::
+
+    fail opens: 5 of 51578 signal nets open: net1414 (second_diode_0/DIODE on
+    li1 at 1456.820 703.120 um does not reach g_lane[0].u_coder/_4349_/A), ...
+
+All six diodes of the antenna stage's second round were left unjoined: the
+stage ran the detailed router alone after placing them, and the detailed
+router joins only the pins that a global route guides it to, with no
+marker for the others. That is also why the five nets stayed over the
+ratio.
+
+The second round was then made to route its nets again from an
+incremental global route (commit 61c50be), and the stage was run again
+from the repair stage. Its first part repeated exactly (311 diodes, 0
+markers after 12 rounds, 5 nets over). Routed again with their diodes, the
+five nets cut the nets over the ratio to 2, but one of them, a track-loop
+clock gate's enable (``net3193``), was in every one of the 16 markers that
+eight rounds left (745, ..., 20, 16, 16): 11 shorts and 5 spacing faults
+on met3 beside a track store SRAM, 6 of them with the clk trunk net
+``clknet_3_2_0_clk``. Extracted, the stage read -0.013 ns at ss on one
+endpoint, and the clock balance stage stopped on it. The second round was
+dropped (commit 8abd1ac), and the stage, the clock balance, fill and final
+were run a third time from the repair stage. The own checks on the
+first run's database passed except the clock tree's insertion (3.954 ns,
+skew 0.548 ns). The revision's run on that database moved 2 port buffers and added 3
+diodes (5 of the base's 53,134 cells, against a bound of 1,594), but its
+route after its own antenna diodes had two rounds and left 35 markers, 9
+of them on changed nets, so it now has 16 (commit 9c4db69), and its
+sign-off was not run. Its port slacks at ss and ff on the flow's
+extraction, at the revision's budgets (5.4 ns west, 6.3 ns east), were::
+
+    check  port  side   corner        base    revision  worst
+    setup  cod   from   ss_100C_1v60  0.987   0.974     u_framer/u_skid_gate/u_gate_split3/GATE
+    setup  cod   to     ss_100C_1v60  2.919   2.204     cod_data[0]
+    setup  clu   from   ss_100C_1v60  2.563   2.563     u_front_end/port_data[70]/D
+    setup  clu   to     ss_100C_1v60  4.846   4.846     clu_ready
+    hold   cod   from   ff_n40C_1v95  0.104   0.117     u_framer/word_event/D
+    hold   cod   to     ff_n40C_1v95  0.342   0.354     cod_data[55], cod_data[62]
+    hold   clu   from   ff_n40C_1v95  0.252   0.252     u_front_end/port_valid/D
+    hold   clu   to     ff_n40C_1v95  0.334   0.334     clu_ready

@@ -92,3 +92,8 @@ seventh-pass-groute-leaves-16,global route with design repair after the antennas
 sixth-pass-revision-rounds,east-bus revision on the sixth pass with 16 detailed-route rounds (four threads),3,,,,,0,,23_seventh_pass.rst
 seventh-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.344,-1.306,0.018,,2888,477554,23_seventh_pass.rst
 seventh-pass-route-fix-detoured,repair stage with electrical buffers and setup resizing and 24 rounds; changed nets not held to their boxes (twelve threads),3,-5.090,-51.164,0.031,,14,478478,23_seventh_pass.rst
+seventh-pass-route-fix,repair stage with changed nets but the electrical buffers' held to their boxes and 24 rounds (twelve threads),3,0.116,0.000,0.031,,2,478478,23_seventh_pass.rst
+seventh-pass-antennas,antenna stage on the detailed wires: 311 diodes and 12 rounds; 5 nets over the ratio (twelve threads),3,0.125,0.000,0.031,,0,479271,23_seventh_pass.rst
+seventh-pass-clock-balance,clock balance: 7 clock buffers swapped for delay buffers; spread 0.782 to 0.548 ns at ss (twelve threads),3,0.125,0.000,0.020,,0,479276,23_seventh_pass.rst
+seventh-pass-signoff-first,sign-off of the seventh pass with the second-round diodes left open: FAIL on routing and lvs opens,3,0.125,0.000,0.048,,0,479280,23_seventh_pass.rst
+seventh-pass-antennas-second-round-routed,antenna stage with its second round's nets routed again from the global route: net3193 shorted (twelve threads),3,-0.013,-0.013,0.031,,16,479271,23_seventh_pass.rst

@@ -14,78 +14,42 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed sixth pass](runs/routed_sixth_pass.png)
+![Routed seventh pass](runs/routed_seventh_pass.png)
 
-The picture shows the routed sixth pass (run record 22): seven SRAMs in two
-rows, the spine between them, and the free east end of the north row with
-the register port. Earlier routed passes are in runs/routed_pass.png,
-runs/routed_second_pass.png, runs/routed_third_pass.png,
-runs/routed_fourth_pass.png and runs/routed_fourth_pass_fixed.png.
+The picture shows the routed seventh pass (run record 23): seven SRAMs in
+two rows, the spine between them, and the free east end of the north row
+with the register port. Earlier routed passes are in runs/routed_pass.png,
+runs/routed_second_pass.png to runs/routed_fourth_pass_fixed.png and
+runs/routed_sixth_pass.png.
 
 ## Status
 
-The design is **not signed off**. The seventh pass (record 23) carries
-fixes for the sixth pass's open classes: the pin stage keeps the north and
-south pins off the supply straps' via stacks, clock leaves drive at most 16
-registers on a `clkbuf_16`, the global route repairs the design rules
-after its antenna repair, the repair stage on the routed database buffers
-every net over its slew or capacitance limit and resizes the slow drivers
-of every path within 0.05 ns of failing setup, and the antenna stage gives
-a diode of its own to each gate still over the ratio. Its first global route
-overflows in no cell, and the global route ends at -0.046 ns at ss with
-the tree at 3.603 ns of insertion and 0.481 ns of spread; 7 clock pins are
-over 150 ps at tt on it. Its detailed route ends eight rounds at 2,888
-markers and -0.344 ns at ss on the flow's extraction (7 endpoints), which
-the repair stage's setup step is for. The repair stage's first run ended
-at 14 markers but -5.090 ns, because the incremental global route led a
-resized driver's net round a congested lane (0.560 pF); the stage now
-holds every net that it changes to the box of its pins (commit 16e4cc8).
-Its second run reached 722 markers after twelve of its 24 rounds, with the
-electrical buffers' boxed nets among the most marked, and was stopped; the
-stage now leaves those nets out of the box holding (commit d451ce9), which has
-not yet routed (record 23). The seventh pass has no sign-off yet, so the
-figures below are still the sixth pass's.
+The design is **not signed off**. The seventh pass (record 23) keeps the north
+and south pins off the supply straps' via stacks, drives at most 16
+registers from each clock leaf, repairs setup, slew and capacitance on the
+routed wires, and balances the clock arrivals on the extracted wires. Its
+first sign-off (flow of commit fbf440f) ended `SIGNOFF FAIL tcc (not
+signed off): 23 passed; failed: routing, lvs, parasitics, clocks; open:
+antenna, electrical`. Setup and hold pass in both modes at every corner
+(+0.125 ns at ss, +0.048 ns at ff), DRC passes, the shorts of the sixth
+pass are gone, no clock pin is over 150 ps at tt (116.9 ps), and slew and
+capacitance faults fell from 270 and 54 pins at ss to 21 and 5. The
+failures were five opens, where the antenna stage's second round had put
+six diodes that the router never joined, and the clock-pin slew's pending
+row, under which nothing failed any more. Routing those diodes' nets again
+shorted one of them (16 markers), so the second round was dropped (commit
+8abd1ac) and the antenna stage, the clock balance, fill and final ran
+again; its sign-off had not ended at the commit that these lines describe.
+The own checks on the first run's database pass except the clock tree's
+insertion: 3.954 ns at ss against 3.5 ns, with the skew at 0.548 ns.
 
-The latest sign-off ran on the sixth
-pass, built with the flow of commit 64d9f6e (its scan ports are not yet
-buffered, which commit 4ee711f adds for the next pass) on eight threads up
-to the clock tree, four for the global route and twelve from the detailed
-route to the GDS; `make handoff` ran on four. `signoff run signoff/tcc.toml
---record` ended `SIGNOFF FAIL tcc (not signed off): 24 passed; failed:
-routing, lvs; open: antenna, clocks, electrical`, since the rows of
-routing, DRC, LVS and setup had been removed ahead of it and two of those
-checks still failed, on a cause that the earlier passes' many shorts had
-hidden: 8 shorts between VDD and register-port
-pins on met2 at the north edge, where die and core share an edge. With
-those two items listed, the run was repeated: `SIGNOFF OPEN tcc (not signed off): 24 passed; open: routing,
-antenna, lvs, clocks, electrical`. The figures
-in the table below come from the sixth pass's sign-off unless a row names
-another. Setup and hold now pass in both modes at every corner (+0.048 ns
-at ss, +0.040 ns at ff), and DRC passes.
-
-The east-bus revision (eco/eco.tcl of commit 8297047) ran on the same
-database: 1 port buffer moved and
-none added (0.002% against 3%), the frozen check and its own check pass,
-and its detailed route ends at 29 router markers, all on the moved bus's
-nets. Its sign-off ended `SIGNOFF OPEN tcc_eco (not signed off): 24
-passed; open: routing, antenna, drc, lvs, clocks, electrical`, with setup
-and hold and the frozen check passing. The last whole `make signoff` from a clean checkout is
-record 11's, on the first pass.
-
-What made the difference is the placement of the port registers (record
-22). In the fifth pass the cluster port registers, skid entries and read
-pointer sat up to 1.2 mm east of their pins, with nearly a thousand antenna
-diodes and the worst path (-0.762 ns) following them. The sixth pass holds
-every cluster port's buffer and register at its pin, and every coded-output
-port's at the east end of rows centred on the middle of the east edge,
-through global placement. Its first global route overflows in 2 cells (18
-and 177 on the fifth and fourth passes), its detailed route reaches 1,773
-markers in eight rounds (10,936 and 5,397), the repair stage on the routed
-database takes them to 5, and a new antenna stage on the detailed wires
-puts in 273 diodes and ends at 0 markers with 8 nets over the antenna ratio
-(176 on the fourth pass). The clock's skew across both clocks and the SRAM
-clock pins is 0.582 ns at ss on extracted parasitics, inside 0.6 ns, and
-its insertion 4.016 ns, still over 3.5 ns.
+The east-bus revision has no sign-off on the seventh pass yet. Its last
+sign-off is the sixth pass's (eco/eco.tcl of commit 8297047): 1 port buffer
+moved and none added (0.002% against 3%), `SIGNOFF OPEN tcc_eco (not
+signed off): 24 passed; open: routing, antenna, drc, lvs, clocks,
+electrical`, with setup, hold and the frozen check passing. The last
+whole `make signoff` from a clean checkout is record 11's, on the first
+pass; the seventh pass was built stage by stage from the committed scripts.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -97,7 +61,10 @@ record 13) and builds a tree with a buffer every 500 um and leaves of 32
 registers; the fourth (record 19) repairs timing on the global route in
 two rounds and spreads the frame control during global placement; the
 fifth (record 21) sets the track valid flags from the C1 registers and
-holds detoured near-critical nets to the box of their pins.
+holds detoured near-critical nets to the box of their pins; the sixth
+(record 22) holds the port registers at their pins and adds the antenna
+stage on the detailed wires, and was the first to pass setup, hold and DRC
+in sign-off.
 
 ## Targets and results
 
@@ -107,27 +74,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.048 ns at ss_100C_1v60, +2.648 ns at tt, +3.244 ns at ff; no failing endpoint | runs/22_port_registers.rst |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | runs/22_port_registers.rst |
-| Scan shift | 25 MHz | mode `shift`: setup +14.272 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | runs/22_port_registers.rst |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.326 ns at ss, +0.122 ns at tt, +0.040 ns at ff, in both modes | runs/22_port_registers.rst |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | runs/22_port_registers.rst |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns, inputs +3.157 ns and clu_ready +4.746 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | runs/22_port_registers.rst |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +1.154 ns and outputs +3.136 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | runs/22_port_registers.rst |
-| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | runs/22_port_registers.rst |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.582 ns (met) and insertion 4.016 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, runs/22_port_registers.rst |
-| Clock-pin slew | 150 ps at tt | 171.4 ps, 371 of 8,011 pins over (miss) | runs/22_port_registers.rst |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 499 gates | `make scan-shift`, `make clock-gating`, runs/22_port_registers.rst |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.125 ns at ss_100C_1v60, +2.520 ns at tt, +3.447 ns at ff; no failing endpoint | record 23, first sign-off |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 23, first sign-off |
+| Scan shift | 25 MHz | mode `shift`: setup +14.171 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 23, first sign-off |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.130 ns at tt, +0.048 ns at ff, in both modes | record 23, first sign-off |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 23, first sign-off |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision on the first sign-off database |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision on the first sign-off database |
+| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 23, first sign-off |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.548 ns (met) and insertion 3.954 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 23, first sign-off |
+| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 23, first sign-off |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, first sign-off |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
-| Spine density | at most 65% after scan, tree and repair | 63.4% after placement, 68.3% on the global route (miss) | runs/22_port_registers.rst |
-| Layers | signals met1 to met4, met5 power | no net above met4; 0 router markers; DRC passes; 8 shorts between VDD and north-edge pins in the routing check and 1 in LVS (miss) | runs/22_port_registers.rst |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.25 mV) on VSS and 0.23% on VDD on the workload, 73.7 mW, met5 straps fed at both ends | runs/22_port_registers.rst |
-| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 52,745 placed; estimate corrected | runs/03_three_lanes.rst, runs/22_port_registers.rst |
+| Spine density | at most 65% after scan, tree and repair | 63.6% after placement, 70.0% on the global route and 74.7% before fill (miss) | `make check-floorplan` on each database, record 23 |
+| Layers | signals met1 to met4, met5 power | no net above met4; 0 router markers and 0 shorts; DRC passes; 5 opens at unjoined antenna diodes in routing and LVS (fixed by commit 8abd1ac, not yet signed off) | record 23, first sign-off |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 23, first sign-off |
+| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,134 placed; estimate corrected | runs/03_three_lanes.rst, record 23, first sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | runs/22_port_registers.rst |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | runs/22_port_registers.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; the check passes again in the sixth pass's sign-off | runs/21_flag_and_antennas.rst |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions; the check passes again in the sixth pass's sign-off | runs/21_flag_and_antennas.rst |
+| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 23, first sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 23, first sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 23, first sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 23, first sign-off |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -153,51 +120,37 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Shorts at the north edge: 8 shorts in sign-off's routing check, and 1 in
-  LVS, between VDD and register-port pins on met2 at y 1,123.27 um, where
-  die and core share an edge (record 22). The pin stage now keeps the north
-  and south pins 1.5 um clear of every strap (commit bbe516d, record 23);
-  not yet signed off.
-- Antennas: 8 nets over the ratio on the detailed wires after the antenna
-  stage (record 22). The stage now gives a diode of its own to each gate on
-  a net that already had one, and runs a second round with a diode beside
-  each gate still over (commits bbe516d and 8b54587); not yet run.
-- Clock insertion 4.016 ns at ss against 3.5 ns, after five trees; the
-  upper levels of the clk tree carry 13 to 29% more wire capacitance once
-  extracted than on the estimate the tree is built on (record 22). The
-  seventh pass's global route reads 3.603 ns (record 23).
-  Clock-pin slew 171.4 ps at tt (371 pins) against 150 ps; with leaves of
-  at most 16 registers the seventh pass's global route has 7 pins over
-  (record 23), not yet extracted.
-- Electrical: 270 slew and 54 capacitance pins over at ss, the worst slew on
-  antenna diodes and the worst load on a track store SRAM's read data; 7
-  scan ports meet their chains without a buffer in the sixth pass (fixed
-  by commit 4ee711f). The global route now repairs the design rules after
-  its antenna repair, and the repair stage on the routed wires buffers
-  every net still over; not yet routed to the end.
-- Setup on the seventh pass's routed wires: -0.344 ns at ss after the
-  detailed route, and -5.090 ns after the repair stage's first run, whose
-  incremental route detoured a resized driver's net (record 23). The stage
-  now holds its changed nets to their boxes, except the electrical
-  buffers' nets; that version has not yet routed.
-- Spine density 68.3% on the sixth pass's global route against the plan's
-  65%; the cells alone need 66 to 68% of the placeable rows. The sixth
-  pass's first global route overflowed in 2 cells, the seventh's in none.
+- Sign-off of the seventh pass without the antenna stage's second round
+  (commit 8abd1ac); its first sign-off failed on five opens at that
+  round's unjoined diodes (record 23).
+- Antennas: 5 nets over the ratio, each on the side-area ratio of one
+  layer, after the global route's repair and the antenna stage's 311
+  diodes (8 on the sixth pass). A second diode beside each gate was tried
+  twice and dropped (record 23).
+- Electrical: 21 slew and 5 capacitance pins over at ss, and the error
+  table SRAM's dout0[27] at 31.3 fF against 27.6 fF at tt and ff (270 and
+  54 at ss on the sixth pass). The worst are a register-core `nand2_1` on
+  104.9 fF and a coded-output port buffer on 110.3 fF against 100.7 fF.
+- Clock insertion 3.954 ns at ss against 3.5 ns, after six trees; the clk
+  trunk's latest registers gain 0.35 ns from the global route's estimate
+  to the extracted wires (record 23). The skew, 0.548 ns, and the
+  clock-pin slew, 116.9 ps at tt, are met.
+- Spine density 70.0% on the seventh pass's global route against the
+  plan's 65%; the cells alone need 66 to 68% of the placeable rows. Its
+  first global route overflows in no cell.
 - The repair on the global route puts some cells in the row-less strips
   under the SRAMs, and legalization moves them far into the spine (427 um on
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The east-bus revision's detailed route stopped after three rounds and
-  left 29 router markers on the moved bus (record 22). Given 16 rounds on
-  the same base (commit bbe516d), it ends at 0 markers in 26 minutes on
-  four threads; that run has no sign-off yet. Its port paths
-  keep 1.186 ns (coded-output inputs), 3.029 ns (coded outputs) and
-  4.747 ns (`clu_ready`) at the revision's budgets on the flow's
-  extraction. Its other misses are the base's.
-- The sixth pass was built stage by stage from the committed scripts, not
-  by one clean `make signoff`, which at eight threads takes longer than a
-  working session.
+- The east-bus revision on the seventh pass: its route after its own
+  antenna diodes now has 16 rounds (commit 9c4db69); not yet signed off.
+- No clean `make signoff` since the first pass. On the seventh pass the
+  detailed route took 1 h 58 min and the repair stage 2 h 6 min on twelve
+  threads, so the whole build would take about 6.5 hours by the stage times
+  (an estimate; no such run was made). `make signoff` now
+  runs the revision beside the base's sign-off (commit 4a239f9). The clock
+  tree and global route gave identical databases on two and three threads.
 - The integration notes give the sixth pass's sign-off figures and the
   seventh pass's pin positions.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
