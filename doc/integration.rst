@@ -19,11 +19,11 @@ change. It moves the coded output to the lower half of the east edge and
 tightens the budgets of the two streaming ports.
 
 The block is not signed off. Measured figures below come from the sign-off
-of the sixth pass and of its revision (run record Sixth pass: port registers
-held at their pins) unless a row names another run. Pin positions come from
-the seventh pass's pin stage (run record Seventh pass), which keeps the
-north and south pins off the supply straps; the seventh pass has no
-sign-off yet.
+of the seventh pass (run record Seventh pass), which ended open on antennas
+and slew and capacitance only, unless a row names another run. The
+revision figures come from the sixth pass and its revision (run record
+Sixth pass: port registers held at their pins) unless a row names another
+run. Pin positions are those of the seventh pass.
 
 2  Pins
 =======
@@ -113,26 +113,25 @@ Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock in both
 modes.
 
 The specification allows 3.5 ns of insertion and 0.6 ns of skew over both
-trees and the SRAM clock pins. The sixth pass meets the skew and misses the
-insertion on extracted parasitics, as given below. The arrivals count from
-each clock pin, without derate.
+trees and the SRAM clock pins. The seventh pass meets the skew and misses
+the insertion, as given below. The arrivals count from each clock pin,
+without derate, on the flow's extraction of its clock balance stage; the
+insertion and skew rows are those of the project's clock-tree check on
+sign-off's parasitics, which agree.
 
 ==========================================  ==============  ==============  ========
 Figure                                      ss_100C_1v60    ff_n40C_1v95    Limit
 ==========================================  ==============  ==============  ========
-``clk`` registers, earliest to latest       3.575-4.016 ns  1.255-1.428 ns
-``axi_clk`` registers, earliest to latest   3.475-3.631 ns  1.253-1.300 ns
-SRAM clock pins, earliest to latest         3.433-3.912 ns  1.207-1.401 ns
-Insertion, both clocks and SRAMs            4.016 ns        1.428 ns        3.5 ns
-Skew, both clocks and SRAMs                 0.582 ns        0.220 ns        0.6 ns
-Clock-pin slew at tt, sign-off              171.4 ps, 371 of 8,011 pins     150 ps
+``clk`` registers, earliest to latest       3.406-3.954 ns  1.196-1.397 ns
+``axi_clk`` registers, earliest to latest   3.491-3.645 ns  1.255-1.298 ns
+SRAM clock pins, earliest to latest         3.431-3.744 ns  1.216-1.335 ns
+Insertion, both clocks and SRAMs            3.954 ns        1.397 ns        3.5 ns
+Skew, both clocks and SRAMs                 0.548 ns        0.201 ns        0.6 ns
+Clock-pin slew at tt, sign-off              116.9 ps, none of 8,011 over    150 ps
 ==========================================  ==============  ==============  ========
 
-Hold between the two clocks passes at every corner in the sixth pass's
-sign-off, whose worst hold slack over the block is +0.040 ns at ff. On the seventh pass's global route
-the tree reads 3.603 ns of insertion and 0.481 ns of spread at ss, with 7
-clock pins over 150 ps at tt (run record Seventh pass); its extracted
-figures are not yet measured.
+Hold between the two clocks passes at every corner in the seventh pass's
+sign-off, whose worst hold slack over the block is +0.048 ns at ff.
 
 4  Resets
 =========
@@ -209,7 +208,7 @@ the sixth pass (run record Seventh pass).
 
 Every register is a scan flop, and the SRAMs are not in the chains. There
 are nine chains, given below, so no chain crosses clocks and no lockup latch
-is needed. The sixth pass holds 8,011 scan flops, 170 of them on chain 8,
+is needed. The seventh pass holds 8,011 scan flops, 170 of them on chain 8,
 and its scan shift simulation passes on every chain of the final netlist.
 
 =======  ===========  ===================================================
@@ -221,8 +220,8 @@ Chain    Clock        Flops
 
 In the shift mode ``scan_en`` is 1, which selects the scan input of every
 flop and opens every clock gate, and both clocks run at 40 ns with aligned
-rising edges. The shift mode keeps +14.272 ns of setup slack at ss in the
-sixth pass's sign-off.
+rising edges. The shift mode keeps +14.171 ns of setup slack at ss in the
+seventh pass's sign-off.
 
 7  Power
 ========

@@ -357,3 +357,34 @@ extraction, at the revision's budgets (5.4 ns west, 6.3 ns east), were::
     hold   cod   to     ff_n40C_1v95  0.342   0.354     cod_data[55], cod_data[62]
     hold   clu   from   ff_n40C_1v95  0.252   0.252     u_front_end/port_valid/D
     hold   clu   to     ff_n40C_1v95  0.334   0.334     clu_ready
+
+Third antenna run and sign-off
+------------------------------
+
+Without the second round, the antenna stage repeated its first part (311
+diodes, 12 rounds to 0 markers, 5 nets over the ratio) in 44 minutes on
+twelve threads, and the clock balance swapped the same seven buffers and
+ended at 0 markers after 8 rounds (9, 4, 4, 0 in the last four). The
+clock balance's extraction reads as on the first run::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60        0.125      0.000        0      0.270      0.000        0
+    ff_n40C_1v95        3.447      0.000        0      0.020      0.000        0
+
+    insertion, both clocks and SRAMs   ss_100C_1v60      3.954 ns
+    spread, both clocks and SRAMs      ss_100C_1v60      0.548 ns
+
+Its sign-off (``signoff run signoff/tcc.toml --record -j 8``, flow of
+commit 8abd1ac, 32 minutes) ended::
+
+    SIGNOFF OPEN tcc (not signed off): 27 passed; open: antenna, electrical
+
+Routing (no marker, short or open), LVS, DRC, parasitics, setup and hold in
+both modes and the clocks check pass, with the figures of the first run:
+setup +0.125 ns at ss, hold +0.048 ns at ff, clock-pin slew 116.9 ps at tt
+with no pin over, static IR drop 4.27 mV on VSS and 75.3 mW on the
+workload. The two open classes stand on the pending list: 5 nets over the
+antenna ratio (above), and 21 slew and 5 capacitance pins over at ss
+(worst a register-core ``nand2_1`` on 104.9 fF at 1.674 ns, and a
+coded-output port buffer on 110.3 fF against 100.7 fF), with the error
+table SRAM's ``dout0[27]`` at 31.3 fF against 27.6 fF at tt and ff.

@@ -5,7 +5,7 @@ tcc,bench_cycles_per_cluster,13.0501
 tcc,bench_lanes,3
 tcc,bench_steady_end_ns,511704
 tcc,bench_steady_start_ns,71028
-tcc,cell_area_um2,479276
+tcc,cell_area_um2,479261
 tcc,core_area_um2,2.52379e+06
 tcc,cycles_per_lane_bin,0.837386
 tcc,die_area_um2,2.52379e+06

@@ -38,9 +38,13 @@ failures were five opens, where the antenna stage's second round had put
 six diodes that the router never joined, and the clock-pin slew's pending
 row, under which nothing failed any more. Routing those diodes' nets again
 shorted one of them (16 markers), so the second round was dropped (commit
-8abd1ac) and the antenna stage, the clock balance, fill and final ran
-again; its sign-off had not ended at the commit that these lines describe.
-The own checks on the first run's database pass except the clock tree's
+8abd1ac), and the antenna stage, the clock balance, fill and final ran
+again. The sign-off of that database (flow of commit 8abd1ac) ended
+`SIGNOFF OPEN tcc (not signed off): 27 passed; open: antenna, electrical`,
+with routing, LVS, DRC, timing and the clocks passing and the same figures
+as the first run. The open items are 5 nets over the antenna ratio and 21
+slew and 5 capacitance pins at ss (one capacitance pin at tt and ff), both
+on the pending list. The own checks pass except the clock tree's
 insertion: 3.954 ns at ss against 3.5 ns, with the skew at 0.548 ns.
 
 The east-bus revision has no sign-off on the seventh pass yet. Its last
@@ -74,27 +78,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.125 ns at ss_100C_1v60, +2.520 ns at tt, +3.447 ns at ff; no failing endpoint | record 23, first sign-off |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 23, first sign-off |
-| Scan shift | 25 MHz | mode `shift`: setup +14.171 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 23, first sign-off |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.130 ns at tt, +0.048 ns at ff, in both modes | record 23, first sign-off |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 23, first sign-off |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.125 ns at ss_100C_1v60, +2.520 ns at tt, +3.447 ns at ff; no failing endpoint | record 23, sign-off |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 23, sign-off |
+| Scan shift | 25 MHz | mode `shift`: setup +14.171 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 23, sign-off |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.130 ns at tt, +0.048 ns at ff, in both modes | record 23, sign-off |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 23, sign-off |
 | West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision on the first sign-off database |
 | East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision on the first sign-off database |
-| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 23, first sign-off |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.548 ns (met) and insertion 3.954 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 23, first sign-off |
-| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 23, first sign-off |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, first sign-off |
+| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 23, sign-off |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.548 ns (met) and insertion 3.954 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 23, sign-off |
+| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 23, sign-off |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, sign-off |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
 | Spine density | at most 65% after scan, tree and repair | 63.6% after placement, 70.0% on the global route and 74.7% before fill (miss) | `make check-floorplan` on each database, record 23 |
-| Layers | signals met1 to met4, met5 power | no net above met4; 0 router markers and 0 shorts; DRC passes; 5 opens at unjoined antenna diodes in routing and LVS (fixed by commit 8abd1ac, not yet signed off) | record 23, first sign-off |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 23, first sign-off |
-| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,134 placed; estimate corrected | runs/03_three_lanes.rst, record 23, first sign-off |
+| Layers | signals met1 to met4, met5 power | no net above met4; routing (0 markers, shorts and opens), LVS and DRC pass | record 23, sign-off |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 23, sign-off |
+| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,134 placed; estimate corrected | runs/03_three_lanes.rst, record 23, sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 23, first sign-off |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 23, first sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 23, first sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 23, first sign-off |
+| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 23, sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 23, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 23, sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 23, sign-off |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -120,9 +124,6 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Sign-off of the seventh pass without the antenna stage's second round
-  (commit 8abd1ac); its first sign-off failed on five opens at that
-  round's unjoined diodes (record 23).
 - Antennas: 5 nets over the ratio, each on the side-area ratio of one
   layer, after the global route's repair and the antenna stage's 311
   diodes (8 on the sixth pass). A second diode beside each gate was tried
