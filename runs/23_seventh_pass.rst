@@ -388,3 +388,49 @@ antenna ratio (above), and 21 slew and 5 capacitance pins over at ss
 (worst a register-core ``nand2_1`` on 104.9 fF at 1.674 ns, and a
 coded-output port buffer on 110.3 fF against 100.7 fF), with the error
 table SRAM's ``dout0[27]`` at 31.3 fF against 27.6 fF at tt and ff.
+
+The revision on the seventh pass
+--------------------------------
+
+The revision (eco/eco.tcl of commit 9c4db69, four threads) ran on the
+signed-off base in 54.1 minutes. It moved the east bus down by 101.32 um
+on met3, moved the port buffers of ``cod_last`` and ``cod_data[0]`` with
+their pins, routed 69 nets again, 26 of them inside the box of their pins,
+and put 3 diodes on the one changed net over the antenna ratio. The route
+after the diodes now has 16 rounds (markers 121, 29, 9, 0) and ends at 0,
+with no changed net over the ratio::
+
+    eco: detailed route                 32.6 min
+    eco: changed nets over the antenna ratio: 1 net197
+    eco: 3 diodes on 1 nets
+    eco: antenna repair                 51.7 min
+    eco: router markers 0, on changed nets 0
+
+Its cells and port slacks at the revision's budgets on the flow's
+extraction are given below.
+
+==========================================  ==========
+Cells                                       Count
+==========================================  ==========
+standard cells in the base                  53,128
+added (antenna diodes)                      3
+moved (port buffers)                        2
+resized or removed                          0
+bound, 3% of the base                       1,593
+==========================================  ==========
+
+::
+
+    check  port  side   corner        base    revision  worst
+    setup  cod   from   ss_100C_1v60  0.987   0.951     u_framer/u_skid_gate/u_gate_split3/GATE
+    setup  cod   to     ss_100C_1v60  2.919   2.143     cod_data[0]
+    setup  clu   from   ss_100C_1v60  2.563   2.563     u_front_end/port_data[70]/D
+    setup  clu   to     ss_100C_1v60  4.846   4.846     clu_ready
+    hold   cod   from   ff_n40C_1v95  0.104   0.120     u_framer/word_event/D
+    hold   cod   to     ff_n40C_1v95  0.342   0.349     cod_data[62]
+    hold   clu   from   ff_n40C_1v95  0.252   0.252     u_front_end/port_valid/D
+    hold   clu   to     ff_n40C_1v95  0.334   0.334     clu_ready
+
+Its own check (SRAM origins and orientations, the bus on the lower half in
+the base's order, the changed cells) passed, and failed on its faulty copy
+as it must.

@@ -98,3 +98,4 @@ seventh-pass-clock-balance,clock balance: 7 clock buffers swapped for delay buff
 seventh-pass-signoff-first,sign-off of the seventh pass with the second-round diodes left open: FAIL on routing and lvs opens,3,0.125,0.000,0.048,,0,479280,23_seventh_pass.rst
 seventh-pass-antennas-second-round-routed,antenna stage with its second round's nets routed again from the global route: net3193 shorted (twelve threads),3,-0.013,-0.013,0.031,,16,479271,23_seventh_pass.rst
 seventh-pass-signoff,sign-off of the seventh pass without the second antenna round: OPEN on antenna and electrical,3,0.125,0.000,0.048,,0,479261,23_seventh_pass.rst
+seventh-pass-revision,east-bus revision on the seventh pass: 3 cells added and 2 moved of 53128; 0 markers (four threads),3,,,,,0,,23_seventh_pass.rst
