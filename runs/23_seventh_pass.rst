@@ -434,3 +434,12 @@ bound, 3% of the base                       1,593
 Its own check (SRAM origins and orientations, the bus on the lower half in
 the base's order, the changed cells) passed, and failed on its faulty copy
 as it must.
+
+Its sign-off (``signoff run signoff/tcc_eco.toml --record -j 6``, 36
+minutes) ended::
+
+    SIGNOFF OPEN tcc_eco (not signed off): 28 passed; open: antenna, electrical
+
+Routing, LVS, DRC, timing in both modes at every corner, the frozen check
+and the goal on cells added and moved pass. The two open classes are the
+base's, on the pending list.

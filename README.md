@@ -47,12 +47,10 @@ slew and 5 capacitance pins at ss (one capacitance pin at tt and ff), both
 on the pending list. The own checks pass except the clock tree's
 insertion: 3.954 ns at ss against 3.5 ns, with the skew at 0.548 ns.
 
-The east-bus revision has no sign-off on the seventh pass yet. Its last
-sign-off is the sixth pass's (eco/eco.tcl of commit 8297047): 1 port buffer
-moved and none added (0.002% against 3%), `SIGNOFF OPEN tcc_eco (not
-signed off): 24 passed; open: routing, antenna, drc, lvs, clocks,
-electrical`, with setup, hold and the frozen check passing. The last
-whole `make signoff` from a clean checkout is record 11's, on the first
+The east-bus revision (eco/eco.tcl of commit 9c4db69) ran on the signed-off
+base: 3 diodes added and 2 port buffers moved of 53,128 cells (0.009%
+against 3%), 0 router markers, and no changed net over the antenna ratio.
+Its sign-off ended `SIGNOFF OPEN tcc_eco (not signed off): 28 passed; open: antenna, electrical`. The last whole `make signoff` from a clean checkout is record 11's, on the first
 pass; the seventh pass was built stage by stage from the committed scripts.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
@@ -83,8 +81,8 @@ only, so every timing figure is an estimate.
 | Scan shift | 25 MHz | mode `shift`: setup +14.171 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 23, sign-off |
 | Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.130 ns at tt, +0.048 ns at ff, in both modes | record 23, sign-off |
 | Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 23, sign-off |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision on the first sign-off database |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision on the first sign-off database |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision |
 | North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 23, sign-off |
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.548 ns (met) and insertion 3.954 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 23, sign-off |
 | Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 23, sign-off |
@@ -144,8 +142,6 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The east-bus revision on the seventh pass: its route after its own
-  antenna diodes now has 16 rounds (commit 9c4db69); not yet signed off.
 - No clean `make signoff` since the first pass. On the seventh pass the
   detailed route took 1 h 58 min and the repair stage 2 h 6 min on twelve
   threads, so the whole build would take about 6.5 hours by the stage times
