@@ -443,3 +443,6 @@ minutes) ended::
 Routing, LVS, DRC, timing in both modes at every corner, the frozen check
 and the goal on cells added and moved pass. The two open classes are the
 base's, on the pending list.
+On the revision's database the own scan shift, four-state and clock-gating
+checks pass; the clock-tree check fails on insertion only (3.948 ns at ss,
+skew 0.543 ns), as on the base.
