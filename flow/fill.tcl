@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/open.tcl
-open_stage $flow_dir/5_3_balance.odb
+open_stage $flow_dir/5_3_late3.odb
 
 # Plain filler only: decap cells went in before detailed routing, and put in
 # now they could break the spacing to routed wires.

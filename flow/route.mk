@@ -68,12 +68,32 @@ $(FLOW_DIR)/5_3_antennas.odb: $(FLOW_DIR)/5_3_fix.odb flow/route_antennas.tcl $(
 	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_antennas.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/5_3_antennas_extracted_summary.rpt
 
-# The clock balance reads the antenna stage's extracted parasitics.
+# The clock balance reads the antenna stage's extracted parasitics, and the
+# late repair the balance's.
 $(FLOW_DIR)/5_3_balance.odb: $(FLOW_DIR)/5_3_antennas.odb flow/clock_balance.tcl $(ROUTE_COMMON)
 	$(call route_stage,clock_balance)
 	@grep '^clock_balance: ' $(ROUTE_LOGS)/clock_balance.log
+	EXTRACT_STAGE=5_3_balance $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_5_3_balance.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/extract_5_3_balance.log; exit 1; }
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_balance.odb flow/fill.tcl flow/open.tcl
+# The late repair runs three times, each on the extracted wires of the
+# stage before it. The later rounds also buffer SRAM outputs over 26 fF,
+# 94% of their 27.56 fF limit.
+define late_round
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).odb flow/late_repair.tcl $(ROUTE_COMMON)
+	@mkdir -p $(ROUTE_LOGS) $(FLOW_DIR)/reports
+	LATE_INPUT=$(1) LATE_OUTPUT=$(2) $(3) $(ROUTE_OPENROAD) flow/late_repair.tcl > $(ROUTE_LOGS)/$(2).log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/$(2).log; exit 1; }
+	@grep -E '^late_repair: (electrical|antenna|pass)' $(ROUTE_LOGS)/$(2).log
+	EXTRACT_STAGE=$(2) $(ROUTE_OPENROAD) flow/extract.tcl > $(ROUTE_LOGS)/extract_$(2).log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/extract_$(2).log; exit 1; }
+	@cat $(FLOW_DIR)/reports/$(2)_extracted_summary.rpt
+endef
+$(eval $(call late_round,5_3_balance,5_3_late))
+$(eval $(call late_round,5_3_late,5_3_late2,LATE_SRAM_GOAL=0.026))
+$(eval $(call late_round,5_3_late2,5_3_late3,LATE_SRAM_GOAL=0.026))
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_late3.odb flow/fill.tcl flow/open.tcl
 	$(call route_stage,fill)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
