@@ -18,9 +18,9 @@ handoff``. The east-bus revision is an ECO on the routed base with no RTL
 change. It moves the coded output to the lower half of the east edge and
 tightens the budgets of the two streaming ports.
 
-The block is not signed off. Measured figures below come from the sign-off
-of the seventh pass (run record Seventh pass), which ended open on antennas
-and slew and capacitance only, unless a row names another run. The
+The base signs off. Measured figures below come from its sign-off (run
+record Late repair), which passed, unless a row names another run. The
+revision is not yet signed off. The
 revision figures come from the sixth pass and its revision (run record
 Sixth pass: port registers held at their pins) unless a row names another
 run. Pin positions are those of the seventh pass.
@@ -245,17 +245,17 @@ straps.
 
 Static IR drop is limited to 2% of 1.80 V, which is 36 mV on each rail. That
 is the block's share from the strap ends to the cell and macro pins, and the
-drop of the concentrator up to its ring adds to it. The figures of the sixth
-pass's sign-off are given below. The power comes from the activity of the
-sustained workload.
+drop of the concentrator up to its ring adds to it. The figures of the
+base's sign-off (run record Late repair) are given below. The power comes
+from the activity of the sustained workload.
 
 ===================================  ===============================================
-Figure                               Sixth pass
+Figure                               Base sign-off
 ===================================  ===============================================
-Static IR drop, VSS                  4.25 mV (0.24%), every met5 strap fed at both ends
-Static IR drop, VDD                  4.15 mV (0.23%)
-Power on the workload                73.7 mW
-Power in the SRAMs                   26.7 mW (estimate)
+Static IR drop, VSS                  4.27 mV (0.24%), every met5 strap fed at both ends
+Static IR drop, VDD                  4.17 mV (0.23%)
+Power on the workload                75.3 mW
+Power in the SRAMs                   54.6 mW (estimate)
 SRAM power taken for IR drop         4 mW each, 28 mW for the seven (estimate)
 ===================================  ===============================================
 

@@ -99,3 +99,12 @@ seventh-pass-signoff-first,sign-off of the seventh pass with the second-round di
 seventh-pass-antennas-second-round-routed,antenna stage with its second round's nets routed again from the global route: net3193 shorted (twelve threads),3,-0.013,-0.013,0.031,,16,479271,23_seventh_pass.rst
 seventh-pass-signoff,sign-off of the seventh pass without the second antenna round: OPEN on antenna and electrical,3,0.125,0.000,0.048,,0,479261,23_seventh_pass.rst
 seventh-pass-revision,east-bus revision on the seventh pass: 3 cells added and 2 moved of 53128; 0 markers (four threads),3,,,,,0,,23_seventh_pass.rst
+late-repair-new-route,late repair with the changed nets on a new global route: two resized drivers' nets detoured and a buffer before ready's D (twelve threads),3,-1.134,-2.610,0.020,,0,,24_late_repair.rst
+late-repair-box-2,late repair with the changed nets held to the box of their pins and 2 gcells: stopped at 401 markers after 5 rounds,3,,,,,401,,24_late_repair.rst
+late-repair-box-8,late repair with the changed nets held to the box of their pins and 8 gcells: stopped at 285 markers after 7 rounds,3,,,,,285,,24_late_repair.rst
+late-repair-round-1,late repair first round on the last route's guides: 0 markers and no net over the antenna ratio after 2 passes (twelve threads),3,0.079,0.000,0.020,,0,479409,24_late_repair.rst
+late-repair-round-1-signoff,sign-off of the first round alone: FAIL on the antenna pending row with nothing under it; electrical open on one net,3,0.079,0.000,0.048,,0,479409,24_late_repair.rst
+late-repair-goal-1.40,late repair against a 1.40 ns slew goal: 57 nets resized; 33 markers after 8 rounds and 7 antenna nets; stopped,3,,,,,33,,24_late_repair.rst
+late-repair-goal-1.47,late repair against a 1.47 ns slew goal: clean route; an error table output at 27.96 fF,3,0.046,0.000,0.020,,0,479417,24_late_repair.rst
+late-repair-round-2,late repair second round on the first round's extracted wires: 8 SRAM outputs buffered and one driver resized,3,0.076,0.000,0.020,,0,479476,24_late_repair.rst
+late-repair-round-3,late repair third round from make: 3 worst-pin drivers resized and one antenna buffer; no pin over a limit at ss,3,0.076,0.000,0.020,,0,479511,24_late_repair.rst

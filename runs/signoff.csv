@@ -5,19 +5,19 @@ tcc,bench_cycles_per_cluster,13.0501
 tcc,bench_lanes,3
 tcc,bench_steady_end_ns,511704
 tcc,bench_steady_start_ns,71028
-tcc,cell_area_um2,479261
+tcc,cell_area_um2,479511
 tcc,core_area_um2,2.52379e+06
 tcc,cycles_per_lane_bin,0.837386
 tcc,die_area_um2,2.52379e+06
 tcc,excepted_endpoints,0
 tcc,exceptions,2
-tcc,hold_slack_ns,0.048255
+tcc,hold_slack_ns,0.047641
 tcc,period_ns,12
-tcc,power_mw,75.2922
-tcc,setup_slack_ns,0.125157
+tcc,power_mw,75.3219
+tcc,setup_slack_ns,0.07568
 tcc,synth_cells,48707
 tcc,timed_endpoints,34392
-tcc,wire_length_um,2.26974e+06
+tcc,wire_length_um,2.27134e+06
 tcc_eco,bench_bins_per_cluster,46.753
 tcc_eco,bench_cycles,43796
 tcc_eco,bench_cycles_per_cluster,13.0501

@@ -14,44 +14,44 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed seventh pass](runs/routed_seventh_pass.png)
+![Routed base, signed off](runs/routed_late_repair.png)
 
-The picture shows the routed seventh pass (run record 23): seven SRAMs in
-two rows, the spine between them, and the free east end of the north row
-with the register port. Earlier routed passes are in runs/routed_pass.png,
-runs/routed_second_pass.png to runs/routed_fourth_pass_fixed.png and
-runs/routed_sixth_pass.png.
+The picture shows the routed base that signs off (run record 24): seven
+SRAMs in two rows, the spine between them, and the free east end of the
+north row with the register port. Earlier routed passes are in
+runs/routed_pass.png, runs/routed_second_pass.png to
+runs/routed_fourth_pass_fixed.png, runs/routed_sixth_pass.png and
+runs/routed_seventh_pass.png.
 
 ## Status
 
-The design is **not signed off**. The seventh pass (record 23) keeps the north
-and south pins off the supply straps' via stacks, drives at most 16
-registers from each clock leaf, repairs setup, slew and capacitance on the
-routed wires, and balances the clock arrivals on the extracted wires. Its
-first sign-off (flow of commit fbf440f) ended `SIGNOFF FAIL tcc (not
-signed off): 23 passed; failed: routing, lvs, parasitics, clocks; open:
-antenna, electrical`. Setup and hold pass in both modes at every corner
-(+0.125 ns at ss, +0.048 ns at ff), DRC passes, the shorts of the sixth
-pass are gone, no clock pin is over 150 ps at tt (116.9 ps), and slew and
-capacitance faults fell from 270 and 54 pins at ss to 21 and 5. The
-failures were five opens, where the antenna stage's second round had put
-six diodes that the router never joined, and the clock-pin slew's pending
-row, under which nothing failed any more. Routing those diodes' nets again
-shorted one of them (16 markers), so the second round was dropped (commit
-8abd1ac), and the antenna stage, the clock balance, fill and final ran
-again. The sign-off of that database (flow of commit 8abd1ac) ended
-`SIGNOFF OPEN tcc (not signed off): 27 passed; open: antenna, electrical`,
-with routing, LVS, DRC, timing and the clocks passing and the same figures
-as the first run. The open items are 5 nets over the antenna ratio and 21
-slew and 5 capacitance pins at ss (one capacitance pin at tt and ff), both
-on the pending list. The own checks pass except the clock tree's
-insertion: 3.954 ns at ss against 3.5 ns, with the skew at 0.548 ns.
+The base level `tcc` **signs off**: `SIGNOFF PASS tcc: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` (run record 24, flow of
+commit 9416433). It is the seventh pass (record 23) with the late repair
+stage added after the clock balance (flow/late_repair.tcl, record 24). The
+seventh pass had signed off OPEN on 5 nets over the antenna ratio and 21
+slew and 5 capacitance pins at ss. The new stage runs three times, each on
+the extracted wires of the round before: it resizes the drivers of nets over
+a limit, buffers loaded SRAM outputs at their pins, raises the gate area
+under each antenna piece (a larger gate, a buffer with more input area, or a
+diode where setup is short), and routes the changed nets again on the guides
+of their last route. Sign-off now reads no net over the antenna ratio, no
+pin over a slew or capacitance limit, setup +0.076 ns at ss and hold
++0.048 ns at ff in both modes, and 0 router markers, shorts and opens, with
+DRC and LVS passing. The database was built stage by stage from the
+committed scripts, not by one clean `make signoff`.
 
-The east-bus revision (eco/eco.tcl of commit 9c4db69) ran on the signed-off
-base: 3 diodes added and 2 port buffers moved of 53,128 cells (0.009%
-against 3%), 0 router markers, and no changed net over the antenna ratio.
-Its sign-off ended `SIGNOFF OPEN tcc_eco (not signed off): 28 passed; open: antenna, electrical`. The last whole `make signoff` from a clean checkout is record 11's, on the first
-pass; the seventh pass was built stage by stage from the committed scripts.
+The own checks on that database pass except the clock tree's insertion:
+3.953 ns at ss against 3.5 ns, with the skew at 0.547 ns (met). The spine
+density goal (65%) is also missed, at 70.0% on the global route. Both stand
+in signoff/pending.
+
+The east-bus revision on this base is being signed off; its figures below
+are still those of record 23 (seventh pass without the late repair), where
+it ended `SIGNOFF OPEN tcc_eco (not signed off): 28 passed; open: antenna,
+electrical` on the base's classes, with 3 cells added and 2 moved of 53,128.
+The last whole `make signoff` from a clean checkout is record 11's, on the
+first pass.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -76,27 +76,27 @@ only, so every timing figure is an estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.125 ns at ss_100C_1v60, +2.520 ns at tt, +3.447 ns at ff; no failing endpoint | record 23, sign-off |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 23, sign-off |
-| Scan shift | 25 MHz | mode `shift`: setup +14.171 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 23, sign-off |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.130 ns at tt, +0.048 ns at ff, in both modes | record 23, sign-off |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 23, sign-off |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.076 ns at ss_100C_1v60, +2.519 ns at tt, +3.447 ns at ff; no failing endpoint | record 24, sign-off |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 24, sign-off |
+| Scan shift | 25 MHz | mode `shift`: setup +14.170 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 24, sign-off, `make scan-shift` |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.131 ns at tt, +0.048 ns at ff, in both modes | record 24, sign-off |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 24, sign-off |
 | West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision |
 | East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision |
-| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 23, sign-off |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.548 ns (met) and insertion 3.954 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 23, sign-off |
-| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 23, sign-off |
+| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 24, sign-off |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.547 ns (met) and insertion 3.953 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 24, sign-off |
+| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 24, sign-off |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, sign-off |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
 | Spine density | at most 65% after scan, tree and repair | 63.6% after placement, 70.0% on the global route and 74.7% before fill (miss) | `make check-floorplan` on each database, record 23 |
-| Layers | signals met1 to met4, met5 power | no net above met4; routing (0 markers, shorts and opens), LVS and DRC pass | record 23, sign-off |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 23, sign-off |
-| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,134 placed; estimate corrected | runs/03_three_lanes.rst, record 23, sign-off |
+| Layers | signals met1 to met4, met5 power | no net above met4; routing (0 markers, shorts and opens), LVS and DRC pass; no net over the antenna ratio; no pin over a slew, capacitance or fanout limit at any corner | record 24, sign-off |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 24, sign-off |
+| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 23, sign-off |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 23, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 23, sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 23, sign-off |
+| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 24, sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 24, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 24, sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 24, sign-off |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -122,18 +122,11 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Antennas: 5 nets over the ratio, each on the side-area ratio of one
-  layer, after the global route's repair and the antenna stage's 311
-  diodes (8 on the sixth pass). A second diode beside each gate was tried
-  twice and dropped (record 23).
-- Electrical: 21 slew and 5 capacitance pins over at ss, and the error
-  table SRAM's dout0[27] at 31.3 fF against 27.6 fF at tt and ff (270 and
-  54 at ss on the sixth pass). The worst are a register-core `nand2_1` on
-  104.9 fF and a coded-output port buffer on 110.3 fF against 100.7 fF.
-- Clock insertion 3.954 ns at ss against 3.5 ns, after six trees; the clk
+- Clock insertion 3.953 ns at ss against 3.5 ns, after six trees; the clk
   trunk's latest registers gain 0.35 ns from the global route's estimate
-  to the extracted wires (record 23). The skew, 0.548 ns, and the
-  clock-pin slew, 116.9 ps at tt, are met.
+  to the extracted wires (records 23 and 24). The skew, 0.547 ns, and the
+  clock-pin slew, 116.9 ps at tt, are met. This is an own check, so
+  sign-off passes without it.
 - Spine density 70.0% on the seventh pass's global route against the
   plan's 65%; the cells alone need 66 to 68% of the placeable rows. Its
   first global route overflows in no cell.
@@ -144,12 +137,14 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the cause is open.
 - No clean `make signoff` since the first pass. On the seventh pass the
   detailed route took 1 h 58 min and the repair stage 2 h 6 min on twelve
-  threads, so the whole build would take about 6.5 hours by the stage times
-  (an estimate; no such run was made). `make signoff` now
+  threads, and the three late repair rounds add about 50 min with their
+  extractions, so the whole build would take about 7 hours by the stage
+  times (an estimate; no such run was made). `make signoff` now
   runs the revision beside the base's sign-off (commit 4a239f9). The clock
   tree and global route gave identical databases on two and three threads.
-- The integration notes give the sixth pass's sign-off figures and the
-  seventh pass's pin positions.
+- The integration notes give the seventh pass's sign-off figures and pin
+  positions; the late repair changed neither the pins nor the power
+  figures.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
