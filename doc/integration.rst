@@ -20,10 +20,9 @@ tightens the budgets of the two streaming ports.
 
 The base signs off. Measured figures below come from its sign-off (run
 record Late repair), which passed, unless a row names another run. The
-revision is not yet signed off. The
-revision figures come from the sixth pass and its revision (run record
-Sixth pass: port registers held at their pins) unless a row names another
-run. Pin positions are those of the seventh pass.
+revision signs off as well (same record), and its figures come from that
+run unless a row names another. Pin positions are those of the seventh
+pass, which the late repair did not move.
 
 2  Pins
 =======
@@ -185,23 +184,23 @@ as loaded with 20 fF. The scan ports are budgeted at a quarter of their
 clock's period. In the functional mode ``scan_en`` is held at 0, and its setup
 is timed in the shift mode only.
 
-The slack that the sixth pass keeps at ss on the flow's extraction is given
-below, timed with the revision's budgets on the base and on the revision's
-own database. Every figure is positive, so the base keeps at least 1.2 ns
+The slack that the signed-off base keeps at ss on the flow's extraction is
+given below, timed with the revision's budgets on the base and on the
+revision's own database. Every figure is positive, so the base keeps at least 1.2 ns
 more on the cluster input and 1.3 ns more on the coded output at its own
 budgets.
 
 =====================  ===========================  ===========================
 Ports                  Base, revision's budgets     Revision
 =====================  ===========================  ===========================
-``clu`` inputs         +3.157 ns                    +3.157 ns
-``clu_ready``          +4.746 ns                    +4.747 ns
-``cod`` inputs         +1.154 ns                    +1.168 ns
-``cod`` outputs        +3.136 ns                    +3.025 ns
+``clu`` inputs         +2.563 ns                    +2.564 ns
+``clu_ready``          +4.846 ns                    +4.846 ns
+``cod`` inputs         +1.370 ns                    +1.321 ns
+``cod`` outputs        +2.924 ns                    +2.559 ns
 =====================  ===========================  ===========================
 
-The revision figures are those of its run with 16 detailed-route rounds on
-the sixth pass (run record Seventh pass).
+The revision figures are those of its run on the signed-off base (run
+record Late repair).
 
 6  Scan
 =======
@@ -327,17 +326,9 @@ Build                          ``make handoff``                      ``make eco 
 =============================  ====================================  ========================================
 
 The revision is proved equivalent to the frozen RTL and signed off under the
-same limits by its own sign-off configuration. On the routed second pass
-(run record 15, RTL before the coding-step change) the revision moved 37 cells
-and added 19 diodes, passed equivalence and the frozen check, and kept
-1.854 ns on the coded outputs at ss against 6.3 ns. On the sixth pass (run
-record Sixth pass: port registers held at their pins) it moved 1 cell and
-added none, passed setup, hold, equivalence and the frozen check, and kept
-1.186 ns on the coded-output inputs and 3.029 ns on the coded outputs at ss
-with the revision's budgets. It is not signed off: its detailed route
-stopped after three rounds with 29 markers on the moved bus. Run again with
-16 rounds on the same base, it ends at 0 markers (run record Seventh pass),
-but that run has no sign-off.
+same limits by its own sign-off configuration. On the signed-off base it
+moved 2 port buffers and added no cell, and its sign-off passed (run record
+Late repair).
 
 11  Hand-off views
 ==================

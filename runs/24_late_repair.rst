@@ -200,3 +200,54 @@ What was not run: the database was built stage by stage (the three late
 rounds as described above, the stages before them as in record 23), not
 by one ``make signoff`` from a clean checkout. The stages from floorplan to
 the clock balance are unchanged since record 23.
+
+The revision on the signed-off base
+-----------------------------------
+
+The revision (eco/eco.tcl, unchanged since record 23) ran on this base on
+four threads::
+
+    eco: east bus moves down 101.32 um on met3
+    eco: 2 port buffers follow their pins
+    eco: wires destroyed on 69 nets
+    eco: 29 changed nets routed inside the box of their pins
+    eco: detailed route                 34.9 min
+    eco: changed nets over the antenna ratio: 0
+    eco: router markers 0, on changed nets 0
+    eco: done                           39.0 min
+
+It moved 2 port buffers and added none, of 53,144 cells (bound 1,594). Its
+port slacks at the revision's budgets on the flow's extraction are given
+below.
+
+::
+
+    check  port  side   corner        base    revision  worst
+    setup  cod   from   ss_100C_1v60  1.370   1.321     u_framer/u_skid_gate/u_gate/GATE
+    setup  cod   to     ss_100C_1v60  2.924   2.559     cod_data[0]
+    setup  clu   from   ss_100C_1v60  2.563   2.564     u_front_end/port_data[70]/D
+    setup  clu   to     ss_100C_1v60  4.846   4.846     clu_ready
+    hold   cod   from   ff_n40C_1v95  0.105   0.123     u_framer/word_event/D
+    hold   cod   to     ff_n40C_1v95  0.343   0.351     cod_data[62]
+    hold   clu   from   ff_n40C_1v95  0.252   0.252     u_front_end/port_valid/D
+    hold   clu   to     ff_n40C_1v95  0.333   0.334     clu_ready
+
+The coded-output inputs gained 0.38 ns over record 23 (0.987 ns), where
+the late repair resized the framer's skid gate enable and put a buffer
+before its clock gate. Its own check and its failing case passed.
+
+Its sign-off (``signoff run signoff/tcc_eco.toml --record -j 6``, 36
+minutes) ended::
+
+    SIGNOFF PASS tcc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check finds no change to the ports, logic, clock tree or pin
+order; 2 of 53,144 cells changed (0.0038% against the 3% goal); setup
++0.076 ns at ss and hold +0.048 ns at ff in both modes; no net over the
+antenna ratio and no pin over a slew or capacitance limit; routing, DRC and
+LVS on its filled GDS pass. Both revisions of the block now sign off, each
+from a database built stage by stage, not from one clean ``make signoff``.
+
+On the revision's database the own scan shift, four-state and clock-gating
+checks pass; the clock-tree check fails on insertion only (3.949 ns at ss,
+skew 0.543 ns), as on the base.

@@ -108,3 +108,5 @@ late-repair-goal-1.40,late repair against a 1.40 ns slew goal: 57 nets resized; 
 late-repair-goal-1.47,late repair against a 1.47 ns slew goal: clean route; an error table output at 27.96 fF,3,0.046,0.000,0.020,,0,479417,24_late_repair.rst
 late-repair-round-2,late repair second round on the first round's extracted wires: 8 SRAM outputs buffered and one driver resized,3,0.076,0.000,0.020,,0,479476,24_late_repair.rst
 late-repair-round-3,late repair third round from make: 3 worst-pin drivers resized and one antenna buffer; no pin over a limit at ss,3,0.076,0.000,0.020,,0,479511,24_late_repair.rst
+late-repair-signoff,sign-off of the base after three late repair rounds: PASS (29 passed),3,0.076,0.000,0.048,,0,479511,24_late_repair.rst
+late-repair-revision,east-bus revision on the signed-off base: 0 cells added and 2 moved of 53144; 0 markers; sign-off PASS (30 passed) (four threads),3,0.076,0.000,0.048,,0,479511,24_late_repair.rst

@@ -24,17 +24,17 @@ tcc_eco,bench_cycles_per_cluster,13.0501
 tcc_eco,bench_lanes,3
 tcc_eco,bench_steady_end_ns,511704
 tcc_eco,bench_steady_start_ns,71028
-tcc_eco,cell_area_um2,479268
+tcc_eco,cell_area_um2,479511
 tcc_eco,core_area_um2,2.52379e+06
 tcc_eco,cycles_per_lane_bin,0.837386
 tcc_eco,die_area_um2,2.52379e+06
-tcc_eco,eco_cells_changed_pct,0.00376428
+tcc_eco,eco_cells_changed_pct,0.00376336
 tcc_eco,excepted_endpoints,0
 tcc_eco,exceptions,2
-tcc_eco,hold_slack_ns,0.048255
+tcc_eco,hold_slack_ns,0.047641
 tcc_eco,period_ns,12
-tcc_eco,power_mw,75.2954
-tcc_eco,setup_slack_ns,0.125019
+tcc_eco,power_mw,75.3235
+tcc_eco,setup_slack_ns,0.075699
 tcc_eco,synth_cells,48707
 tcc_eco,timed_endpoints,34392
-tcc_eco,wire_length_um,2.272e+06
+tcc_eco,wire_length_um,2.27334e+06

@@ -46,12 +46,14 @@ The own checks on that database pass except the clock tree's insertion:
 density goal (65%) is also missed, at 70.0% on the global route. Both stand
 in signoff/pending.
 
-The east-bus revision on this base is being signed off; its figures below
-are still those of record 23 (seventh pass without the late repair), where
-it ended `SIGNOFF OPEN tcc_eco (not signed off): 28 passed; open: antenna,
-electrical` on the base's classes, with 3 cells added and 2 moved of 53,128.
-The last whole `make signoff` from a clean checkout is record 11's, on the
-first pass.
+The east-bus revision (eco/eco.tcl, unchanged since record 23) on this base
+**signs off** too: `SIGNOFF PASS tcc_eco: 30 passed; not applicable:
+rebuilt, levels, faults, record` (record 24). It moved 2 port buffers and
+added no cell of 53,144 (0.0038% against 3%), with 0 router markers, and its
+frozen check finds no change to ports, logic, clock tree or pin order. The
+last whole `make signoff` from a clean checkout is record 11's, on the first
+pass, so the job's closing condition (both revisions passing from one clean
+build) is not met yet, and release 1.0 has not been made.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -81,8 +83,8 @@ only, so every timing figure is an estimate.
 | Scan shift | 25 MHz | mode `shift`: setup +14.170 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 24, sign-off, `make scan-shift` |
 | Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.131 ns at tt, +0.048 ns at ff, in both modes | record 24, sign-off |
 | Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 24, sign-off |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns) | record 23, revision |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +0.987 ns and outputs +2.919 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns) | record 23, revision |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns); the revision signs off at 5.4 ns | record 24, revision |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +1.370 ns and outputs +2.924 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns); the revision signs off at 6.3 ns | record 24, revision |
 | North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 24, sign-off |
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.547 ns (met) and insertion 3.953 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 24, sign-off |
 | Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 24, sign-off |
