@@ -387,7 +387,7 @@ module tcc_coder_lane #(
   wire [8 : 0]  range_lps_scaled = {1'b0, range_lps} << shift_lps;
   wire [9 : 0]  low_lps_scaled   = low_lps[9:0] << shift_lps;
 
-  wire [5 : 0] next_state_mps   = (state == 6'd62) ? 6'd62 : state + 6'd1;
+  wire [5 : 0] next_state_mps   = (state >= 6'd62) ? 6'd62 : state + 6'd1;
   wire         next_mps         = (lps && state == 6'd0) ? ~most_probable : most_probable;
   wire [5 : 0] next_state       = lps ? next_state_lps : next_state_mps;
 

@@ -14,7 +14,7 @@ module tcc_range_table (
 
   // rangeTabLPS and its renormalization
   // Each entry also holds the renormalization shift of rLPS, so the coding
-  // step needs no priority encoder. State 63 (rLPS 2) takes a shift of six.
+  // step needs no priority encoder. State 63 (rLPS 2) takes a shift of seven.
   reg  [10 : 0] lps_entry;
 
   always @(*) begin
@@ -271,10 +271,10 @@ module tcc_range_table (
       8'd249 : lps_entry = {3'd6, 8'd7};
       8'd250 : lps_entry = {3'd5, 8'd8};
       8'd251 : lps_entry = {3'd5, 8'd9};
-      8'd252 : lps_entry = {3'd6, 8'd2};
-      8'd253 : lps_entry = {3'd6, 8'd2};
-      8'd254 : lps_entry = {3'd6, 8'd2};
-      8'd255 : lps_entry = {3'd6, 8'd2};
+      8'd252 : lps_entry = {3'd7, 8'd2};
+      8'd253 : lps_entry = {3'd7, 8'd2};
+      8'd254 : lps_entry = {3'd7, 8'd2};
+      8'd255 : lps_entry = {3'd7, 8'd2};
     endcase
   end
 
