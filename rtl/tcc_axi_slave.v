@@ -96,9 +96,9 @@ module tcc_axi_slave (
     // -----------------------------------------------------------------------
     // Transaction sequencer
     // -----------------------------------------------------------------------
-    // A valid seen at the port register is still asserted at the next edge,
-    // because the master holds it until the handshake, so a ready raised for
-    // one cycle always completes the address transfer.
+    // A ready is raised for one cycle, and the port register shows whether
+    // the valid was still high at the edge that ended it. A master drops its
+    // valids in its own reset, so the request waits for that register.
     reg [2:0] state;
     reg       access_write;
 
@@ -110,7 +110,12 @@ module tcc_axi_slave (
     wire read_start     = (state == IDLE) && accept_allowed && arvalid_port;
     wire write_start    = (state == IDLE) && accept_allowed && !arvalid_port && awvalid_port && wvalid_port;
     wire core_done      = (state == WAIT_CORE) && (acknowledge_seen || !core_active_seen);
-    wire core_failed    = !core_active_seen;
+    wire handshake_done = access_write ? (awvalid_port && wvalid_port) : arvalid_port;
+
+    // The core clears its response at the fourth edge of its reset, which can
+    // fall between two axi_clk edges, so the tree output is also read here
+    // without a register of its own.
+    wire core_failed    = !core_active_seen || core_reset;
 
     always @(posedge axi_clk) begin
         if (reset) begin
@@ -146,10 +151,13 @@ module tcc_axi_slave (
                     axi_wready  <= 1'b0;
                     state       <= ADDRESS;
                 end
-                ADDRESS: begin
-                    request <= 1'b1;
-                    state   <= WAIT_CORE;
-                end
+                ADDRESS:
+                    if (handshake_done) begin
+                        request <= 1'b1;
+                        state   <= WAIT_CORE;
+                    end else begin
+                        state   <= IDLE;
+                    end
                 WAIT_CORE:
                     if (core_done) begin
                         request <= 1'b0;
