@@ -93,8 +93,8 @@ set_output_delay {*}$axi_mean -min 0.0 [get_ports {scan_out[8]}]
 
 # The flow times scan_en at the functional period, where it never switches,
 # and its distribution to every scan flop takes about 8 ns at ss. Its setup is
-# therefore left to sign-off's shift mode at 40 ns, and the flow repairs only
-# its hold. Sign-off's modes do not set flow_stage, so they keep the check.
+# timed by sign-off's shift mode at 40 ns against the 10 ns budget, and the
+# flow repairs only its hold. Sign-off's modes do not set flow_stage.
 if {[info exists ::flow_stage]} {
     set_false_path -setup -from [get_ports scan_en]
 }

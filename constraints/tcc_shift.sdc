@@ -20,9 +20,10 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high, which selects the scan input of every
-# scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its own paths to every scan flop and
+# clock gate are timed at the shift period against its 10 ns budget. A tester
+# switches it between the last shift and the capture pulse, and the shift
+# paths and the capture paths are timed together.
 
 # ---------------------------------------------------------------------------
 # Derates
