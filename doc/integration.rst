@@ -181,8 +181,11 @@ Scan, shift         every port                                          both    
 
 Every input is taken as driven by ``sky130_fd_sc_hd__buf_2`` and every output
 as loaded with 20 fF. The scan ports are budgeted at a quarter of their
-clock's period. In the functional mode ``scan_en`` is held at 0, and its setup
-is timed in the shift mode only.
+clock's period. In the functional mode ``scan_en`` is held at 0 by case
+analysis, so no path from it is timed there. The shift mode leaves it free and
+times its paths to the scan enable of every scan flop and the test enable of
+every clock gate at 40 ns against its 10.0 ns budget, together with the shift
+and capture paths.
 
 The slack that the signed-off base keeps at ss on the flow's extraction is
 given below, timed with the revision's budgets on the base and on the
@@ -217,9 +220,10 @@ Chain    Clock        Flops
 8        ``axi_clk``  every ``axi_clk`` register
 =======  ===========  ===================================================
 
-In the shift mode ``scan_en`` is 1, which selects the scan input of every
-flop and opens every clock gate, and both clocks run at 40 ns with aligned
-rising edges. The shift mode keeps +14.171 ns of setup slack at ss in the
+In the shift mode both clocks run at 40 ns with aligned rising edges.
+``scan_en`` is 1 while shifting, which selects the scan input of every flop and
+opens every clock gate. The tester switches it between the last shift and the
+capture pulse, so the mode's constraints leave it free (section 5). The shift mode keeps +14.171 ns of setup slack at ss in the
 seventh pass's sign-off.
 
 7  Power

@@ -234,9 +234,10 @@ Trailer          1110     59:32 zero, 31:0 number of clusters coded in the frame
 
 The rules for these words are listed below.
 
-* The table-load count is the low 16 bits of the LOADS counter when the header
-  is sent. It counts every table write accepted since ``rst_n``, so a decoder
-  sees that tables changed before this frame.
+* The table-load count is the low 16 bits of LOADS when the header enters the
+  output register or skid buffer. It counts every table write answered OKAY
+  since ``rst_n``, so a decoder sees that tables changed before this frame,
+  unless the table writes between two headers are a multiple of 65,536.
 * The chunk sequence number counts the chunks of one lane in one frame from 0,
   modulo 2\ :sup:`16`. A lane substream is the payload of its chunks in sequence
   order. Substream bits are packed MSB first, so the first bit of a substream is
@@ -269,6 +270,10 @@ The slave follows AXI4-Lite with these additional rules.
   for one cycle. A master that raises one valid first waits for the other.
 * A read is taken when ``axi_arvalid`` is 1 and the slave is idle, with
   ``axi_arready`` asserted for one cycle.
+* An access takes effect only when its valids are still 1 at the edge that ends
+  the ready cycle. A master in reset drives its valids to 0 (AMBA AXI protocol
+  specification, A3.1.2), and a ready that meets such valids transfers nothing,
+  so the slave returns to idle with no effect and no response.
 * When an idle slave sees a read and a complete write in the same cycle, the read
   is taken first. The write is taken after the read response is transferred.
 * ``axi_awready`` and ``axi_arready`` stay 0 while the slave or the core is in
@@ -362,6 +367,10 @@ Bits      Field            Meaning
 5:0       ``pStateIdx``    probability state
 ========  ===============  ===========================================================
 
+Any value is legal in every field. A loaded ``pStateIdx`` of 63 is coded with
+row 63 of Tables 9-44 and 9-45 and ``transIdxMPS`` = 62 (Specification,
+section 9.1).
+
 7.4  Access rules
 -----------------
 
@@ -402,7 +411,9 @@ for the first frame, and then writes CONTROL.PAUSE = 0.
 With the pause released and no frame open, the block takes cluster words and
 discards them, counting each in DISCARDED, until the first marker. Writing
 CONTROL.PAUSE = 1 in this state returns the block to the paused state at once.
-The first marker closes no frame. Its header is sent and frame 0 is open.
+The first marker closes no frame. Its header follows at once, 3 cycles after
+the marker is taken when no other word waits in the input buffer, and frame 0
+is open.
 
 While a frame is open, clusters are coded. A marker waits at the input until
 every earlier cluster is coded. The steps that follow are listed below, in order.
@@ -433,8 +444,10 @@ initial context value 0x00, because its half is initialized while the loaded
 frame runs.
 
 A frame shorter than the minimum length for the full rate (Specification,
-section 13) is still coded correctly, but its closing marker waits at step 3
-until the initialization ends.
+section 13.4) is still coded correctly, but its closing marker waits at step 3
+until the initialization ends. The wait is at most 512 cycles, and an empty
+frame costs 514 cycles from its header to the next header, with ``cod_ready`` at
+1 and the next marker waiting.
 
 9  Reset behaviour
 ==================
@@ -459,9 +472,10 @@ content. The effects at each port are listed below.
   set, so the last address transfer completes by ``clk`` edge 3 (edge 2 when
   edge 1 falls between ``axi_clk`` edges), before the core's registers are
   cleared at edge 4. That access, and every access in flight, completes with
-  SLVERR, or with its normal response if the slave had seen the core's
-  acknowledge first. A table write in flight may or may not have landed. From
-  then until the release has passed, ``axi_awready`` and ``axi_arready`` are 0.
+  SLVERR and data 0 when its response falls on edge 4 or later, and with its
+  normal response when it falls before edge 4. A table write in flight may or
+  may not have landed. From then until the release has passed,
+  ``axi_awready`` and ``axi_arready`` are 0.
 * The register port takes a new address within 4 ``axi_clk`` cycles after the
   first ``clk`` edge that samples ``rst_n`` high. Reads are then answered
   normally, and table accesses get SLVERR until the block is paused.
@@ -477,7 +491,9 @@ takes effect twice. Counting the first edge that samples ``axi_rst_n`` high as
 edge 1, the address readies can rise at edge 5 and the address is taken at
 edge 6 at the earliest, so the slave takes a new address within 5 ``axi_clk``
 cycles after that edge. An address taken on edges 1 to 4 after ``axi_rst_n``
-falls is abandoned in the same way.
+falls is abandoned in the same way. A ready raised for valids that the master
+drops in its own reset transfers nothing (section 7.1), so that access has no
+effect.
 
 9.3  Both resets
 ----------------
@@ -503,8 +519,8 @@ Clusters of one track close together        Each cluster sees the track state as
 Untagged and first-of-track clusters        Each is referenced to the previous such cluster in input order within the frame.
 Frame marker and clusters                   Clusters before the marker are coded in the old frame and clusters after it in the new one. The old frame's trailer precedes the new header.
 Marker and a write of CONTROL.PAUSE = 1     The pause is taken at this boundary if PAUSE is 1 when the block reaches step 4 of section 8.1, else at the next. Order free.
-PAUSE = 0 written and a table write          In the order accepted. A table write after the release gets SLVERR.
-Table write and the next header             The header counts every table write answered OKAY before it.
+PAUSE = 0 written and a table write          In the order accepted. A table write gets OKAY if the core acts on it while STATUS.PAUSED is 1 (section 7.4), which includes the paused cycle after the sweep, and SLVERR otherwise.
+Table write and the next header             The header counts every table write answered OKAY before it enters the output register or skid buffer (section 6).
 Chunks of different lanes                   Order free. Chunks of one lane stay in sequence order.
 ``cod_ready`` low                           Output words wait, lanes and issue stall, and ``clu_ready`` falls. Nothing is lost or reordered.
 ``clu_valid`` low or withdrawn              No effect on coded data.
@@ -512,6 +528,6 @@ AXI read and write in the same cycle        The read is served first.
 AXI access while the core is in reset       The address waits. An access in flight gets SLVERR or its normal response (section 9.1).
 AXI access while the slave is in reset      The address is not taken. An access in flight gets no response (section 9.2).
 Counter read and counter increment          The read returns the value in the ``clk`` cycle in which the core acts on it.
-CONTROL.PAUSE = 0 written during the sweep  The block stays paused for one cycle after the sweep, then discards until the first marker.
+CONTROL.PAUSE = 0 written during the sweep  The block stays paused for one cycle after the sweep, then discards until the first marker. ``clu_ready`` rises 1,029 cycles after the first ``clk`` edge that samples ``rst_n`` high, when no register access is in progress in the core then.
 CONTROL.PAUSE = 1 written while discarding  The block returns to the paused state at once. A marker at the head stays there.
 ==========================================  =========================================================================================

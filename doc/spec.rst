@@ -109,11 +109,19 @@ is cleared on the same edge as an ungated one.
 
 The AXI slave reads the core's port reset register directly, without a
 register of its own, and accepts no new address once that register is set, so
-the last address transfer completes by ``clk`` edge 3 (section 2.4). It also
-registers the output of the core's tree on ``axi_clk``. While that register
-shows the core in reset it lowers its request and answers an access in flight
-with SLVERR, unless it had seen the core's acknowledge before. The behaviour of
-each reset at the ports is given in the Interface Specification, section 9.
+the last address transfer completes by ``clk`` edge 3 (section 2.4). It raises
+its request only when its port registers show that the valids were still high
+at the edge that ended its one-cycle ready. A ready that meets the master's own
+reset, in which the master drops its valids, therefore transfers nothing.
+
+The slave also registers the output of the core's tree on ``axi_clk``, and
+lowers its request while that register shows the core in reset. The core clears
+its response at edge 4 of its reset, which can fall between two ``axi_clk``
+edges, so the slave reads the tree output directly as well when it gives a
+response. An access in flight whose response falls on edge 4 of the core's
+reset or later is answered SLVERR with data 0, and one answered before edge 4
+gets the core's response. The behaviour of each reset at the ports is given in
+the Interface Specification, section 9.
 
 2.4  Minimum reset lengths
 --------------------------
@@ -349,19 +357,23 @@ pStateIdx[5:0]}``, and the initial value of every context is 0x00.
 
 Each lane is a binary arithmetic coder with the arithmetic of the CABAC encoder
 of ITU-T H.264, clause 9.3.4.2 (EncodeDecision with rangeTabLPS and
-transIdxLPS, RenormE and PutBit), clause 9.3.4.4 (EncodeBypass) and clause
-9.3.4.5 (EncodeFlush). ``codIRange`` has 9 bits and ``codILow`` 10 bits.
+transIdxLPS, RenormE and PutBit), clause 9.3.4.4 (EncodeBypass) and
+EncodeFlush of clause 9.3.4.5. ``codIRange`` has 9 bits and ``codILow`` 10 bits.
 PutBit drops the first bit of each substream and resolves the outstanding bits.
 The tables are Table 9-44 and Table 9-45 of that standard, with
-``transIdxMPS(s) = min(s + 1, 62)``, so ``pStateIdx`` 63 is never reached.
+``transIdxMPS(s) = min(s + 1, 62)``. Coding never leads to ``pStateIdx`` 63,
+but a context can be loaded with it (Interface Specification, section 7.3). It
+is then coded with row 63 of both tables, so an LPS leaves ``codIRange`` at 2
+and renormalizes by seven bits, and an MPS moves the state to 62.
 
 A lane starts every frame with ``codIRange`` = 510, ``codILow`` = 0, the
 first-bit flag set and no outstanding bits. It codes its clusters' bins in order.
-After its last bin of the frame it performs EncodeFlush, which codes the
-terminating bin with ``codIRange`` = 2, renormalizes, puts
-``(codILow >> 9) & 1`` and writes ``((codILow >> 7) & 3) | 1`` as two bits.
-The substream is then padded with zero bits to a multiple of 64. A lane that was
-dealt no cluster in a frame emits nothing.
+After its last bin of the frame the lane performs EncodeFlush (``codIRange`` = 2,
+RenormE, PutBit((``codILow`` >> 9) & 1), WriteBits(((``codILow`` >> 7) & 3) | 1, 2))
+with ``codILow`` as the last bin left it. No terminating bin is coded, so a
+decoder stops after the lane's last cluster, which it knows from the trailer's
+count. The substream is then padded with zero bits to a multiple of 64. A lane
+that was dealt no cluster in a frame emits nothing.
 
 In one cycle a lane codes one context bin, or two bypass bins when the next two
 bins are both bypass, else one. The result equals coding them one at a time.
@@ -665,7 +677,8 @@ N = 4).
 
 A shorter frame is coded correctly, but its closing marker waits until the pass
 ends. After the last bin of the frame every port-0 cycle is free, so the wait is
-at most 512 cycles, which is also what an empty frame costs.
+at most 512 cycles. An empty frame costs 514 cycles from its header to the next
+header, with ``cod_ready`` at 1 and the next marker waiting.
 
 14  Memories
 ============
