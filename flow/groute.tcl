@@ -118,7 +118,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 # port registers held at their pins, jumpers and diodes and diodes alone
 # both end at +0.002 ns after the third round, and the jumpers save 198 of
 # 1,966 diodes.
+#
+# The clock nets are marked special while the diodes go in, so that the
+# router neither puts diodes on them nor routes them again. On the eighth
+# pass the reroutes after two diodes on clk trunk nets doubled their guides
+# and made the latest clk registers 0.40 ns later (3.657 to 4.055 ns at
+# ss). The antenna stage on the detailed wires repairs what the clock nets
+# still need.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+        $net setSpecial
+        lappend clock_nets $net
+    }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+foreach net $clock_nets { $net clearSpecial }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
