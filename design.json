@@ -50,7 +50,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=state_limit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -522,7 +522,25 @@ def case_tables():
     return case
 
 
-CASES = (case_basic, case_workload, case_spacing, case_contexts, case_reference, case_markers, case_tables)
+def case_state_limit():
+    # The coder never reaches pStateIdx 63, so only a loaded context holds it.
+    # Frame 0 codes an LPS from state 63, frame 1 an MPS, whose next state is 62.
+    case = Case("state_limit", 9)
+    case.updates.append((0, 0x8000, 0x3F))
+    case.marker(0xF2)
+    case.cluster(model.Cluster(1, 3, 0, 0, 0, 0, 0, 0, 0))
+
+    case.updates.append((1, 0x8000, 0x7F))
+    case.marker()
+    case.cluster(model.Cluster(1, 9, 0, 0, 0, 0, 0, 0, 0))
+    case.clusters([model.Cluster(0, 0, 0, 0, 0, 0, 0, 0, 0) for _ in range(LANES - 1)])
+    case.cluster(model.Cluster(1, 10, 0, 0, 0, 0, 0, 0, 0))
+    case.marker()
+    return case
+
+
+CASES = (case_basic, case_workload, case_spacing, case_contexts, case_reference, case_markers, case_tables,
+         case_state_limit)
 
 
 # ---------------------------------------------------------------------------

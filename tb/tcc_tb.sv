@@ -2498,6 +2498,19 @@ module tcc_tb;
     finish_stream(discards_before);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Loaded contexts at the last state
+  // ---------------------------------------------------------------------------
+
+  // state_limit: CONTEXT[0][0] loaded with pStateIdx 63 before each frame,
+  // valMPS 0 in frame 0 (an LPS) and 1 in frame 1 (an MPS), against the
+  // model's payload
+  task automatic run_state_limit();
+    for (int f = 1; f < markers; f++)
+      pause_at[f] = 1'b1;
+    plain_run();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2517,6 +2530,7 @@ module tcc_tb;
       "reference":                                        case_name = "reference";
       "markers":                                          case_name = "markers";
       "tables":                                           case_name = "tables";
+      "state_limit":                                      case_name = "state_limit";
       "registers", "reset_core", "reset_both":            case_name = "basic";
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
@@ -2545,6 +2559,7 @@ module tcc_tb;
       "reset_core":   run_reset_core();
       "reset_axi":    run_reset_axi();
       "reset_both":   run_reset_both();
+      "state_limit":  run_state_limit();
       "markers": begin
         pause_at[2] = 1'b1;
         pause_at[4] = 1'b1;
