@@ -5,7 +5,7 @@
 BENCH_DIR     ?= build/bench
 BENCH_PERIOD  ?= 12.0
 BENCH_TESTS   ?= workload spacing contexts reference markers tables backpressure \
-                 registers reset_core reset_axi reset_both state_limit
+                 registers reset_core reset_axi reset_both state_limit reset_axi_dropped
 TEST          ?=
 
 BENCH_RTL     := $(wildcard rtl/*.v)

@@ -2511,18 +2511,129 @@ module tcc_tb;
     plain_run();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Valids dropped in the master's reset
+  // ---------------------------------------------------------------------------
+
+  localparam int DROP_EARLY = 0;
+  localparam int DROP_READY = 1;
+
+  // An access is offered to the idle slave, and the master enters its reset
+  // and drops the valids either after the first edge that samples them
+  // (early) or in the first cycle in which the slave's ready is high. No edge
+  // then sees a valid with its ready, so the access is never taken and must
+  // have no effect and no response.
+  task automatic dropped_access(input bit write, input int drop, input logic [15:0] address,
+                                input logic [31:0] value, input string what);
+    logic [31:0] entry_before;
+    logic [31:0] entry_after;
+    logic [31:0] loads_before;
+    logic [31:0] loads_after;
+    string       readies;
+    bit          ready;
+    int          reset_tick;
+    int unsigned release_edge;
+
+    read_register(address, entry_before);
+    read_register(LOADS_ADDRESS, loads_before);
+
+    // tick n comes before edge an, and a0 is the first edge that samples the valids
+    axi_claim(1'b0);
+    repeat (4)
+      axi_tick();
+    if (write) begin
+      axi_awaddr  = address;
+      axi_wdata   = value;
+      axi_wstrb   = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end else begin
+      axi_araddr  = address;
+      axi_arvalid = 1'b1;
+    end
+    readies      = "";
+    reset_tick   = -1;
+    release_edge = 0;
+    for (int n = 0; n < 40 && release_edge == 0; n++) begin
+      ready = write ? (axi_awready || axi_wready) : axi_arready;
+      if (n > 0)
+        readies = {readies, $sformatf(" %0b", ready)};
+      if (reset_tick < 0 && (drop == DROP_EARLY ? n == 1 : ready)) begin
+        reset_tick  = n;
+        axi_rst_n   = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+      if (reset_tick >= 0 && n == reset_tick + AXI_RESET_CYCLES) begin
+        axi_rst_n    = 1'b1;
+        release_edge = cycle + 1;
+      end
+      if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready))
+        error($sformatf("%s: the slave's ready meets its valid at edge a%0d, before the scenario's reset", what, n));
+      if (axi_bvalid || axi_rvalid)
+        error($sformatf("%s: a response after edge a%0d, for an access that no handshake took", what, n - 1));
+      if (release_edge == 0)
+        axi_tick();
+    end
+    if (reset_tick < 0) begin
+      error($sformatf("%s: no ready within 40 axi_clk cycles", what));
+      axi_rst_n = 1'b1;
+      axi_tick();
+      axi_drop();
+      return;
+    end
+    note($sformatf("%s: axi_rst_n sampled low at a%0d to a%0d, readies after a0 to a%0d:%s", what, reset_tick,
+                   reset_tick + AXI_RESET_CYCLES - 1, reset_tick + AXI_RESET_CYCLES - 1, readies));
+    axi_tick();
+    axi_drop();
+    access_after_release(release_edge, AXI_LATENCY, what);
+
+    read_register(address, entry_after);
+    read_register(LOADS_ADDRESS, loads_after);
+    if (entry_after != entry_before || loads_after != loads_before) begin
+      error($sformatf("%s: entry %04h holds %08h and LOADS %0d, expected %08h and %0d unchanged", what, address,
+                      entry_after, loads_after, entry_before, loads_before));
+      if (entry_after != entry_before)
+        expect_write(address, entry_before, 4'hF, OKAY, {what, ", entry restored"});
+      read_register(LOADS_ADDRESS, loads_after);
+      loads_count = int'(loads_after);
+    end
+  endtask
+
+  // reset_axi_dropped: while paused, a table write and table reads whose
+  // valids the master drops in its reset
+  task automatic run_reset_axi_dropped();
+    logic [31:0] entry;
+
+    entry            = 32'h4004_0725;
+    errtab_file[18]  = entry;
+    power_on(1'b0);
+    start_up_paused("start-up");
+    expect_read(errtab_address(18), entry, OKAY, "start-up");
+    expect_read(LOADS_ADDRESS, 32'd256, OKAY, "start-up");
+
+    dropped_access(1'b1, DROP_EARLY, errtab_address(18), ~entry, "write dropped after a0");
+    dropped_access(1'b1, DROP_READY, errtab_address(18), ~entry, "write dropped at its ready");
+    dropped_access(1'b0, DROP_EARLY, errtab_address(18), 32'h0, "table read dropped after a0");
+    dropped_access(1'b0, DROP_READY, errtab_address(18), 32'h0, "table read dropped at its ready");
+    dropped_access(1'b0, DROP_EARLY, context_address(1, 18), 32'h0, "context read dropped after a0");
+    dropped_access(1'b0, DROP_READY, context_address(1, 18), 32'h0, "context read dropped at its ready");
+
+    expect_read(errtab_address(18), entry, OKAY, "end");
+    expect_read(LOADS_ADDRESS, 32'(loads_count), OKAY, "end");
+    expect_read(STATUS_ADDRESS, PAUSED, OKAY, "end");
+    expect_read(CONTROL_ADDRESS, 32'h1, OKAY, "end");
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
 
-  initial begin : main
-    int seed;
+  task automatic run_test(input string name);
     int frames_limit;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+    test_name = name;
     case (test_name)
       "workload", "backpressure":                         case_name = "workload";
       "spacing":                                          case_name = "spacing";
@@ -2531,7 +2642,8 @@ module tcc_tb;
       "markers":                                          case_name = "markers";
       "tables":                                           case_name = "tables";
       "state_limit":                                      case_name = "state_limit";
-      "registers", "reset_core", "reset_both":            case_name = "basic";
+      "registers", "reset_core", "reset_both",
+      "reset_axi_dropped":                                case_name = "basic";
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2551,22 +2663,61 @@ module tcc_tb;
     ready_mode = 0;
 
     case (test_name)
-      "workload":     run_workload();
-      "spacing":      run_spacing();
-      "tables":       run_tables();
-      "backpressure": run_backpressure();
-      "registers":    run_registers();
-      "reset_core":   run_reset_core();
-      "reset_axi":    run_reset_axi();
-      "reset_both":   run_reset_both();
-      "state_limit":  run_state_limit();
+      "workload":             run_workload();
+      "spacing":              run_spacing();
+      "tables":               run_tables();
+      "backpressure":         run_backpressure();
+      "registers":            run_registers();
+      "reset_core":           run_reset_core();
+      "reset_axi":            run_reset_axi();
+      "reset_both":           run_reset_both();
+      "state_limit":          run_state_limit();
+      "reset_axi_dropped":    run_reset_axi_dropped();
       "markers": begin
         pause_at[2] = 1'b1;
         pause_at[4] = 1'b1;
         plain_run();
       end
-      default:        plain_run();
+      default:                plain_run();
     endcase
+  endtask
+
+  // A later test of the same run starts from both resets, as at power-up.
+  task automatic next_test();
+    axi_tick();
+    axi_drop();
+    driver_running  = 1'b0;
+    driver_mode     = 0;
+    ready_mode      = 0;
+    ready_delay_max = 0;
+    read_back_all   = 1'b0;
+    check_discards  = 1'b1;
+    axi_rst_n       = 1'b0;
+  endtask
+
+  // +test takes one test, or several separated by commas.
+  initial begin : main
+    int    seed;
+    string tests;
+    string names [$];
+    int    start;
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (names[i]) begin
+      if (i > 0)
+        next_test();
+      run_test(names[i]);
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
