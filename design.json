@@ -51,7 +51,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=state_limit,reset_axi_dropped"
+      "+test=state_limit,reset_axi_dropped,reset_core_responses"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,8 @@
 BENCH_DIR     ?= build/bench
 BENCH_PERIOD  ?= 12.0
 BENCH_TESTS   ?= workload spacing contexts reference markers tables backpressure \
-                 registers reset_core reset_axi reset_both state_limit reset_axi_dropped
+                 registers reset_core reset_axi reset_both state_limit reset_axi_dropped \
+                 reset_core_responses
 TEST          ?=
 
 BENCH_RTL     := $(wildcard rtl/*.v)

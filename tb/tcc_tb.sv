@@ -199,6 +199,13 @@ module tcc_tb;
       axi_acted <= 1'b1;
   end
 
+  // clk edge (value of cycle after it) that last sampled rst_n low first
+  int unsigned core_fall_cycle = 0;
+
+  always @(posedge clk)
+    if (!rst_n && !core_history[0])
+      core_fall_cycle <= cycle + 1;
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -2626,6 +2633,120 @@ module tcc_tb;
     expect_read(CONTROL_ADDRESS, 32'h1, OKAY, "end");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Responses through rst_n
+  // ---------------------------------------------------------------------------
+
+  localparam int          TABLE_READ       = 0;
+  localparam int          UNMAPPED_READ    = 1;
+  localparam int          OPEN_FRAME_WRITE = 2;
+  localparam logic [15:0] UNMAPPED_ADDRESS = 16'h5008;
+
+  // Edges of an address and of the first response after it, as values of cycle
+  task automatic watch_response(output int unsigned taken, output int unsigned rise);
+    @(address_taken);
+    taken = handshake_cycle;
+    rise  = 0;
+    repeat (100) begin
+      @(negedge clk);
+      if (axi_rvalid || axi_bvalid) begin
+        rise = cycle;
+        return;
+      end
+    end
+  endtask
+
+  // One access with rst_n sampled low first at edge c + offset, c being the
+  // edge of its address handshake. The access completes with SLVERR and data
+  // 0, or with its normal response and data.
+  task automatic response_trial(input int kind, input int offset, output int response);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [15:0] address;
+    string       reply;
+    int unsigned taken;
+    int unsigned rise;
+    bit          allowed;
+    string       what;
+    string       expected;
+
+    case (kind)
+      TABLE_READ: begin
+        what     = "table read while paused";
+        expected = $sformatf("SLVERR with 00000000 or OKAY with %08h", model_errtab[4]);
+      end
+      UNMAPPED_READ: begin
+        what     = "unmapped read";
+        expected = "SLVERR or DECERR with 00000000";
+      end
+      default: begin
+        what     = "table write in a frame";
+        expected = "SLVERR";
+      end
+    endcase
+    what    = $sformatf("%s, rst_n low from c + %0d", what, offset);
+    address = kind == TABLE_READ ? errtab_address(4) : kind == UNMAPPED_READ ? UNMAPPED_ADDRESS : errtab_address(42);
+    entry   = model_errtab[42];
+
+    if (kind == OPEN_FRAME_WRITE) begin
+      expect_write(CONTROL_ADDRESS, 32'h0, 4'h1, OKAY, {what, ", release"});
+      restart_driver();
+      driver_gate = 1;
+      poll_status(PAUSED | FRAME_OPEN, FRAME_OPEN, 4000, {what, ", waiting for the header"}, status);
+    end
+
+    fork
+      reset_during_transfer(RESET_CORE, offset - 1, kind == OPEN_FRAME_WRITE, address, ~entry, response, data,
+                            address);
+      watch_response(taken, rise);
+    join
+    if (core_fall_cycle - taken != offset)
+      error($sformatf("%s: rst_n first sampled low at c + %0d", what, int'(core_fall_cycle - taken)));
+
+    case (kind)
+      TABLE_READ:    allowed = response == OKAY ? data == model_errtab[4] : response == SLVERR && data == 32'h0;
+      UNMAPPED_READ: allowed = (response == DECERR || response == SLVERR) && data == 32'h0;
+      default:       allowed = response == SLVERR;
+    endcase
+    reply = kind == OPEN_FRAME_WRITE ? response_name(response)
+                                     : $sformatf("%s with %08h", response_name(response), data);
+    if (!allowed)
+      error($sformatf("%s: answered %s at c + %0d, expected %s", what, reply, int'(rise - taken), expected));
+    else
+      note($sformatf("%s: %s at c + %0d", what, reply, int'(rise - taken)));
+
+    poll_status(32'hF, PAUSED, 4 * INIT_CYCLES, what, status);
+    if (kind == OPEN_FRAME_WRITE)
+      read_back_errtab(42, {what, ", entry after the reset"});
+  endtask
+
+  // reset_core_responses: rst_n at every clk edge from c + 2 to c + 12 of a
+  // table read while paused, an unmapped read, and a table write in a frame
+  task automatic run_reset_core_responses();
+    int response;
+    int failed;
+
+    stream_length = 0;
+    append_word(1'b1, 80'(32'h0000_0700));
+    expect_frames = 0;
+    prepare_stream();
+    errtab_file[4] = 32'h081F_4004;
+    power_on(1'b0);
+    start_up_paused("start-up");
+    read_back_errtab(4, "start-up");
+
+    for (int kind = TABLE_READ; kind <= OPEN_FRAME_WRITE; kind++) begin
+      failed = 0;
+      for (int offset = 2; offset <= 12; offset++) begin
+        response_trial(kind, offset, response);
+        if (response == SLVERR)
+          failed++;
+      end
+      note($sformatf("access kind %0d: SLVERR at %0d of 11 offsets", kind, failed));
+    end
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2643,7 +2764,7 @@ module tcc_tb;
       "tables":                                           case_name = "tables";
       "state_limit":                                      case_name = "state_limit";
       "registers", "reset_core", "reset_both",
-      "reset_axi_dropped":                                case_name = "basic";
+      "reset_axi_dropped", "reset_core_responses":        case_name = "basic";
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2673,6 +2794,7 @@ module tcc_tb;
       "reset_both":           run_reset_both();
       "state_limit":          run_state_limit();
       "reset_axi_dropped":    run_reset_axi_dropped();
+      "reset_core_responses": run_reset_core_responses();
       "markers": begin
         pause_at[2] = 1'b1;
         pause_at[4] = 1'b1;
