@@ -24,11 +24,17 @@ views: $(SRAM_VIEWS)
 $(SRAM_VIEWS): flow/sram_views.sh flow/sram_antenna.py
 	sh flow/sram_views.sh $(FLOW_DIR)/views
 
-synth: $(SRAM_VIEWS) | $(FLOW_LOGS)
+# Synthesis, floorplan and placement are file targets like the later
+# stages, so that make restarts from the stage whose script or input changed.
+# A stage whose last step fails removes its database.
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SRAM_VIEWS) $(wildcard rtl/*.v) flow/config.mk constraints/tcc_flow.sdc \
+                  flow/synth_report.tcl | $(FLOW_LOGS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
-	    clean_synth synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+	    clean_synth synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; rm -f $@; exit 1; }
 	$(OPENROAD) flow/synth_report.tcl > $(FLOW_LOGS)/synth_report.log 2>&1 \
-	    || { tail -n 20 $(FLOW_LOGS)/synth_report.log; exit 1; }
+	    || { tail -n 20 $(FLOW_LOGS)/synth_report.log; rm -f $@; exit 1; }
 	@head -n 7 $(FLOW_DIR)/reports/synth_cells.txt
 
 # ---------------------------------------------------------------------------
@@ -42,15 +48,25 @@ define run_stage
 
 endef
 
-floorplan: | $(FLOW_LOGS)
-	@test -f $(SYNTH_NETLIST) || { echo "no netlist: make synth first"; exit 1; }
+STAGE_COMMON := flow/open.tcl constraints/tcc_flow.sdc
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(foreach stage,$(FLOORPLAN_STAGES),flow/$(stage).tcl) \
+                             flow/scan_replace.tcl $(STAGE_COMMON) | $(FLOW_LOGS)
+	@rm -f $@
 	$(foreach stage,$(FLOORPLAN_STAGES),$(call run_stage,$(stage)))
 
-place: | $(FLOW_LOGS)
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(foreach stage,$(PLACE_STAGES) report,flow/$(stage).tcl) \
+                         flow/scan_stitch.tcl flow/spine.tcl flow/layout_image.py $(STAGE_COMMON) | $(FLOW_LOGS)
+	@rm -f $@
 	$(foreach stage,$(PLACE_STAGES),$(call run_stage,$(stage)))
-	$(call run_stage,report)
+	$(OPENROAD) flow/report.tcl > $(FLOW_LOGS)/report.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/report.log; rm -f $@; exit 1; }
+	@echo "stage report done"
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/3_place.def \
-	    -rd png_file=$(FLOW_DIR)/3_place.png > $(FLOW_LOGS)/layout_image.log 2>&1
+	    -rd png_file=$(FLOW_DIR)/3_place.png > $(FLOW_LOGS)/layout_image.log 2>&1 || { rm -f $@; exit 1; }
 	@cat $(FLOW_DIR)/reports/3_place_summary.rpt
 
 # Through global placement, failing on an unconstrained endpoint, a
