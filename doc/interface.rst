@@ -411,9 +411,10 @@ for the first frame, and then writes CONTROL.PAUSE = 0.
 With the pause released and no frame open, the block takes cluster words and
 discards them, counting each in DISCARDED, until the first marker. Writing
 CONTROL.PAUSE = 1 in this state returns the block to the paused state at once.
-The first marker closes no frame. Its header follows at once, 3 cycles after
-the marker is taken when no other word waits in the input buffer, and frame 0
-is open.
+The first marker closes no frame. Its header follows at once. When no other
+word waits in the input buffer, the header enters the output register 3 cycles
+after the marker is taken, and with ``cod_ready`` at 1 it is transferred on
+the next edge. Frame 0 is then open.
 
 While a frame is open, clusters are coded. A marker waits at the input until
 every earlier cluster is coded. The steps that follow are listed below, in order.
