@@ -189,7 +189,9 @@ W1 was found by working the reset sequence of the RTL through edge by edge. It
 is fixed in the RTL and covered by a case of the ``test=reset_core`` run.
 W2 was found by global routing of the three-lane placement and changed the
 floorplan. W3 was found by global routing after the clock tree and changed the
-floorplan, the slew limit of the cells and the clock tree.
+floorplan, the slew limit of the cells and the clock tree. W4 to W7 were
+reported against the signed-off base of run record 24 and are fixed in the
+RTL and the constraints of the eighth pass (run record 25).
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +246,51 @@ floorplan, the slew limit of the cells and the clock tree.
        buffer per cluster of registers. The spine then stood at 61.5% after
        placement and the global route overflowed in 307 cells.
      - Run record 12
+   * - W4
+     - CONTEXT[0][0] is loaded with 0x3F (``pStateIdx`` 63, valMPS 0) and the
+       first bin of the frame's first tagged cluster is 1, an LPS at state
+       63 with rLPS 2. The range table renormalized by six bits, leaving
+       ``codIRange`` at 128, and lane 0's first payload word read
+       0xFD62700000080000 against 0xFE80C00000040000. On an MPS at state 63
+       the next state was 0 instead of 62.
+     - serious
+     - Fixed. State 63 takes a shift of seven, and the MPS transition stops
+       at 62 from 62 and 63.
+     - ``test=state_limit``
+   * - W5
+     - The master offers a write, drops both valids after the first edge that
+       samples them and enters its own reset. The slave's one-cycle readies
+       meet no valid, but it still raised its request, and the core wrote the
+       entry and counted the load.
+     - serious
+     - Fixed. The slave raises its request only when its port registers show
+       the valids still high at the edge that ended the ready cycle, and
+       returns to idle otherwise.
+     - ``test=reset_axi_dropped``, for writes and reads dropped after the
+       valids are sampled and in the ready cycle
+   * - W6
+     - A paused table read meets ``rst_n`` sampled low 6 cycles after its
+       address handshake. The core clears its response code and reloads its
+       response data at reset edge 4, between two ``axi_clk`` edges, before
+       the slave sees the reset through its register, so the read was
+       answered OKAY with data 0. An unmapped read and a refused write were
+       answered OKAY in the same way.
+     - serious
+     - Fixed. The slave also reads the core's reset tree output directly at
+       its response edge, and answers SLVERR with data 0 from edge 4 of the
+       core's reset.
+     - ``test=reset_core_responses``, with the reset first sampled at every
+       edge from 2 to 12 cycles after the handshake, for the three accesses
+   * - W7
+     - Both sign-off modes held ``scan_en`` by case analysis, and OpenSTA
+       times no path from a port with a constant, so no check bounded the
+       scan enable against its 10 ns shift budget (no path reported from the
+       port in the shift mode).
+     - serious
+     - Fixed. The shift mode leaves ``scan_en`` free and times it with the
+       shift and capture paths at 40 ns.
+     - Run record 25 (worst ``scan_en`` path +13.53 ns at ss on the clock
+       tree's database); sign-off of the eighth pass, not yet run
 
 4  Review of the first full pass
 ================================
@@ -444,3 +491,10 @@ C1 and C4 change the run-time views and the constraints of the next routed
 pass, which has not yet run, so their covering checks have not run either.
 C5 and C6 change only the documents, and their figures come from the runs
 named in the table.
+
+W4 to W6 are covered by ``test=state_limit``, ``test=reset_axi_dropped`` and
+``test=reset_core_responses``, which share one run of the sign-off bench.
+Each fails on the RTL of run record 24 and passes on the current RTL, and
+the bench then reads 16 of 16 items. W7's constraint is timed on the eighth
+pass's clock tree database in run record 25, and its sign-off has not run
+yet.

@@ -126,8 +126,10 @@ Figure                                      ss_100C_1v60    ff_n40C_1v95    Limi
 SRAM clock pins, earliest to latest         3.431-3.744 ns  1.216-1.335 ns
 Insertion, both clocks and SRAMs            3.954 ns        1.397 ns        3.5 ns
 Skew, both clocks and SRAMs                 0.548 ns        0.201 ns        0.6 ns
-Clock-pin slew at tt, sign-off              116.9 ps, none of 8,011 over    150 ps
 ==========================================  ==============  ==============  ========
+
+The clock-pin slew in sign-off is at most 116.9 ps at tt, against 150 ps,
+and no clock pin of the 8,011 flops is over it.
 
 Hold between the two clocks passes at every corner in the seventh pass's
 sign-off, whose worst hold slack over the block is +0.048 ns at ff.

@@ -110,3 +110,10 @@ late-repair-round-2,late repair second round on the first round's extracted wire
 late-repair-round-3,late repair third round from make: 3 worst-pin drivers resized and one antenna buffer; no pin over a limit at ss,3,0.076,0.000,0.020,,0,479511,24_late_repair.rst
 late-repair-signoff,sign-off of the base after three late repair rounds: PASS (29 passed),3,0.076,0.000,0.048,,0,479511,24_late_repair.rst
 late-repair-revision,east-bus revision on the signed-off base: 0 cells added and 2 moved of 53144; 0 markers; sign-off PASS (30 passed) (four threads),3,0.076,0.000,0.048,,0,479511,24_late_repair.rst
+eighth-pass-synthesis,synthesis of the repaired RTL: 48797 instances,3,,,,,,355742,25_fault_repair.rst
+eighth-pass-place,detailed placement (eight threads),3,-0.528,-12.347,0.100,,,432641,25_fault_repair.rst
+eighth-pass-cts,clock tree (twelve threads),3,-0.214,-0.850,0.054,,,470225,25_fault_repair.rst
+eighth-pass-groute-clock-diodes,global route with diodes on two clk trunk nets: latest clk registers 4.027 ns (twelve threads),3,-0.211,-1.261,0.042,0,,477763,25_fault_repair.rst
+eighth-pass-groute,global route with the clock nets kept out of the antenna repair (twelve threads),3,-0.607,-0.831,0.053,0,,477399,25_fault_repair.rst
+eighth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.414,-1.030,0.045,,3454,477399,25_fault_repair.rst
+eighth-pass-route-fix,repair stage with 24 rounds on the flow's extraction (twelve threads),3,0.077,0.000,0.040,,130,478251,25_fault_repair.rst

@@ -14,9 +14,10 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 48,000 cells.
 
-![Routed base, signed off](runs/routed_late_repair.png)
+![Routed base of record 24](runs/routed_late_repair.png)
 
-The picture shows the routed base that signs off (run record 24): seven
+The picture shows the routed base of run record 24, on the RTL before the
+repair of record 25, which signed off: seven
 SRAMs in two rows, the spine between them, and the free east end of the
 north row with the register port. Earlier routed passes are in
 runs/routed_pass.png, runs/routed_second_pass.png to
@@ -25,35 +26,39 @@ runs/routed_seventh_pass.png.
 
 ## Status
 
-The base level `tcc` **signs off**: `SIGNOFF PASS tcc: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` (run record 24, flow of
-commit 9416433). It is the seventh pass (record 23) with the late repair
-stage added after the clock balance (flow/late_repair.tcl, record 24). The
-seventh pass had signed off OPEN on 5 nets over the antenna ratio and 21
-slew and 5 capacitance pins at ss. The new stage runs three times, each on
-the extracted wires of the round before: it resizes the drivers of nets over
-a limit, buffers loaded SRAM outputs at their pins, raises the gate area
-under each antenna piece (a larger gate, a buffer with more input area, or a
-diode where setup is short), and routes the changed nets again on the guides
-of their last route. Sign-off now reads no net over the antenna ratio, no
-pin over a slew or capacitance limit, setup +0.076 ns at ss and hold
-+0.048 ns at ff in both modes, and 0 router markers, shorts and opens, with
-DRC and LVS passing. The database was built stage by stage from the
-committed scripts, not by one clean `make signoff`.
+The RTL changed after the last sign-off, so **neither revision is signed off
+on the current RTL**. A fault report on the signed-off base named three RTL
+faults and an untimed scan enable (record 25): a context loaded with
+`pStateIdx` 63 was coded wrongly, the AXI slave performed a write whose
+valids the master had dropped in its own reset, and an access whose response
+met the core's reset could be answered OKAY with cleared code and data.
+Both sign-off modes held `scan_en` by case analysis, so nothing timed it.
+The RTL repairs (commits 12935e6 and 484dfb8) each have a bench test that
+fails on the earlier RTL and passes now, and the shift mode now leaves
+`scan_en` free, so it is timed at 40 ns against its 10 ns budget (commit
+b7889ba). No ECO or metal change was made on the old base. The base is
+laid out again from the repaired RTL instead, as the eighth pass.
 
-The own checks on that database pass except the clock tree's insertion:
-3.953 ns at ss against 3.5 ns, with the skew at 0.547 ns (met). The spine
-density goal (65%) is also missed, at 70.0% on the global route. Both stand
-in signoff/pending.
+The eighth pass has reached the antenna stage after the repair stage on the
+detailed wires (record 25), with setup +0.077 ns at ss and hold +0.040 ns
+at ff on the flow's extraction, 130 router markers left for the antenna
+stage's route, and a clock insertion of 4.014 ns with a spread of 0.802 ns
+before the clock balance. The clock balance, the late repair rounds, fill,
+GDS, both sign-offs and the revision's ECO on the new base have not run yet.
 
-The east-bus revision (eco/eco.tcl, unchanged since record 23) on this base
-**signs off** too: `SIGNOFF PASS tcc_eco: 30 passed; not applicable:
-rebuilt, levels, faults, record` (record 24). It moved 2 port buffers and
-added no cell of 53,144 (0.0038% against 3%), with 0 router markers, and its
-frozen check finds no change to ports, logic, clock tree or pin order. The
-last whole `make signoff` from a clean checkout is record 11's, on the first
-pass, so the job's closing condition (both revisions passing from one clean
-build) is not met yet, and release 1.0 has not been made.
+The last sign-off, on the RTL before the repair, is that of record 24:
+`SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record` for the base (flow of commit 9416433), and `SIGNOFF PASS
+tcc_eco: 30 passed; not applicable: rebuilt, levels, faults, record` for
+the east-bus revision (eco/eco.tcl, unchanged since record 23), which moved
+2 port buffers and added no cell of 53,144. Both databases were built stage
+by stage from the committed scripts, not by one clean `make signoff`. The
+own checks on them passed except the clock tree's insertion (3.953 ns at ss
+against 3.5 ns, skew 0.547 ns met), and the spine density goal (65%) was
+missed at 70.0% on the global route. Both stand in signoff/pending. The
+last whole `make signoff` from a clean checkout is record 11's, on the
+first pass, so the job's closing condition (both revisions passing from one
+clean build) is not met, and release 1.0 has not been made.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -72,7 +77,9 @@ in sign-off.
 
 ## Targets and results
 
-Each figure names the run that gave it. Figures from placement or from the
+The figures below are those of record 24, on the RTL before the repair of
+record 25; the eighth pass's figures so far are in record 25. Each figure
+names the run that gave it. Figures from placement or from the
 clock tree stage rest on estimated parasitics; the SRAMs have a typical view
 only, so every timing figure is an estimate.
 
@@ -80,7 +87,7 @@ only, so every timing figure is an estimate.
 |---|---|---|---|
 | Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.076 ns at ss_100C_1v60, +2.519 ns at tt, +3.447 ns at ff; no failing endpoint | record 24, sign-off |
 | Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 24, sign-off |
-| Scan shift | 25 MHz | mode `shift`: setup +14.170 ns at ss; scan shift simulation passes on all 9 chains of the final netlist | record 24, sign-off, `make scan-shift` |
+| Scan shift | 25 MHz | mode `shift` with `scan_en` held at 1: setup +14.170 ns at ss; scan shift simulation passes on all 9 chains of the final netlist. With `scan_en` free: its worst path +13.53 ns at ss on the eighth pass's clock tree (placement parasitics) | record 24, sign-off, `make scan-shift`; record 25 |
 | Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.131 ns at tt, +0.048 ns at ff, in both modes | record 24, sign-off |
 | Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 24, sign-off |
 | West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns); the revision signs off at 5.4 ns | record 24, revision |
@@ -95,10 +102,10 @@ only, so every timing figure is an estimate.
 | Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 24, sign-off |
 | Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 15 of 15 bench items pass on the RTL, and gatesim passes on the synthesized and final netlists | record 24, sign-off |
+| Testbench | self-checking, from the specification | 16 of 16 bench items pass on the current RTL (three new tests fail on the RTL of record 24); gatesim passed on record 24's netlists and has not run on the current RTL's | CI of commit 82d4731; record 24, sign-off |
 | Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 24, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 24, sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,164 lines and 754 branches, two written exclusions | record 24, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI of commit 82d4731 |
+| Coverage | 90% of lines and branches | 100% of 1,168 lines and 758 branches, two written exclusions | CI of commit 82d4731 |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -111,12 +118,18 @@ placed timing: the front end's input buffer moved to read and write pointers,
 and the lane's coding step gained a step register ahead of a seven-entry step
 queue (record 09); the AXI slave reads the core's port reset register (review
 weakness W1). From here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Two changes have come since: the lane's
-coding step registers its forward select ahead of a single rLPS table
-(commit 6b8f4b1, record 13), for the global route's setup report of record 12
-and review finding C2; and the track valid flags are set from the C1
+review or a failing test, named in its commit. Four changes have come since.
+The lane's coding step registers its forward select ahead of a single rLPS
+table (commit 6b8f4b1, record 13), for the global route's setup report of
+record 12 and review finding C2. The track valid flags are set from the C1
 registers instead of at issue (commit 3cb0ece, record 21), for the fourth
-pass's sign-off setup report. The outline that 46% starting
+pass's sign-off setup report. After the sign-off of record 24, a fault
+report named three faults, each now covered by a bench test that fails on
+the earlier RTL (record 25): a loaded `pStateIdx` of 63 takes a
+renormalization of seven bits and moves to state 62 on an MPS (commit
+12935e6), and the AXI slave raises its request only after a handshake and
+answers SLVERR with data 0 once the core's reset has cleared its response
+(commit 484dfb8). The outline that 46% starting
 utilization gives from the frozen netlist (403,348 um2 of cells with scan
 flops, 1,654,148 um2 of SRAMs) is a core of 2,530,991 um2, 2,249.9 x 1,124.9 um
 at 2:1. The fixed outline is 2,246.64 x 1,123.36 um (2,523,786 um2, die and
@@ -137,13 +150,21 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- No clean `make signoff` since the first pass. On the seventh pass the
-  detailed route took 1 h 58 min and the repair stage 2 h 6 min on twelve
-  threads, and the three late repair rounds add about 50 min with their
-  extractions, so the whole build would take about 7 hours by the stage
-  times (an estimate; no such run was made). `make signoff` now
-  runs the revision beside the base's sign-off (commit 4a239f9). The clock
-  tree and global route gave identical databases on two and three threads.
+- The eighth pass (record 25), from the repaired RTL, has to be finished:
+  the antenna stage, the clock balance, the late repair rounds, fill and
+  GDS, then both sign-offs and the revision's ECO on the new base. Its
+  clock tree reads 4.014 ns of insertion and 0.802 ns of spread after the
+  repair stage, before the clock balance.
+- No clean `make signoff` since the first pass. On the eighth pass
+  synthesis to the global route took 29 min, the detailed route 1 h 23 min
+  and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
+  the three late repair rounds and the sign-offs the whole build takes
+  about 6.5 to 7 hours by the stage times of records 24 and 25 (an
+  estimate). Synthesis, floorplan and placement are file targets now
+  (commit 82d4731), so `make signoff` started again over a kept build
+  restarts from the first stage whose script or input is newer than its
+  database. `make signoff` runs the revision beside the base's sign-off
+  (commit 4a239f9).
 - The integration notes give the seventh pass's sign-off figures and pin
   positions; the late repair changed neither the pins nor the power
   figures.
@@ -166,7 +187,7 @@ sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 | `make synth floorplan place` | synthesis and the placement stages into build/flow |
 | `make route`, `make gds`, `make handoff` | clock tree, global and detailed routing, fill, final database, GDS, and the hand-off views (abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, each mode's SDC, GDS) in build/flow/handoff |
 | `make eco`, `make handoff-eco`, `make eco-check` | the east-bus revision on the routed base in build/eco, its hand-off views in build/eco/handoff, and its own check of pins, SRAMs and changed cells |
-| `make signoff` | the whole build of both revisions from the RTL, `signoff run` on signoff/tcc.toml and signoff/tcc_eco.toml, and the own checks on each final netlist and database, each with its failing case |
+| `make signoff` | the whole build of both revisions from the RTL (over a kept build, from the first stage whose script or input is newer than its database), `signoff run` on signoff/tcc.toml and signoff/tcc_eco.toml, and the own checks on each final netlist and database, each with its failing case |
 | `make clock-tree`, `make clock-gating` | own checks: insertion and skew of both clocks at ss and ff; the share of registers behind clock gates |
 | `make power-sources` | prints the generated `[power]` table of signoff/tcc.toml |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
