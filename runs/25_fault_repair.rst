@@ -124,3 +124,49 @@ On its extraction setup passes at ss::
 
 The clock tree reads insertion 4.014 ns and spread 0.802 ns at ss, which
 the clock balance stage works on next.
+
+Antenna stage and the stop at the clock balance
+-----------------------------------------------
+
+The antenna stage put in 309 diodes, 13 of them on nets that already had
+one, and its 16 rounds took the markers from 5,415 to 164 in 54 minutes
+(0 on the seventh pass). Five nets stayed over the ratio. Its extraction
+fails setup and hold::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60       -0.182     -0.722        8      0.096      0.000        0
+    ff_n40C_1v95        3.411      0.000        0     -0.024     -0.037        4
+
+and the clock tree moved later as a whole, the earliest clk registers from
+3.361 to 3.535 ns and the latest from 4.014 to 4.195 ns at ss (spread
+0.959 ns). With the clock nets kept out of the global route's repair, their
+antenna pieces reached this stage, which put 12 diodes on 11 clock nets,
+among them the same two trunk nets as in the first global route
+(``clk_root2019`` and ``clknet_3_0_0_clk``), and routed those nets again.
+The repair stage's database has no diode on a clock net. The worst setup
+path now runs from the front end's read pointer to a clock gate's enable
+in the track loop, and the hold misses are register-port inputs.
+
+The clock balance then swapped 7 buffers, which brought the spread to
+0.662 ns with the insertion unchanged, and stopped the build, as it must
+when setup fails::
+
+    clock_balance: after, insertion 4.195 ns, spread 0.662 ns (...), 7 buffers swapped
+    clock_balance: ss_100C_1v60   setup -0.182 to -0.182 ns, hold 0.096 to 0.096 ns
+    Error: clock_balance.tcl, 145 clock_balance: the swaps leave ss_100C_1v60 failing
+
+The clock trunk's antenna pieces therefore need a repair that does not
+route the trunk again, made before the trunk is routed, such as gate area
+at the trunk's small loads (the ``clkbuf_4`` pad buffers on
+``clknet_3_0_0_clk``) or diodes placed with the clock tree. The 164 markers
+lie mostly in lane 0's coder (x 1,850 um, y 650 um) and in the track loop
+(x 650 to 700 um, y 450 um).
+
+Not run
+-------
+
+The clock balance did not complete, so the late repair rounds, fill, the
+final database, GDS, the hand-off views, the east-bus revision's ECO on
+the new base, both sign-offs and the own checks on the eighth pass have not
+run. The new bench tests have not run on netlists. The spine density was
+not measured on the eighth pass's global route.

@@ -117,3 +117,5 @@ eighth-pass-groute-clock-diodes,global route with diodes on two clk trunk nets: 
 eighth-pass-groute,global route with the clock nets kept out of the antenna repair (twelve threads),3,-0.607,-0.831,0.053,0,,477399,25_fault_repair.rst
 eighth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.414,-1.030,0.045,,3454,477399,25_fault_repair.rst
 eighth-pass-route-fix,repair stage with 24 rounds on the flow's extraction (twelve threads),3,0.077,0.000,0.040,,130,478251,25_fault_repair.rst
+eighth-pass-antennas,antenna stage on the detailed wires: 309 diodes; 12 diodes on 11 clock nets moved the clk tree later (latest 4.195 ns); 164 markers (twelve threads),3,-0.182,-0.722,-0.024,,164,479024,25_fault_repair.rst
+eighth-pass-balance,clock balance: 7 swaps to a spread of 0.662 ns; stopped as setup fails at ss (twelve threads),3,-0.182,-0.722,-0.024,,164,479024,25_fault_repair.rst

@@ -39,12 +39,14 @@ fails on the earlier RTL and passes now, and the shift mode now leaves
 b7889ba). No ECO or metal change was made on the old base. The base is
 laid out again from the repaired RTL instead, as the eighth pass.
 
-The eighth pass has reached the antenna stage after the repair stage on the
-detailed wires (record 25), with setup +0.077 ns at ss and hold +0.040 ns
-at ff on the flow's extraction, 130 router markers left for the antenna
-stage's route, and a clock insertion of 4.014 ns with a spread of 0.802 ns
-before the clock balance. The clock balance, the late repair rounds, fill,
-GDS, both sign-offs and the revision's ECO on the new base have not run yet.
+The eighth pass stopped at the clock balance (record 25). The repair stage
+on the detailed wires ended with setup +0.077 ns at ss and hold +0.040 ns at
+ff on the flow's extraction. The antenna stage after it put 12 diodes on 11
+clock nets and routed them again, which moved the clk tree 0.18 ns later
+(insertion 4.195 ns) and left setup at -0.182 ns, hold at -0.024 ns at ff
+and 164 router markers, so the clock balance stopped the build. The late
+repair rounds, fill, GDS, both sign-offs and the revision's ECO on the new
+base have not run.
 
 The last sign-off, on the RTL before the repair, is that of record 24:
 `SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels,
@@ -150,11 +152,14 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The eighth pass (record 25), from the repaired RTL, has to be finished:
-  the antenna stage, the clock balance, the late repair rounds, fill and
-  GDS, then both sign-offs and the revision's ECO on the new base. Its
-  clock tree reads 4.014 ns of insertion and 0.802 ns of spread after the
-  repair stage, before the clock balance.
+- The eighth pass (record 25), from the repaired RTL, has to be finished.
+  The clock trunk's antenna pieces need a repair that does not route the
+  trunk again: diodes on two trunk nets moved the clk tree later by 0.40 ns
+  in the first global route and, with the clock nets kept out of that
+  repair, by 0.18 ns in the antenna stage on the detailed wires, which left
+  setup -0.182 ns and 164 markers and stopped the clock balance. Then the
+  late repair rounds, fill and GDS, both sign-offs and the revision's ECO
+  on the new base.
 - No clean `make signoff` since the first pass. On the eighth pass
   synthesis to the global route took 29 min, the detailed route 1 h 23 min
   and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
