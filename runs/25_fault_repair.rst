@@ -156,9 +156,12 @@ when setup fails::
     Error: clock_balance.tcl, 145 clock_balance: the swaps leave ss_100C_1v60 failing
 
 The clock trunk's antenna pieces therefore need a repair that does not
-route the trunk again, made before the trunk is routed, such as gate area
-at the trunk's small loads (the ``clkbuf_4`` pad buffers on
-``clknet_3_0_0_clk``) or diodes placed with the clock tree. The 164 markers
+route the trunk again. Before the stage, nine clock nets were over the
+ratio, all on the side area of a met3 piece, and the root net read 494.6
+against 400 at ``clkbuf_1_1_0_clk/A``, which is already a ``clkbuf_16``, so
+gate area alone cannot cure it. A diode at the input of each trunk and pad
+buffer, placed with the clock tree, would be routed with the trunk from
+the start; that has not been tried. The 164 markers
 lie mostly in lane 0's coder (x 1,850 um, y 650 um) and in the track loop
 (x 650 to 700 um, y 450 um).
 
