@@ -6,8 +6,18 @@
 # widened by two gcells, is given that box instead, on every signal layer
 # and between each pair of them, and the detailed router finds its tracks
 # inside. Returns the nets that were boxed.
+#
+# A net whose pins' box meets an SRAM keeps the router's guides, because the
+# box would lead it over the macro, where met1 to met3 are blocked. On the
+# eighth pass a track store write-data net from a register above bank 2 to
+# its pin on the macro's south edge was held to such a box and shorted the
+# macro and its supply in 38 of the repair stage's last 130 markers.
 proc box_detours {nets} {
     set block  [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
     set gcells [[$block getGCellGrid] getGridX]
     set gcell  [expr {[lindex $gcells 1] - [lindex $gcells 0]}]
     set die    [$block getDieArea]
@@ -18,10 +28,21 @@ proc box_detours {nets} {
         set boxes {}
         foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
         foreach bterm [$net getBTerms] { lappend boxes [[lindex [$bterm getBPins] 0] getBBox] }
-        set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] / $gcell - 2) * $gcell)}]
-        set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / $gcell - 2) * $gcell)}]
-        set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] / $gcell + 3) * $gcell)}]
-        set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / $gcell + 3) * $gcell)}]
+        set px0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set py0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set px1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set py1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        set over_macro 0
+        foreach macro $macros {
+            if {$px0 < [$macro xMax] && [$macro xMin] < $px1 && $py0 < [$macro yMax] && [$macro yMin] < $py1} {
+                set over_macro 1
+            }
+        }
+        if {$over_macro} continue
+        set x0 [expr {max([$die xMin], ($px0 / $gcell - 2) * $gcell)}]
+        set y0 [expr {max([$die yMin], ($py0 / $gcell - 2) * $gcell)}]
+        set x1 [expr {min([$die xMax], ($px1 / $gcell + 3) * $gcell)}]
+        set y1 [expr {min([$die yMax], ($py1 / $gcell + 3) * $gcell)}]
         set detour 0
         foreach guide [$net getGuides] {
             set box [$guide getBox]
