@@ -394,6 +394,37 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "clock pad buffers: $total"
 
 # ---------------------------------------------------------------------------
+# Antenna diodes at tree buffers
+# ---------------------------------------------------------------------------
+
+# A tree buffer's input wire can reach it as a long met3 piece that joins its
+# driver only on met4. On the eighth pass nine clock nets were over the
+# side-area ratio on met3 after detailed routing, each at a tree, pad or
+# head buffer's input (the root net at 494.6 against 400), and the antenna
+# stage's diodes routed two clk trunk nets again and made the clk tree 0.18
+# ns later. A diode beside every such input, placed now, is routed with the
+# tree from the start. A met3 piece over the ratio at a clkbuf_4 input
+# (0.213 um2 of gate, 1.6 um2 of side area per um) is at least 53 um long,
+# so inputs whose net spans less than 50 um get none. Leaf buffers are left
+# out, since their nets start at a clock gate beside them.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set tree_diodes 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    if {![string match clkbuf_* $name] && ![string match *clock_pad* $name] &&
+        ![string match clock_head_* $name] && ![string match *_port_buffer* $name]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [terminal_spread [$net getITerms]] < 50} continue
+    set diode [odb::dbInst_create $block $diode_master "clock_diode_$tree_diodes"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    incr tree_diodes
+}
+puts "antenna diodes at tree buffer inputs: $tree_diodes"
+
+# ---------------------------------------------------------------------------
 # Legalization and report
 # ---------------------------------------------------------------------------
 
