@@ -95,8 +95,40 @@ set locked [lock_placed]
 # The repair leaves alone every net that already carries a diode from the
 # global route's repair (GRT-0243). Each gate over the ratio on such a net
 # gets a diode of its own beside it here.
-set extra [llength [add_diodes [gates_over $reports/5_3_antennas_before.rpt] route_diode 1]]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+#
+# The repair routes a net again round the diodes that it adds, which on the
+# eighth pass doubled the wire of a clk trunk net (0.315 to 0.592 pF) and
+# made the clk tree 0.18 ns later. Every gate over the ratio on a clock net
+# therefore gets a diode beside it here, which the router joins to the
+# net's own wires, and the repair then leaves the net alone. Marked special
+# instead, as in the global route, the clock nets crashed the repair on the
+# detailed wires (signal 11 in GlobalRouter::mergeSegments).
+set clock_gates {}
+set other_gates {}
+foreach gate [gates_over $reports/5_3_antennas_before.rpt] {
+    set net [$block findNet [lindex $gate 0]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_gates $gate
+    } else {
+        lappend other_gates $gate
+    }
+}
+set clock_extra [llength [add_diodes $clock_gates clock_route_diode 0]]
+set extra [llength [add_diodes $other_gates route_diode 1]]
+
+# The repair runs one round, as the router asks when it works on detailed
+# wires (GRT-0121). On the eighth pass's repair stage database its second and
+# third rounds put diodes on nets that already had one, a clk trunk net
+# among them.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match ANTENNA_* [[$iterm getInst] getName]]} {
+            puts "route_antennas: the repair put [[$iterm getInst] getName] on clock net [$net getName]"
+        }
+    }
+}
 set diodes {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend diodes $inst }
@@ -105,7 +137,7 @@ detailed_placement
 unlock_placed $locked
 check_placement -verbose
 global_connect
-puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had one"
+puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had one, $clock_extra on clock nets"
 
 # ---------------------------------------------------------------------------
 # Detailed route
