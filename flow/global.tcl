@@ -251,8 +251,37 @@ set low  [expr {int(0.1 * ([llength $xs] - 1))}]
 set high [expr {int(0.9 * ([llength $xs] - 1))}]
 set spread_region [list [expr {[lindex $xs $low] - 40}] [expr {[lindex $ys $low] - 40}] \
                         [expr {[lindex $xs $high] + 40}] [expr {[lindex $ys $high] + 40}]]
-create_blockage -region $spread_region -max_density 50
-puts [format "blockage frame control %.2f %.2f %.2f %.2f at 50%%" {*}$spread_region]
+
+# The spine's corner below the east end of the north row drew the router's
+# markers on two passes whatever lay there: 636 of the third pass's 2,038 on
+# the frame control, and 1,111 of the eighth pass's 3,454 on lane 0's coder,
+# in x 1,830 to 1,920 um, y 640 to 709 um. On the fourth to seventh passes the
+# frame control's blockage covered the spot and no markers gathered there.
+# The corner gets a blockage of its own at half density, 240 um west and 60
+# um east of the macro's east edge and 105 um down from its south edge, as
+# tried on the third pass. Where the two overlap, the frame control's stops
+# below the corner's, since overlapping blockages add.
+set corner_macro ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $die_height * $dbu / 2} continue
+    if {$corner_macro eq "" || [$box xMax] > [[$corner_macro getBBox] xMax]} { set corner_macro $inst }
+}
+set box [$corner_macro getBBox]
+set corner_region [list [expr {[$box xMax] / double($dbu) - 240}] [expr {[$box yMin] / double($dbu) - 105}] \
+                        [expr {[$box xMax] / double($dbu) + 60}]  [expr {[$box yMin] / double($dbu)}]]
+lassign $spread_region spread_x0 spread_y0 spread_x1 spread_y1
+lassign $corner_region corner_x0 corner_y0 corner_x1 corner_y1
+if {$spread_x0 < $corner_x1 && $corner_x0 < $spread_x1 && $spread_y0 < $corner_y1 && $corner_y0 < $spread_y1} {
+    lset spread_region 3 [expr {min($spread_y1, $corner_y0)}]
+}
+if {[lindex $spread_region 3] - $spread_y0 > 10} {
+    create_blockage -region $spread_region -max_density 50
+    puts [format "blockage frame control %.2f %.2f %.2f %.2f at 50%%" {*}$spread_region]
+}
+create_blockage -region $corner_region -max_density 50
+puts [format "blockage spine corner %.2f %.2f %.2f %.2f at 50%%" {*}$corner_region]
 
 # Timing-driven placement kept 18% of cell area in the resizer's changes
 # (76,000 um2) and left 4.9 m of global route against 3.9 m without it, so
