@@ -140,6 +140,87 @@ global_connect
 puts "route_antennas: [llength $diodes] diodes, $extra of them on nets that had one, $clock_extra on clock nets"
 
 # ---------------------------------------------------------------------------
+# Marker spots
+# ---------------------------------------------------------------------------
+
+# The router cannot clear a spot where small cells stand too close for the
+# met1 wires to their pins. On the ninth pass 153 of the repair stage's
+# markers stayed in one 10 um bin of the track loop's dequantizer through
+# its later rounds (x 1,180 um, y 660 um: 93% of cell area and 1.31 pins
+# per um2 within 20 um), all met1 and met2 shorts. In every 10 um bin that
+# holds 20 or more of the repair stage's last markers, the cells within 5 um
+# of the bin are padded by a site on each side and legalized again among the
+# cells within 30 um, with every other cell and every cell on a clock net
+# locked, so that no clock wire is routed again.
+# The nets of the cells that moved are routed again.
+set bin_size  10.0
+set bin_least 20
+set file [open $reports/5_3_fix_drc.rpt]
+set bins [dict create]
+foreach {- x y} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\)} [read $file]] {
+    dict incr bins [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}]]
+}
+close $file
+set spots {}
+dict for {bin count} $bins {
+    if {$count >= $bin_least} { lappend spots [lmap index $bin { expr {$index * $bin_size} }] }
+}
+puts "route_antennas: [llength $spots] bins with $bin_least or more markers: $spots"
+
+# near inst x y reach: the cell's box within reach um of the bin at x y
+proc near {inst x y reach} {
+    global bin_size dbu
+    set box [$inst getBBox]
+    expr {[$box xMax] > ($x - $reach) * $dbu && [$box xMin] < ($x + $bin_size + $reach) * $dbu &&
+          [$box yMax] > ($y - $reach) * $dbu && [$box yMin] < ($y + $bin_size + $reach) * $dbu}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set moved_nets {}
+if {[llength $spots]} {
+    global_route -start_incremental
+    set locked [lock_placed]
+    set padded {}
+    set places [dict create]
+    foreach inst $locked {
+        set master [[$inst getMaster] getName]
+        if {[string match *tapvpwrvgnd* $master]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} continue
+        foreach spot $spots {
+            lassign $spot x y
+            if {![near $inst $x $y 30]} continue
+            $inst setPlacementStatus PLACED
+            dict set places [$inst getName] [$inst getLocation]
+            if {[near $inst $x $y 5]} { lappend padded [$inst getName] }
+        }
+    }
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+    detailed_placement
+    unlock_placed $locked
+    check_placement -verbose
+    set moved 0
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] eq $place} continue
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend moved_nets $net }
+        }
+    }
+    set moved_nets [lsort -unique $moved_nets]
+    foreach net $moved_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion -verbose
+    puts "route_antennas: [llength $padded] cells padded, $moved of [dict size $places] moved, [llength $moved_nets] nets routed again"
+}
+
+# ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
