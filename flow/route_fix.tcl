@@ -161,11 +161,40 @@ foreach inst [$block getInsts] {
 }
 puts "route_fix: [llength $added] cells added or resized, [llength [lsort -unique $changed]] nets changed"
 
-# Only the new and resized cells may move. Every other placed cell is locked while the
-# legalizer runs, and placed again afterwards.
+# Only the new and resized cells, and the cells within 10 um of a resized
+# one, may move. Every other placed cell is locked while the legalizer runs,
+# and placed again afterwards. With only the new and resized cells free, the
+# ninth pass's legalizer put a register resized to sdfxtp_4 117 um from its
+# place, and its paths fell from -0.090 to -1.393 ns at ss. Cells on clock
+# nets stay locked, so that no clock wire is routed again, and the nets of
+# the neighbours that move are routed again with the others.
+set reach [expr {10 * $dbu}]
+set resized_boxes {}
+set resized_places [dict create]
+foreach name [dict keys $resized] {
+    set inst [$block findInst $name]
+    lappend resized_boxes [$inst getBBox]
+    dict set resized_places $name [$inst getLocation]
+}
+set neighbours [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $added} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach resized_box $resized_boxes {
+        if {[$box xMax] > [$resized_box xMin] - $reach && [$box xMin] < [$resized_box xMax] + $reach &&
+            [$box yMax] > [$resized_box yMin] - $reach && [$box yMin] < [$resized_box yMax] + $reach} {
+            set near 1
+            break
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set near 0 }
+    }
+    if {$near} {
+        dict set neighbours [$inst getName] [$inst getLocation]
+    } else {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -177,6 +206,22 @@ foreach inst $added {
     lassign [$inst getLocation] x y
     puts [format "route_fix: %-14s at (%.2f, %.2f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+dict for {name place} $resized_places {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > 10} { puts [format "route_fix: resized %s moved %.1f um" $name $distance] }
+}
+set moved 0
+dict for {name place} $neighbours {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $place} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
+    }
+}
+puts "route_fix: $moved of [dict size $neighbours] cells beside the resized ones moved"
 
 # The driver's old wire still reaches the pin that it no longer drives, so
 # the wires of every changed net are removed and routed again.
