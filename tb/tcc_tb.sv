@@ -2657,8 +2657,8 @@ module tcc_tb;
   endtask
 
   // One access with rst_n sampled low first at edge c + offset, c being the
-  // edge of its address handshake. The access completes with SLVERR and data
-  // 0, or with its normal response and data.
+  // edge of its address handshake. A response on edge 4 of the reset or later
+  // must be SLVERR with data 0, and one before edge 4 the normal response.
   task automatic response_trial(input int kind, input int offset, output int response);
     logic [31:0] data;
     logic [31:0] status;
@@ -2667,23 +2667,16 @@ module tcc_tb;
     string       reply;
     int unsigned taken;
     int unsigned rise;
-    bit          allowed;
+    int          response_edge;
+    int          expected;
+    logic [31:0] expected_data;
+    string       wanted;
     string       what;
-    string       expected;
 
     case (kind)
-      TABLE_READ: begin
-        what     = "table read while paused";
-        expected = $sformatf("SLVERR with 00000000 or OKAY with %08h", model_errtab[4]);
-      end
-      UNMAPPED_READ: begin
-        what     = "unmapped read";
-        expected = "SLVERR or DECERR with 00000000";
-      end
-      default: begin
-        what     = "table write in a frame";
-        expected = "SLVERR";
-      end
+      TABLE_READ:    what = "table read while paused";
+      UNMAPPED_READ: what = "unmapped read";
+      default:       what = "table write in a frame";
     endcase
     what    = $sformatf("%s, rst_n low from c + %0d", what, offset);
     address = kind == TABLE_READ ? errtab_address(4) : kind == UNMAPPED_READ ? UNMAPPED_ADDRESS : errtab_address(42);
@@ -2703,18 +2696,35 @@ module tcc_tb;
     join
     if (core_fall_cycle - taken != offset)
       error($sformatf("%s: rst_n first sampled low at c + %0d", what, int'(core_fall_cycle - taken)));
+    if (rise == 0)
+      error($sformatf("%s: no response valid within 100 cycles of the address", what));
 
+    // The response falls on the clk edge at which axi_rvalid or axi_bvalid is
+    // first seen 1, counted from the edge that first samples rst_n low as edge 1.
+    response_edge = int'(rise) - int'(core_fall_cycle) + 1;
+
+    // expected outcome
     case (kind)
-      TABLE_READ:    allowed = response == OKAY ? data == model_errtab[4] : response == SLVERR && data == 32'h0;
-      UNMAPPED_READ: allowed = (response == DECERR || response == SLVERR) && data == 32'h0;
-      default:       allowed = response == SLVERR;
+      TABLE_READ:    expected = OKAY;
+      UNMAPPED_READ: expected = DECERR;
+      default:       expected = SLVERR;
     endcase
-    reply = kind == OPEN_FRAME_WRITE ? response_name(response)
-                                     : $sformatf("%s with %08h", response_name(response), data);
-    if (!allowed)
-      error($sformatf("%s: answered %s at c + %0d, expected %s", what, reply, int'(rise - taken), expected));
+    expected_data = kind == TABLE_READ ? model_errtab[4] : 32'h0;
+    if (response_edge >= 4) begin
+      expected      = SLVERR;
+      expected_data = 32'h0;
+    end
+
+    reply  = kind == OPEN_FRAME_WRITE ? response_name(response)
+                                      : $sformatf("%s with %08h", response_name(response), data);
+    wanted = kind == OPEN_FRAME_WRITE ? response_name(expected)
+                                      : $sformatf("%s with %08h", response_name(expected), expected_data);
+    if (response != expected || (kind != OPEN_FRAME_WRITE && data != expected_data))
+      error($sformatf("%s: answered %s at c + %0d, edge %0d of the reset, expected %s", what, reply,
+                      int'(rise - taken), response_edge, wanted));
     else
-      note($sformatf("%s: %s at c + %0d", what, reply, int'(rise - taken)));
+      note($sformatf("%s: %s at c + %0d, edge %0d of the reset", what, reply, int'(rise - taken),
+                     response_edge));
 
     poll_status(32'hF, PAUSED, 4 * INIT_CYCLES, what, status);
     if (kind == OPEN_FRAME_WRITE)
