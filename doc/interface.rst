@@ -473,8 +473,9 @@ content. The effects at each port are listed below.
   set, so the last address transfer completes by ``clk`` edge 3 (edge 2 when
   edge 1 falls between ``axi_clk`` edges), before the core's registers are
   cleared at edge 4. That access, and every access in flight, completes with
-  SLVERR and data 0 when its response falls on edge 4 or later, and with its
-  normal response when it falls before edge 4. A table write in flight may or
+  SLVERR and data 0 when its response valid (``axi_rvalid`` or ``axi_bvalid``)
+  rises at ``clk`` edge 4 or later, and with its normal response when it rises
+  before edge 4. A table write in flight may or
   may not have landed. From then until the release has passed,
   ``axi_awready`` and ``axi_arready`` are 0.
 * The register port takes a new address within 4 ``axi_clk`` cycles after the

@@ -118,9 +118,9 @@ The slave also registers the output of the core's tree on ``axi_clk``, and
 lowers its request while that register shows the core in reset. The core clears
 its response at edge 4 of its reset, which can fall between two ``axi_clk``
 edges, so the slave reads the tree output directly as well when it gives a
-response. An access in flight whose response falls on edge 4 of the core's
-reset or later is answered SLVERR with data 0, and one answered before edge 4
-gets the core's response. The behaviour of each reset at the ports is given in
+response. An access in flight whose response valid rises at edge 4 of the
+core's reset or later is answered SLVERR with data 0, and one whose valid rises
+before edge 4 gets the core's response. The behaviour of each reset at the ports is given in
 the Interface Specification, section 9.
 
 2.4  Minimum reset lengths
