@@ -77,9 +77,53 @@ puts "route_fix: $index nets over their slew or capacitance limit buffered at th
 # Each driver on a path within the margin whose output slew is over 0.2 ns
 # takes the next larger cell of its kind, for up to four rounds, and a
 # delay buffer on such a path becomes a plain buffer.
+#
+# A cell is resized only where the larger cell fits in the free sites beside
+# it in its row, since the legalizer, with every other cell locked, moves it
+# to the nearest room. On the ninth pass a register resized to sdfxtp_4 went
+# 117 um from its place, and its paths fell from -0.090 to -1.393 ns at ss.
+# Letting the cells within 10 um of each resized cell move instead shifted
+# 194 of them, and the reroutes of their nets left -0.430 ns.
 set setup_margin 0.05
 set slow_edge    0.2
 set resized [dict create]
+
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# room_beside inst: free width beside the cell in its row segment, in dbu,
+# as {left right}
+proc room_beside {inst} {
+    global row_cells row_spans
+    set box [$inst getBBox]
+    set y   [$box yMin]
+    set left  [$box xMin]
+    set right [$box xMax]
+    if {![dict exists $row_spans $y]} { return {0 0} }
+    foreach span [dict get $row_spans $y] {
+        lassign $span span_left span_right
+        if {$span_left <= [$box xMin] && $span_right >= [$box xMax]} {
+            set left  $span_left
+            set right $span_right
+        }
+    }
+    foreach cell [dict get $row_cells $y] {
+        lassign $cell x0 x1
+        if {$x0 == [$box xMin] && $x1 == [$box xMax]} continue
+        if {$x1 <= [$box xMin] && $x1 > $left} { set left $x1 }
+        if {$x0 >= [$box xMax] && $x0 < $right} { set right $x0 }
+    }
+    return [list [expr {[$box xMin] - $left}] [expr {$right - [$box xMax]}]]
+}
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay max -scenes ss_100C_1v60 -slack_max $setup_margin \
                    -group_path_count 1000 -endpoint_path_count 1]
@@ -107,6 +151,20 @@ for {set round 1} {$round <= 4} {incr round} {
                 continue
             }
             if {$larger eq ""} continue
+            set inst  [sta::sta_to_db_inst $cell]
+            set box   [$inst getBBox]
+            set extra [expr {[[[ord::get_db] findMaster $larger] getWidth] - [$box getDX]}]
+            lassign [room_beside $inst] room_left room_right
+            if {$room_left + $room_right < $extra} {
+                puts [format "route_fix: %-60s kept, no room for %s" [get_full_name $cell] $larger]
+                continue
+            }
+            set grow_right [expr {min($extra, $room_right)}]
+            set cells [dict get $row_cells [$box yMin]]
+            set index [lsearch -exact $cells [list [$box xMin] [$box xMax]]]
+            set grown [list [expr {[$box xMin] - ($extra - $grow_right)}] [expr {[$box xMax] + $grow_right}]]
+            if {$index < 0} { lappend cells $grown } else { lset cells $index $grown }
+            dict set row_cells [$box yMin] $cells
             replace_cell $cell $larger
             dict set resized [[sta::sta_to_db_inst $cell] getName] 1
             puts [format "route_fix: %-60s %s to %s" [get_full_name $cell] $ref $larger]
@@ -161,40 +219,16 @@ foreach inst [$block getInsts] {
 }
 puts "route_fix: [llength $added] cells added or resized, [llength [lsort -unique $changed]] nets changed"
 
-# Only the new and resized cells, and the cells within 10 um of a resized
-# one, may move. Every other placed cell is locked while the legalizer runs,
-# and placed again afterwards. With only the new and resized cells free, the
-# ninth pass's legalizer put a register resized to sdfxtp_4 117 um from its
-# place, and its paths fell from -0.090 to -1.393 ns at ss. Cells on clock
-# nets stay locked, so that no clock wire is routed again, and the nets of
-# the neighbours that move are routed again with the others.
-set reach [expr {10 * $dbu}]
-set resized_boxes {}
+# Only the new and resized cells may move. Every other placed cell is locked while the
+# legalizer runs, and placed again afterwards. A resized cell that still
+# moves more than 10 um is listed.
 set resized_places [dict create]
 foreach name [dict keys $resized] {
-    set inst [$block findInst $name]
-    lappend resized_boxes [$inst getBBox]
-    dict set resized_places $name [$inst getLocation]
+    dict set resized_places $name [[$block findInst $name] getLocation]
 }
-set neighbours [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $added} continue
-    set box [$inst getBBox]
-    set near 0
-    foreach resized_box $resized_boxes {
-        if {[$box xMax] > [$resized_box xMin] - $reach && [$box xMin] < [$resized_box xMax] + $reach &&
-            [$box yMax] > [$resized_box yMin] - $reach && [$box yMin] < [$resized_box yMax] + $reach} {
-            set near 1
-            break
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set near 0 }
-    }
-    if {$near} {
-        dict set neighbours [$inst getName] [$inst getLocation]
-    } else {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -212,16 +246,6 @@ dict for {name place} $resized_places {
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
     if {$distance > 10} { puts [format "route_fix: resized %s moved %.1f um" $name $distance] }
 }
-set moved 0
-dict for {name place} $neighbours {
-    set inst [$block findInst $name]
-    if {[$inst getLocation] eq $place} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
-    }
-}
-puts "route_fix: $moved of [dict size $neighbours] cells beside the resized ones moved"
 
 # The driver's old wire still reaches the pin that it no longer drives, so
 # the wires of every changed net are removed and routed again.
