@@ -119,3 +119,10 @@ eighth-pass-droute,detailed route of eight rounds on the flow's extraction (twel
 eighth-pass-route-fix,repair stage with 24 rounds on the flow's extraction (twelve threads),3,0.077,0.000,0.040,,130,478251,25_fault_repair.rst
 eighth-pass-antennas,antenna stage on the detailed wires: 309 diodes; 12 diodes on 11 clock nets moved the clk tree later (latest 4.195 ns); 164 markers (twelve threads),3,-0.182,-0.722,-0.024,,164,479024,25_fault_repair.rst
 eighth-pass-balance,clock balance: 7 swaps to a spread of 0.662 ns; stopped as setup fails at ss (twelve threads),3,-0.182,-0.722,-0.024,,164,479024,25_fault_repair.rst
+corner-blockage-trials,global placement of the eighth pass's floorplan with four treatments of the spine corner below the error table (three threads each),3,,,,,,,26_ninth_pass.rst
+ninth-pass-place,detailed placement with the spine corner blockage (eight threads),3,-0.409,-9.640,0.107,,,431882,26_ninth_pass.rst
+ninth-pass-cts,clock tree with 316 antenna diodes at tree buffer inputs (twelve threads),3,-0.108,-0.250,0.052,,,469737,26_ninth_pass.rst
+ninth-pass-groute,global route: insertion 3.744 ns and spread 0.648 ns at ss (twelve threads),3,-0.030,-0.047,0.050,0,,475933,26_ninth_pass.rst
+ninth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.090,-0.146,0.037,,2398,475933,26_ninth_pass.rst
+ninth-pass-route-fix-locked,repair stage with every cell but the new and resized ones locked: a resized register moved 117 um; setup fails (twelve threads),3,-1.393,-3.419,0.035,,4,476920,26_ninth_pass.rst
+ninth-pass-route-fix-neighbours,repair stage with the cells beside resized ones free: 194 moved; setup fails (twelve threads),3,-0.430,-1.080,0.037,,4,476920,26_ninth_pass.rst

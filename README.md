@@ -39,14 +39,26 @@ fails on the earlier RTL and passes now, and the shift mode now leaves
 b7889ba). No ECO or metal change was made on the old base. The base is
 laid out again from the repaired RTL instead, as the eighth pass.
 
-The eighth pass stopped at the clock balance (record 25). The repair stage
-on the detailed wires ended with setup +0.077 ns at ss and hold +0.040 ns at
-ff on the flow's extraction. The antenna stage after it put 12 diodes on 11
-clock nets and routed them again, which moved the clk tree 0.18 ns later
-(insertion 4.195 ns) and left setup at -0.182 ns, hold at -0.024 ns at ff
-and 164 router markers, so the clock balance stopped the build. The late
-repair rounds, fill, GDS, both sign-offs and the revision's ECO on the new
-base have not run.
+The eighth pass stopped at the clock balance (record 25): the antenna
+stage's diodes routed a clk trunk net again and made the clk tree 0.18 ns
+later, setup failed at ss and 164 router markers stayed. Record 26 found
+three causes on its databases (clock nets over the antenna ratio at tree
+buffer inputs, a track store write-data net held to a box over its SRAM,
+and a marker spot in the spine corner below the error table) and lays the
+base out again from global placement as the ninth pass, with diodes placed
+with the clock tree, a half-density blockage over that corner, guides kept
+for nets whose pins' box meets an SRAM, and a repair stage that resizes a
+cell only where the larger cell fits beside it. On the ninth pass the
+global route read setup -0.030 ns at ss with 0 overflow (-0.607 ns on the
+eighth), and the detailed route -0.090 ns with 2,398 markers and no clock
+net over the antenna ratio. The repair stage's first two runs ended at 4
+markers but failed setup at ss (-1.393 and -0.430 ns), the first after
+its legalizer moved a resized register 117 um, the second after its
+neighbours' reroutes. Its third run, with the room check, was stopped at
+the session's end before it wrote a database, so the ninth pass stands at
+its detailed route. The antenna stage, the clock balance, the late repair
+rounds, fill, GDS, both sign-offs and the revision's ECO on the new base
+have not run on it.
 
 The last sign-off, on the RTL before the repair, is that of record 24:
 `SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels,
@@ -80,7 +92,8 @@ in sign-off.
 ## Targets and results
 
 The figures below are those of record 24, on the RTL before the repair of
-record 25; the eighth pass's figures so far are in record 25. Each figure
+record 25; the eighth and ninth passes' figures so far are in records 25
+and 26. Each figure
 names the run that gave it. Figures from placement or from the
 clock tree stage rest on estimated parasitics; the SRAMs have a typical view
 only, so every timing figure is an estimate.
@@ -104,10 +117,10 @@ only, so every timing figure is an estimate.
 | Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 24, sign-off |
 | Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 16 of 16 bench items pass on the current RTL (three new tests fail on the RTL of record 24); gatesim passed on record 24's netlists and has not run on the current RTL's | CI of commit 82d4731; record 24, sign-off |
+| Testbench | self-checking, from the specification | 16 of 16 bench items pass on the current RTL (three new tests fail on the RTL of record 24, and reset_core_responses requires the outcome that the response edge fixes); gatesim passed on record 24's netlists and has not run on the current RTL's | CI of commit 5ec5439; record 24, sign-off |
 | Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 24, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI of commit 82d4731 |
-| Coverage | 90% of lines and branches | 100% of 1,168 lines and 758 branches, two written exclusions | CI of commit 82d4731 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI of commit 5ec5439 |
+| Coverage | 90% of lines and branches | 100% of 1,168 lines and 758 branches, two written exclusions | CI of commit 5ec5439 |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -152,14 +165,14 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The eighth pass (record 25), from the repaired RTL, has to be finished.
-  The clock trunk's antenna pieces need a repair that does not route the
-  trunk again: diodes on two trunk nets moved the clk tree later by 0.40 ns
-  in the first global route and, with the clock nets kept out of that
-  repair, by 0.18 ns in the antenna stage on the detailed wires, which left
-  setup -0.182 ns and 164 markers and stopped the clock balance. Then the
-  late repair rounds, fill and GDS, both sign-offs and the revision's ECO
-  on the new base.
+- The ninth pass (record 26), from the repaired RTL, has to be finished
+  from its repair stage: the repair stage with the room check (its setup
+  at ss is not known yet), the antenna stage with its clock-net diodes and
+  marker-spot padding (tried without its route only), the clock balance,
+  the late repair rounds, fill and GDS, both sign-offs and the revision's
+  ECO on the new base. The repair stage's later rounds take up to 10
+  minutes on one bin of the track loop's dequantizer (x 1,180 um, y 660
+  um), where the cells fill 93% of the area with 1.31 pins per um2.
 - No clean `make signoff` since the first pass. On the eighth pass
   synthesis to the global route took 29 min, the detailed route 1 h 23 min
   and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
