@@ -190,11 +190,17 @@ Where the pass stands
 ---------------------
 
 The repair stage's third run, with the room check, was stopped at the
-session's end in its THIRD_ROUND round, at THIRD_MARKERS markers. Its later
-rounds took up to 10 minutes, most of it one worker on the dequantizer's
-bin (95 markers there after the twelfth round), so no database of it
-exists and its timing is not known. The build folder keeps the ninth
-pass's databases through the detailed route and its extraction.
+session's end in its nineteenth round, which had stood at 185 markers for
+20 minutes. Its rounds went::
+
+    4,003 2,776 2,659 1,859 1,494 1,268 1,133 1,020 950 804 478 319
+    236 199 166 127 120 432
+
+and its later rounds took up to 10 minutes, most of it one worker on the
+dequantizer's bin (95 markers there after the twelfth round). No database
+of it exists and its timing is not known. The build folder keeps the ninth
+pass's databases through the detailed route and its extraction; the second
+run's database is kept aside, unused.
 
 Not run
 -------

@@ -126,3 +126,4 @@ ninth-pass-groute,global route: insertion 3.744 ns and spread 0.648 ns at ss (tw
 ninth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.090,-0.146,0.037,,2398,475933,26_ninth_pass.rst
 ninth-pass-route-fix-locked,repair stage with every cell but the new and resized ones locked: a resized register moved 117 um; setup fails (twelve threads),3,-1.393,-3.419,0.035,,4,476920,26_ninth_pass.rst
 ninth-pass-route-fix-neighbours,repair stage with the cells beside resized ones free: 194 moved; setup fails (twelve threads),3,-0.430,-1.080,0.037,,4,476920,26_ninth_pass.rst
+ninth-pass-route-fix-room,repair stage resizing only where the larger cell fits: 10 resized and 27 kept; stopped in its nineteenth round at 185 markers (twelve threads),3,,,,,432,,26_ninth_pass.rst
