@@ -30,18 +30,19 @@ with the clock nets marked special, as in the global route, crashed::
      2# grt::GlobalRouter::mergeSegments(...)
 
 With a diode put beside each clock gate over the ratio first, the repair's
-first round left those nets alone (GRT-0243), but its second and third
-rounds put repair diodes on 2 clock nets without one and on
-``clknet_3_0_0_clk`` again. The router warns that it should run one round
-on detailed wires (GRT-0121). With one round, only 2 leaf-level clock nets
-within the repair's 10% margin and without a diode got one.
+three rounds still put diodes on three clock nets: two leaf-level nets
+without one, within the repair's 10% margin, and ``clknet_3_0_0_clk``,
+which had one. The router warns that it should run one round on detailed
+wires (GRT-0121). With one round, only the two leaf-level nets got one, and
+the repair reported the nets that carried a diode as left alone
+(GRT-0243).
 
 Track store write data. 38 of the repair stage's last 130 markers lay on
 one net, ``u_track_loop/writeback[65]``, shorted to track store bank 2 and to
 its supply on met1 to met3::
 
     srcs: net:u_track_loop/writeback\[65\] inst:u_track_loop/u_track_store/bank\[2\].u_sram/u_macro
-    bbox = (142.6700, 18.7400) - (142.9900, 18.8850) on Layer met1
+    bbox = (142.6700, 18.7400) - (142.9900, 19.0000) on Layer met1
 
 The net runs from a register above bank 2 (x 137 um, y 436 um) to
 ``din0[1]`` on the macro's south edge (x 160 um, y 12.6 um). The repair stage
@@ -108,7 +109,7 @@ Ninth pass
 ----------
 
 The ninth pass ran ``make gds`` in a clone of the repository with these
-changes, over the eighth pass's build folder, from global placement on.
+changes, over the eighth pass's build folder, from global placement on::
 
     stage                          setup WNS (TNS) at ss     hold at ff   note
     placement (ideal clocks)       -0.409 ns (-9.640)        +0.107 ns    spine 63.4%
