@@ -48,7 +48,8 @@ and a marker spot in the spine corner below the error table) and lays the
 base out again from global placement as the ninth pass, with diodes placed
 with the clock tree, a half-density blockage over that corner, guides kept
 for nets whose pins' box meets an SRAM, and a repair stage that resizes a
-cell only where the larger cell fits beside it. On the ninth pass the
+cell only where the larger cell fits beside it (commits bcbbb11 to
+e8d4026). On the ninth pass the
 global route read setup -0.030 ns at ss with 0 overflow (-0.607 ns on the
 eighth), and the detailed route -0.090 ns with 2,398 markers and no clock
 net over the antenna ratio. The repair stage's first two runs ended at 4
