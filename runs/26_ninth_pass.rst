@@ -204,13 +204,13 @@ pass's databases through the detailed route and its extraction; the second
 run's database is kept aside, unused.
 
 A probe of the detailed route's database counts 758 ``conb_1`` tie cells,
-606 of them in the track loop's multiplier trees (153 in ``u_curve_tree``,
-65 in ``u_dequant_time_tree``), driving constant 0 into 327 ``inv_1`` and
-312 ``nand2_1`` inputs. The trees are kept as modules in synthesis, so
+650 of them in the track loop's multiplier trees (153 in ``u_curve_tree``,
+65 in ``u_dequant_time_tree``). Their outputs hold 327 ``inv_1`` and 312
+``nand2_1`` inputs at 0. The trees are kept as modules in synthesis, so
 their constant inputs are not propagated, and the cells that they feed
-compute constants. Those cells and the tie cells, each padded by a site on
-both sides, stand in the dequantizer's dense bin. Removing them needs a new
-synthesis and a new pass, which has not been tried.
+compute constants. Seventeen tie cells, each padded by a site on both
+sides, stand within 20 um of the dequantizer's dense bin. Removing them
+needs a new synthesis and a new pass, which has not been tried.
 
 Not run
 -------

@@ -174,10 +174,10 @@ core one rectangle), which gives 46.4% by the plan's definition.
   ECO on the new base. The repair stage's later rounds take up to 10
   minutes on one bin of the track loop's dequantizer (x 1,180 um, y 660
   um), where the cells fill 93% of the area with 1.31 pins per um2. The
-  track loop's multiplier trees, kept as modules in synthesis, hold 606 of
-  the design's 758 tie cells and about 640 cells whose inputs they hold at
-  0, and these stand in that bin (record 26); a synthesis that propagates
-  the constants has not been tried.
+  track loop's multiplier trees, kept as modules in synthesis, hold 650 of
+  the design's 758 tie cells, which hold 639 gate inputs at 0, and 17 tie
+  cells stand within 20 um of that bin (record 26); a synthesis that
+  propagates the constants has not been tried.
 - No clean `make signoff` since the first pass. On the eighth pass
   synthesis to the global route took 29 min, the detailed route 1 h 23 min
   and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
