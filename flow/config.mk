@@ -41,6 +41,7 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB
 
 # Module names stay on the cells, and lanes keep their own registers.
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(TCC_ROOT)/flow/synth_trees.tcl
 
 # ABC maps for delay with the typical Liberty, whose cells are about 2.2
 # times as fast as at ss_100C_1v60. Its target is the period less

@@ -29,7 +29,7 @@ $(SRAM_VIEWS): flow/sram_views.sh flow/sram_antenna.py
 # A stage whose last step fails removes its database.
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SRAM_VIEWS) $(wildcard rtl/*.v) flow/config.mk constraints/tcc_flow.sdc \
+$(SYNTH_NETLIST): $(SRAM_VIEWS) $(wildcard rtl/*.v) flow/config.mk flow/synth_trees.tcl constraints/tcc_flow.sdc \
                   flow/synth_report.tcl | $(FLOW_LOGS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
 	    clean_synth synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; rm -f $@; exit 1; }
@@ -102,9 +102,10 @@ CHECK_PLACED ?= $(FLOW_DIR)/3_place.odb
 
 check-floorplan:
 	CHECK_PLACED=$(CHECK_PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|note|floorplan check)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E '^(FAIL|OPEN|note|floorplan check)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a floorplan whose die is 10% too wide.
+# The check must fail on a floorplan whose die is 10% too wide, and on a
+# pending row for an item that passes.
 check-floorplan-fault:
 	mkdir -p $(FLOW_DIR)/check
 	$(OPENROAD) tests/cases/floorplan_wide_outline/widen.tcl > $(FLOW_LOGS)/check_fault.log 2>&1
@@ -114,6 +115,13 @@ check-floorplan-fault:
 	    if [ $$status -ne 0 ] && grep -q '^FAIL outline' $(FLOW_LOGS)/check_fault.log; then \
 	        echo "check-floorplan-fault: the check failed on the wide outline, as it must"; \
 	    else echo "check-floorplan-fault: the check passed a wide outline"; exit 1; fi
+	{ cat signoff/pending; echo "halo                                a row for an item that passes"; } > $(FLOW_DIR)/check/stale_pending
+	CHECK_PLACED=$(FLOW_DIR)/2_floorplan.odb CHECK_PENDING=$(FLOW_DIR)/check/stale_pending \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW_LOGS)/check_fault.log 2>&1; \
+	    status=$$?; grep -E '^FAIL halo' $(FLOW_LOGS)/check_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL halo: listed' $(FLOW_LOGS)/check_fault.log; then \
+	        echo "check-floorplan-fault: the check failed on a pending row with nothing under it, as it must"; \
+	    else echo "check-floorplan-fault: the check passed a stale pending row"; exit 1; fi
 
 $(FLOW_LOGS):
 	mkdir -p $@

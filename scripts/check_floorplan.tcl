@@ -5,6 +5,7 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl
 #   CHECK_PLACED     placed or globally placed database (build/flow/3_place.odb)
 #   CHECK_FLOORPLAN  database at the start of placement (build/flow/2_floorplan.odb)
+#   CHECK_PENDING    list of open items (signoff/pending)
 
 source flow/open.tcl
 source flow/spine.tcl
@@ -27,13 +28,29 @@ set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
 set passed 0
 set failed 0
+set open   0
+
+# Misses of this check that stand in signoff/pending are printed as open and
+# do not fail it, as a listed miss does not fail sign-off. A listed item that
+# passes fails the check, so that its row is removed.
+set pending [dict create]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set file [open $pending_file]
+foreach line [split [read $file] \n] {
+    if {[regexp {^([a-z_-]+)\s} $line -> key]} { dict set pending $key 0 }
+}
+close $file
 
 # check item condition message
 proc check {item condition message} {
-    global passed failed
+    global passed failed open pending
     if {$condition} {
         incr passed
         puts "pass $item: $message"
+    } elseif {[dict exists $pending $item]} {
+        incr open
+        dict set pending $item 1
+        puts "OPEN $item: $message (listed in $::pending_file)"
     } else {
         incr failed
         puts "FAIL $item: $message"
@@ -353,5 +370,13 @@ puts [format "note: placed cells %.0f um2, %.1f%% of the core less the macros; s
     [dict get $figures cell_area] [expr {100 * [dict get $figures utilization]}] \
     [expr {100 * [dict get $figures spine_density]}] [expr {100 * [dict get $figures spine_p95]}]]
 
-puts "floorplan check: $passed passed, $failed failed"
+foreach item {utilization outline macros macro_rows macro_orientation macro_legal macro_keepout halo
+              channel_blockages pin_sides routing_layers scan_chains scan_enable} {
+    if {[dict exists $pending $item] && ![dict get $pending $item]} {
+        incr failed
+        puts "FAIL $item: listed in $pending_file, but nothing under it fails"
+    }
+}
+
+puts "floorplan check: $passed passed, $failed failed, $open open"
 exit [expr {$failed ? 1 : 0}]
