@@ -127,3 +127,7 @@ ninth-pass-droute,detailed route of eight rounds on the flow's extraction (twelv
 ninth-pass-route-fix-locked,repair stage with every cell but the new and resized ones locked: a resized register moved 117 um; setup fails (twelve threads),3,-1.393,-3.419,0.035,,4,476920,26_ninth_pass.rst
 ninth-pass-route-fix-neighbours,repair stage with the cells beside resized ones free: 194 moved; setup fails (twelve threads),3,-0.430,-1.080,0.037,,4,476920,26_ninth_pass.rst
 ninth-pass-route-fix-room,repair stage resizing only where the larger cell fits: 10 resized and 27 kept; stopped in its nineteenth round at 185 markers (twelve threads),3,,,,,432,,26_ninth_pass.rst
+tenth-pass-synthesis,synthesis with the multiplier rows and carry-save trees dissolved into the track loop: 41300 instances,3,,,,,,322130,27_tenth_pass.rst
+tenth-pass-place,detailed placement of the new netlist (eight threads),3,-0.609,-3.121,0.110,,,404830,27_tenth_pass.rst
+tenth-pass-cts,clock tree: insertion 3.602 ns at ss (twelve threads),3,-0.130,-0.131,0.049,,,442105,27_tenth_pass.rst
+tenth-pass-groute,global route: spine density 65.6% (twelve threads),3,-0.097,-0.097,0.052,0,,447238,27_tenth_pass.rst

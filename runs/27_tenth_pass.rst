@@ -1,0 +1,79 @@
+Tenth pass: the multiplier trees without their constant cells
+=============================================================
+
+The ninth pass (record 26) stood at its detailed route. Its repair stage
+spent its later rounds on one bin of the track loop's dequantizer, where
+cells filled 93% of the area, and a probe found 650 of the design's 758 tie
+cells in the track loop's multiplier trees. This record follows the cause
+into synthesis and lays the base out again from a new netlist as the tenth
+pass. The RTL and the constraints are those of record 25. Placement ran on
+eight threads, every later stage on twelve.
+
+Cause
+-----
+
+Synthesis keeps every module (``SYNTH_HIERARCHICAL``), and Yosys does not
+propagate a constant across the boundary of a kept module. The partial
+product rows of ``tcc_booth_rows`` carry constant bits (the zeros shifted
+in below each row, the sign and ceiling constants), and each row set feeds
+a ``tcc_carry_save_tree`` of its own. Inside the trees those bits were free
+inputs, so their full adders were built and computed constants, and the
+floorplan stage gave every constant input a tie cell::
+
+    [INFO RSZ-0042] Inserted 689 tie sky130_fd_sc_hd__conb_1 instances.
+
+Fix
+---
+
+flow/synth_trees.tcl runs at the canonicalize step of synthesis. It marks
+every module as kept except the rows and the trees, flattens, and clears the
+marks, so that only those two modules are dissolved into the track loop and
+every other module keeps its name. Synthesis then reads::
+
+    netlist                        instances   cell area     flip-flops
+    trees kept (ninth pass)           48,797   355,742 um2        8,011
+    trees dissolved (tenth pass)      41,300   322,130 um2        7,966
+
+The 45 flip-flops that are gone held pipeline bits of the rows and sums
+that are constant (for example ``curve_5[63:56]`` and ``quant_pad_7[1:0]``).
+The floorplan stage now inserts 69 tie cells.
+
+The outline is fixed at RTL freeze, so starting utilization falls from
+46.5% to 42.8% of the core less the macros (371,965 um2 of cells with scan
+flops). The floorplan check reports this as its utilization item, and the
+miss stands in signoff/pending. The check now prints an item listed there
+as open and does not fail on it, as sign-off treats its own pending rows.
+A listed item that passes fails the check, and check-floorplan-fault shows
+that case failing on a pending file with a row for the halo item.
+
+Tenth pass
+----------
+
+``make gds`` ran in a clone of the repository with this change, in a build
+folder of its own, from synthesis on::
+
+    stage                          setup WNS (TNS) at ss     hold at ff   note
+    placement (ideal clocks)       -0.609 ns (-3.121)        +0.110 ns    spine 59.5%, cells 404,830 um2
+    clock tree                     -0.130 ns (-0.131)        +0.049 ns    insertion 3.602 ns, spread 0.566 ns
+    global route                   -0.097 ns (-0.097)        +0.052 ns    insertion 3.716 ns, spread 0.774 ns, 0 overflow
+
+On the ninth pass the same stages read -0.409, -0.108 and -0.030 ns, with
+431,882 um2 of cells after placement and a spine density of 63.4%. The
+floorplan check on the global route reads a spine density of 65.6%
+(69.7% on the ninth pass) with 447,238 um2 of cells.
+
+The worst path after placement is the ninth pass's: from the front end's
+read pointer, through the skid buffer's output select and a chain of seven
+``buf_12`` and ``buf_16`` repeaters that carry one bit to about 250 loads
+in the track loop, back to the front end's ready flag (-0.609 ns). A
+gain-based buffering of that net by ``repair_design -buffer_gain`` was
+tried on the global placement and stopped at once::
+
+    [WARNING RSZ-0149] -buffer_gain is deprecated
+    [ERROR EST-0104] inconsistent parasitics state
+
+Not run
+-------
+
+The detailed route and every stage after it, both sign-offs and the east-bus
+revision's ECO on the new base have not run yet on the tenth pass.

@@ -12,7 +12,7 @@ adaptive contexts in its own 1024x8 SRAM, and the lane substreams are framed
 onto a 64-bit valid/ready output on the east edge. A 32-bit AXI4-Lite port on
 the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
-about 48,000 cells.
+about 41,000 synthesized cells.
 
 ![Routed base of record 24](runs/routed_late_repair.png)
 
@@ -61,6 +61,21 @@ its detailed route. The antenna stage, the clock balance, the late repair
 rounds, fill, GDS, both sign-offs and the revision's ECO on the new base
 have not run on it.
 
+The ninth pass was left at its detailed route. Its repair stage stalled on
+a bin of the track loop's dequantizer where cells filled 93% of the area,
+and the worst setup path, from the front end's read pointer, stayed
+negative. Synthesis kept the multiplier rows and carry-save trees as
+modules, so their constant inputs were not propagated, and 7,497 of the
+48,797 synthesized instances computed constants. They are now dissolved
+into the track loop (commit 09d0281): 41,300 instances and 69 tie cells
+(689 before). The tenth pass (record 27) lays the base out from this
+synthesis on the ninth pass's flow. So far it reads, at ss: placement
+-0.609 ns, clock tree -0.130 ns (insertion 3.602 ns), global route
+-0.097 ns with 0 overflow and a spine density of 65.6% (69.7% on the ninth
+pass). Its detailed route and every later stage are still to run. Since the
+outline is fixed at RTL freeze, starting utilization is now 42.8% against
+the plan's 46%, and this miss stands in signoff/pending.
+
 The last sign-off, on the RTL before the repair, is that of record 24:
 `SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record` for the base (flow of commit 9416433), and `SIGNOFF PASS
@@ -93,8 +108,8 @@ in sign-off.
 ## Targets and results
 
 The figures below are those of record 24, on the RTL before the repair of
-record 25; the eighth and ninth passes' figures so far are in records 25
-and 26. Each figure
+record 25; the figures so far of the eighth, ninth and tenth passes are in
+records 25 to 27. Each figure
 names the run that gave it. Figures from placement or from the
 clock tree stage rest on estimated parasitics; the SRAMs have a typical view
 only, so every timing figure is an estimate.
@@ -112,11 +127,11 @@ only, so every timing figure is an estimate.
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.547 ns (met) and insertion 3.953 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 24, sign-off |
 | Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 24, sign-off |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, sign-off |
-| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, 46.5% by the plan's definition | floorplan check, runs/19_fourth_pass.rst |
+| Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, fixed at RTL freeze; 46.5% by the plan's definition on record 24's netlist, 42.8% on the netlist without the constant cells (miss, pending) | floorplan check, runs/19_fourth_pass.rst, record 27 |
 | Spine density | at most 65% after scan, tree and repair | 63.6% after placement, 70.0% on the global route and 74.7% before fill (miss) | `make check-floorplan` on each database, record 23 |
 | Layers | signals met1 to met4, met5 power | no net above met4; routing (0 markers, shorts and opens), LVS and DRC pass; no net over the antenna ratio; no pin over a slew, capacitance or fanout limit at any corner | record 24, sign-off |
 | Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 24, sign-off |
-| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
+| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; 41,300 synthesized without the constant cells (record 27); estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
 | Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
 | Testbench | self-checking, from the specification | 16 of 16 bench items pass on the current RTL (three new tests fail on the RTL of record 24, and reset_core_responses requires the outcome that the response edge fixes); gatesim passed on record 24's netlists and has not run on the current RTL's | CI of commit 5ec5439; record 24, sign-off |
 | Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 24, sign-off |
@@ -166,18 +181,15 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The ninth pass (record 26), from the repaired RTL, has to be finished
-  from its repair stage: the repair stage with the room check (its setup
-  at ss is not known yet), the antenna stage with its clock-net diodes and
-  marker-spot padding (tried without its route only), the clock balance,
-  the late repair rounds, fill and GDS, both sign-offs and the revision's
-  ECO on the new base. The repair stage's later rounds take up to 10
-  minutes on one bin of the track loop's dequantizer (x 1,180 um, y 660
-  um), where the cells fill 93% of the area with 1.31 pins per um2. The
-  track loop's multiplier trees, kept as modules in synthesis, hold 650 of
-  the design's 758 tie cells, which hold 639 gate inputs at 0, and 17 tie
-  cells stand within 20 um of that bin (record 26); a synthesis that
-  propagates the constants has not been tried.
+- The tenth pass (record 27), from the synthesis without constant cells,
+  is at its detailed route. The repair stage, the antenna stage, the clock
+  balance, the late repair rounds, fill and GDS, both sign-offs and the
+  revision's ECO on the new base have not run on it. The ninth pass
+  (record 26) is left at its detailed route.
+- Starting utilization is 42.8% of the core less the macros on the outline
+  fixed at RTL freeze, against the plan's 46%, since synthesis now removes
+  the cells that computed constants (record 27). The floorplan check prints
+  it as open and lists it in signoff/pending.
 - No clean `make signoff` since the first pass. On the eighth pass
   synthesis to the global route took 29 min, the detailed route 1 h 23 min
   and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
