@@ -72,8 +72,42 @@ tried on the global placement and stopped at once::
     [WARNING RSZ-0149] -buffer_gain is deprecated
     [ERROR EST-0104] inconsistent parasitics state
 
+The detailed route took 1 h 15 min for its eight rounds, with 62,960,
+47,017, 45,006, 17,173, 7,790, 4,239, 2,587 and 1,869 markers (2,398 on
+the ninth pass), the first of them beside the CI run of this change. Its
+densest 25 um bin (x 1,200 um, y 600 um) lies in lane 2's bin serializer,
+at 82% cell area with taps and decaps. On the flow's extraction::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60       -0.101     -0.151        2      0.311      0.000        0
+    ff_n40C_1v95        3.602      0.000        0      0.027      0.000        0
+
+The worst path is lane 1's coding step, from ``range[7]`` (an ``sdfxtp_2``
+with a 1.0 ns edge on 19 loads) through the range table to ``low[7]``.
+
+Repair stage
+------------
+
+The repair stage buffered 44 nets over a slew or capacitance limit at
+their drivers, resized 23 cells in two setup rounds and kept 50 that had no
+room beside them, and put one delay cell on a hold endpoint. One resized
+cell moved 14.2 um, and 4 of 46 changed nets were held to the box of their
+pins. Its rounds took the markers to 0 in 1 h 15 min::
+
+    3,438 2,250 2,274 1,535 1,113 986 859 680 575 426 279 230
+    179 158 138 116 84 222 31 11 6 6 0
+
+On the stage's extraction::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60        0.068      0.000        0      0.341      0.000        0
+    ff_n40C_1v95        3.602      0.000        0      0.040      0.000        0
+
+The clock tree reads insertion 3.867 ns and spread 0.732 ns at ss.
+``check_antennas`` lists 126 nets over the ratio.
+
 Not run
 -------
 
-The detailed route and every stage after it, both sign-offs and the east-bus
+The antenna stage and every stage after it, both sign-offs and the east-bus
 revision's ECO on the new base have not run yet on the tenth pass.

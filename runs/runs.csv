@@ -131,3 +131,5 @@ tenth-pass-synthesis,synthesis with the multiplier rows and carry-save trees dis
 tenth-pass-place,detailed placement of the new netlist (eight threads),3,-0.609,-3.121,0.110,,,404830,27_tenth_pass.rst
 tenth-pass-cts,clock tree: insertion 3.602 ns at ss (twelve threads),3,-0.130,-0.131,0.049,,,442105,27_tenth_pass.rst
 tenth-pass-groute,global route: spine density 65.6% (twelve threads),3,-0.097,-0.097,0.052,0,,447238,27_tenth_pass.rst
+tenth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.101,-0.151,0.027,,1869,447238,27_tenth_pass.rst
+tenth-pass-route-fix,repair stage: 44 nets buffered and 23 cells resized; 0 markers after 23 rounds in 75 min (twelve threads),3,0.068,0.000,0.040,,0,447983,27_tenth_pass.rst
