@@ -96,6 +96,42 @@ foreach inst [expr {$sram_cap_goal eq "" ? {} : [$block getInsts]}] {
 }
 file delete -force $reports/${output}_sram_net.rpt
 puts "late_repair: [llength $sram_loaded] SRAM outputs over the goal"
+
+# A driver of the largest size still over a limit has too much wire, so the
+# half of its loads farthest from it move to a buffer of the same cell at
+# their centre. On the tenth pass a buf_16 of the scan enable's tree drove
+# 167 pins over 500 x 350 um at 1.55 ns, after a diode of the antenna stage
+# was routed onto its net.
+#
+# The old net keeps its extracted wire until the next extraction, so a split
+# net is not judged again in this run.
+set split_buffers 0
+set split_nets [dict create]
+proc split_loads {net driver} {
+    global dbu split_buffers split_nets
+    dict set split_nets [get_full_name $net] 1
+    set cell [get_cells -of_objects $driver]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x0 y0
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $load]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {![llength $far]} { error "late_repair: [get_full_name $net] is over a limit with one load" }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach entry $far {
+        set x_sum [expr {$x_sum + [lindex $entry 1]}]
+        set y_sum [expr {$y_sum + [lindex $entry 2]}]
+    }
+    set location [list [expr {$x_sum / [llength $far] / $dbu}] [expr {$y_sum / [llength $far] / $dbu}]]
+    insert_buffer -buffer_cell [get_property $cell ref_name] -net $net -load_pins [lmap entry $far { lindex $entry 3 }] \
+        -location $location -buffer_name late_split_$split_buffers -net_name late_split_net_$split_buffers
+    puts [format "late_repair: %-60s %d of %d loads to late_split_%d at (%.1f, %.1f)" [get_full_name $net] \
+        [llength $far] [llength $loads] $split_buffers {*}$location]
+    incr split_buffers
+}
 for {set round 1} {$round <= 4} {incr round} {
     report_check_types -max_slew -max_capacitance -violators > $reports/${output}_electrical_$round.rpt
     set nets [dict create]
@@ -115,6 +151,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set count 0
     foreach name [dict keys $nets] {
+        if {[dict exists $split_nets $name]} continue
         set net    [get_nets $name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} { error "late_repair: net $name has [llength $driver] drivers" }
@@ -133,10 +170,13 @@ for {set round 1} {$round <= 4} {incr round} {
             incr sram_buffers
         } else {
             set larger [lindex [larger_cells $cell] 0]
-            if {$larger eq ""} { error "late_repair: no larger cell than $ref drives $name" }
-            replace_cell $cell $larger
-            dict set resized [[sta::sta_to_db_inst $cell] getName] 1
-            puts [format "late_repair: %-60s %s to %s" $name $ref $larger]
+            if {$larger eq ""} {
+                split_loads $net $driver
+            } else {
+                replace_cell $cell $larger
+                dict set resized [[sta::sta_to_db_inst $cell] getName] 1
+                puts [format "late_repair: %-60s %s to %s" $name $ref $larger]
+            }
         }
         incr count
     }
@@ -159,23 +199,31 @@ for {set step 1} {$step <= 20} {incr step} {
         if {[dict exists $buffered_pins $name]} continue
         set pin [get_pins -quiet $name]
         set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets $name]}]
+        if {[dict exists $split_nets [get_full_name $net]]} continue
         set driver [get_pins -of_objects $net -filter "direction == output"]
         set cell [get_cells -of_objects $driver]
         set ref  [get_property $cell ref_name]
         set larger [lindex [larger_cells $cell] 0]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || $larger eq ""} {
-            error "late_repair: $name is over a limit and its driver $ref has no larger size"
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            error "late_repair: $name is over a limit and its driver is an SRAM"
         }
-        replace_cell $cell $larger
-        dict set resized [[sta::sta_to_db_inst $cell] getName] 1
-        puts [format "late_repair: %-60s %s to %s, worst pin" [get_full_name $net] $ref $larger]
+        if {$larger eq ""} {
+            split_loads $net $driver
+        } else {
+            replace_cell $cell $larger
+            dict set resized [[sta::sta_to_db_inst $cell] getName] 1
+            puts [format "late_repair: %-60s %s to %s, worst pin" [get_full_name $net] $ref $larger]
+        }
         incr count
     }
     if {!$count} break
 }
 set left {}
 foreach name [violators $reports/${output}_electrical_worst.rpt] {
-    if {![dict exists $buffered_pins $name]} { lappend left $name }
+    if {[dict exists $buffered_pins $name]} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets $name]}]
+    if {![dict exists $split_nets [get_full_name $net]]} { lappend left $name }
 }
 if {[llength $left]} { error "late_repair: [llength $left] pins over a limit after the search: $left" }
 
@@ -194,7 +242,10 @@ if {[llength $left]} { error "late_repair: [llength $left] pins over a limit aft
 #
 # A buffer costs its delay and the new wire's, 0.5 ns at a port register on
 # the seventh pass, so a gate with less setup slack than the figure below
-# gets a diode beside it instead, on the same net. The net is routed again
+# gets a diode beside it instead, on the same net. So does a gate on a clock
+# net, whose register would otherwise be clocked through a plain buffer: on
+# the tenth pass a met1 piece at a register's clock pin stood at 477 of its
+# 400 side-area ratio after the antenna stage's diode beside it. The net is routed again
 # from the global route, so the router joins the diode.
 set ratio_goal   300.0
 set buffer_slack 1.0
@@ -254,19 +305,21 @@ proc raise_gate_area {gates} {
                 }
             }
             set slack [get_property $pin slack_max]
+            set clock [expr {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"}]
             if {$chosen ne ""} {
                 puts [format "late_repair: antenna %-40s %-40s %.2f of the limit, %s to %s" $net_name $pin_name \
                     $excess [get_property $cell ref_name] $chosen]
                 replace_cell $cell $chosen
                 dict set resized [[sta::sta_to_db_inst $cell] getName] 1
-            } elseif {$slack < $buffer_slack} {
+            } elseif {$slack < $buffer_slack || $clock} {
                 set iterm [sta::sta_to_db_pin $pin]
                 set diode [odb::dbInst_create $block $diode_master late_diode_[llength [$block getInsts]]]
                 [$diode findITerm DIODE] connect [$iterm getNet]
                 $diode setLocation {*}[[$iterm getInst] getLocation]
                 $diode setPlacementStatus PLACED
-                puts [format "late_repair: antenna %-40s %-40s %.2f of the limit, %.3f ns of setup slack, diode %s" \
-                    $net_name $pin_name $excess $slack [$diode getName]]
+                set reason [expr {$clock ? "clock net" : [format "%.3f ns of setup slack" $slack]}]
+                puts [format "late_repair: antenna %-40s %-40s %.2f of the limit, %s, diode %s" \
+                    $net_name $pin_name $excess $reason [$diode getName]]
             } else {
                 lappend loads $pin
                 set area_needed [expr {$area_needed + $need}]

@@ -106,8 +106,41 @@ On the stage's extraction::
 The clock tree reads insertion 3.867 ns and spread 0.732 ns at ss.
 ``check_antennas`` lists 126 nets over the ratio.
 
+Antenna stage and clock balance
+-------------------------------
+
+The antenna stage put a diode beside one clock-net gate over the ratio
+(a lane 2 register's clock pin), and its repair 312 diodes, 26 of them on
+nets that had one and one on a clock net (``clock_leaf_453_net``). No 10 um
+bin held 20 or more of the repair stage's markers, so no cell was padded.
+Its eight rounds took the markers from 3,717 to 0 in 10 min. On its
+extraction setup reads +0.079 ns at ss and hold +0.039 ns at ff, and
+``check_antennas`` lists 11 nets over the ratio. The clock balance swapped
+the buffers of five SRAM clock pins, which took the spread from 0.744 to
+0.596 ns at an insertion of 3.877 ns, with setup and hold unchanged.
+
+Late repair
+-----------
+
+The first late repair round stopped on its first run::
+
+    Error: late_repair.tcl, 145 late_repair: no larger cell than sky130_fd_sc_hd__buf_16 drives net1898
+
+``net1898`` is a net of the scan enable's tree, a ``buf_16`` driving 167
+pins over 500 x 350 um (x 1,743 to 2,238 um, y 654 to 1,000 um) at 1.55 ns
+against the 1.5 ns limit at ss, with one of the antenna stage's diodes on
+it. A driver of the largest size over a limit now hands the half of its
+loads farthest from it to a buffer of the same cell at their centre, and
+the net is not judged again until the next extraction. The second run
+split ``net1898`` (83 of its 167 loads). It also put a ``buf_6`` in front of
+a register's clock pin on ``clock_leaf_345_net``, whose met1 piece stood at
+477 of its 400 side-area ratio although the antenna stage had put a diode
+beside that pin, since the clock pin reads a large setup slack. That run
+was stopped, and a gate on a clock net now gets a diode beside it instead
+of a buffer.
+
 Not run
 -------
 
-The antenna stage and every stage after it, both sign-offs and the east-bus
+The late repair rounds, fill, GDS, both sign-offs and the east-bus
 revision's ECO on the new base have not run yet on the tenth pass.

@@ -133,3 +133,7 @@ tenth-pass-cts,clock tree: insertion 3.602 ns at ss (twelve threads),3,-0.130,-0
 tenth-pass-groute,global route: spine density 65.6% (twelve threads),3,-0.097,-0.097,0.052,0,,447238,27_tenth_pass.rst
 tenth-pass-droute,detailed route of eight rounds on the flow's extraction (twelve threads),3,-0.101,-0.151,0.027,,1869,447238,27_tenth_pass.rst
 tenth-pass-route-fix,repair stage: 44 nets buffered and 23 cells resized; 0 markers after 23 rounds in 75 min (twelve threads),3,0.068,0.000,0.040,,0,447983,27_tenth_pass.rst
+tenth-pass-antennas,antenna stage on the detailed wires: 312 diodes and one clock-net gate diode; 0 markers (twelve threads),3,0.079,0.000,0.039,,0,448764,27_tenth_pass.rst
+tenth-pass-balance,clock balance: 5 SRAM clock buffers swapped to a spread of 0.596 ns (twelve threads),3,0.079,0.000,0.039,,0,448764,27_tenth_pass.rst
+tenth-pass-late-split,late repair first round: stopped on a buf_16 of the scan enable's tree over the slew limit with no larger size,3,,,,,,,27_tenth_pass.rst
+tenth-pass-late-clock-buffer,late repair first round with the load split: a buffer put in front of a register's clock pin for an antenna; stopped,3,,,,,,,27_tenth_pass.rst
