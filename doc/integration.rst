@@ -19,10 +19,10 @@ change. It moves the coded output to the lower half of the east edge and
 tightens the budgets of the two streaming ports.
 
 The base signs off. Measured figures below come from its sign-off (run
-record Late repair), which passed, unless a row names another run. The
+record Tenth pass), which passed, unless a row names another run. The
 revision signs off as well (same record), and its figures come from that
-run unless a row names another. Pin positions are those of the seventh
-pass, which the late repair did not move.
+run unless a row names another. Pin positions are those of the tenth pass,
+which are the seventh pass's.
 
 2  Pins
 =======
@@ -36,7 +36,7 @@ and south edges, and no north or south pin stands within 1.5 um of a met4
 strap's centre line, where the strap's via stack reaches the die edge. The
 groups are given below, each in its order from the south end of the edge
 (west and east) or from the west end (north), as the pin stage placed them
-in the seventh pass.
+in the tenth pass.
 
 =====  ====  ==========================================================  ====================================================
 Edge   Pins  Order                                                       Placement
@@ -53,12 +53,12 @@ South  19    ``scan_in[k]`` and ``scan_out[k]`` side by side, and        in the 
 =====  ====  ==========================================================  ====================================================
 
 The west group follows the macro rows and takes 454.6 to 568.8 um, with
-``clk`` at 509.0 um and ``rst_n`` at 510.3 um (pin centres of the seventh
+``clk`` at 509.0 um and ``rst_n`` at 510.3 um (pin centres of the tenth
 pass). The abstract LEF of each build (section 11) holds the positions that
 apply.
 
 The scan ports share the gaps of the south row as given below, at the gap
-centres of the seventh pass.
+centres of the tenth pass.
 
 =============  ==========================================
 Gap centre     Pins
@@ -79,7 +79,7 @@ east edge. The bus keeps its base order and its two-track pitch, and moves
 down by whole met3 tracks until its top pin (``cod_data[0]``) stands 5 um
 below the midline, as the base bus starts 5 um above it. It then runs 90 um
 down the edge, beside the open spine and the channel east of lane 2. On the
-sixth pass the bus moved down by 101.32 um, to pin centres from 466.1 to
+tenth pass the bus moved down by 101.32 um, to pin centres from 466.1 to
 555.9 um. Every other pin stays where the base has it.
 
 3  Clocks
@@ -112,27 +112,27 @@ Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock in both
 modes.
 
 The specification allows 3.5 ns of insertion and 0.6 ns of skew over both
-trees and the SRAM clock pins. The seventh pass meets the skew and misses
+trees and the SRAM clock pins. The tenth pass meets the skew and misses
 the insertion, as given below. The arrivals count from each clock pin,
-without derate, on the flow's extraction of its clock balance stage; the
-insertion and skew rows are those of the project's clock-tree check on
-sign-off's parasitics, which agree.
+without derate, on the flow's extraction of its final stage; the insertion
+and skew rows are those of the project's clock-tree check on sign-off's
+parasitics, which read up to 0.064 ns later.
 
 ==========================================  ==============  ==============  ========
 Figure                                      ss_100C_1v60    ff_n40C_1v95    Limit
 ==========================================  ==============  ==============  ========
-``clk`` registers, earliest to latest       3.406-3.954 ns  1.196-1.397 ns
-``axi_clk`` registers, earliest to latest   3.491-3.645 ns  1.255-1.298 ns
-SRAM clock pins, earliest to latest         3.431-3.744 ns  1.216-1.335 ns
-Insertion, both clocks and SRAMs            3.954 ns        1.397 ns        3.5 ns
-Skew, both clocks and SRAMs                 0.548 ns        0.201 ns        0.6 ns
+``clk`` registers, earliest to latest       3.335-3.816 ns  1.292-1.523 ns
+``axi_clk`` registers, earliest to latest   3.434-3.634 ns  1.276-1.335 ns
+SRAM clock pins, earliest to latest         3.232-3.635 ns  1.261-1.459 ns
+Insertion, both clocks and SRAMs            3.880 ns        1.376 ns        3.5 ns
+Skew, both clocks and SRAMs                 0.597 ns        0.198 ns        0.6 ns
 ==========================================  ==============  ==============  ========
 
-The clock-pin slew in sign-off is at most 116.9 ps at tt, against 150 ps,
-and no clock pin of the 8,011 flops is over it.
+The clock-pin slew in sign-off is at most 117.0 ps at tt, against 150 ps,
+and no clock pin of the 7,966 flops is over it.
 
-Hold between the two clocks passes at every corner in the seventh pass's
-sign-off, whose worst hold slack over the block is +0.048 ns at ff.
+Hold between the two clocks passes at every corner in the tenth pass's
+sign-off, whose worst hold slack over the block is +0.039 ns at ff.
 
 4  Resets
 =========
@@ -198,21 +198,21 @@ budgets.
 =====================  ===========================  ===========================
 Ports                  Base, revision's budgets     Revision
 =====================  ===========================  ===========================
-``clu`` inputs         +2.563 ns                    +2.564 ns
-``clu_ready``          +4.846 ns                    +4.846 ns
-``cod`` inputs         +1.370 ns                    +1.321 ns
-``cod`` outputs        +2.924 ns                    +2.559 ns
+``clu`` inputs         +3.238 ns                    +3.238 ns
+``clu_ready``          +4.888 ns                    +4.888 ns
+``cod`` inputs         +1.649 ns                    +1.574 ns
+``cod`` outputs        +3.396 ns                    +3.198 ns
 =====================  ===========================  ===========================
 
 The revision figures are those of its run on the signed-off base (run
-record Late repair).
+record Tenth pass).
 
 6  Scan
 =======
 
 Every register is a scan flop, and the SRAMs are not in the chains. There
 are nine chains, given below, so no chain crosses clocks and no lockup latch
-is needed. The seventh pass holds 8,011 scan flops, 170 of them on chain 8,
+is needed. The tenth pass holds 7,966 scan flops, 170 of them on chain 8,
 and its scan shift simulation passes on every chain of the final netlist.
 
 =======  ===========  ===================================================
@@ -225,8 +225,9 @@ Chain    Clock        Flops
 In the shift mode both clocks run at 40 ns with aligned rising edges.
 ``scan_en`` is 1 while shifting, which selects the scan input of every flop and
 opens every clock gate. The tester switches it between the last shift and the
-capture pulse, so the mode's constraints leave it free (section 5). The shift mode keeps +14.171 ns of setup slack at ss in the
-seventh pass's sign-off.
+capture pulse, so the mode's constraints leave it free (section 5). With
+``scan_en`` timed, the shift mode keeps +12.892 ns of setup slack at ss in
+the tenth pass's sign-off.
 
 7  Power
 ========
@@ -251,15 +252,15 @@ straps.
 Static IR drop is limited to 2% of 1.80 V, which is 36 mV on each rail. That
 is the block's share from the strap ends to the cell and macro pins, and the
 drop of the concentrator up to its ring adds to it. The figures of the
-base's sign-off (run record Late repair) are given below. The power comes
+base's sign-off (run record Tenth pass) are given below. The power comes
 from the activity of the sustained workload.
 
 ===================================  ===============================================
 Figure                               Base sign-off
 ===================================  ===============================================
-Static IR drop, VSS                  4.27 mV (0.24%), every met5 strap fed at both ends
+Static IR drop, VSS                  4.28 mV (0.24%), every met5 strap fed at both ends
 Static IR drop, VDD                  4.17 mV (0.23%)
-Power on the workload                75.3 mW
+Power on the workload                74.7 mW
 Power in the SRAMs                   54.6 mW (estimate)
 SRAM power taken for IR drop         4 mW each, 28 mW for the seven (estimate)
 ===================================  ===============================================
@@ -332,9 +333,9 @@ Build                          ``make handoff``                      ``make eco 
 =============================  ====================================  ========================================
 
 The revision is proved equivalent to the frozen RTL and signed off under the
-same limits by its own sign-off configuration. On the signed-off base it
-moved 2 port buffers and added no cell, and its sign-off passed (run record
-Late repair).
+same limits by its own sign-off configuration. On the signed-off base of
+the tenth pass it moved 2 port buffers and added no cell, and its sign-off
+passed (run record Tenth pass).
 
 11  Hand-off views
 ==================

@@ -937,8 +937,10 @@ swaps single-load clock buffers in front of every sink earlier than the
 latest less 0.55 ns for a ``clkdlybuf4s15_1``: the head buffers of early
 SRAM clock pins first, then the pads of each clock's root chain, one at a
 time. It adds no clock cell, and its swapped cells are legalized and their
-nets routed again. On the seventh pass seven swaps brought the spread to
-0.548 ns (run record Seventh pass).
+nets routed again. On the tenth pass five swaps of SRAM clock buffers
+brought the spread from 0.744 to 0.596 ns at an insertion of 3.877 ns, and
+the project's clock-tree check reads a skew of 0.597 ns and an insertion of
+3.880 ns on the signed-off base (run record Tenth pass).
 
 16  Power grid
 ==============

@@ -139,8 +139,90 @@ beside that pin, since the clock pin reads a large setup slack. That run
 was stopped, and a gate on a clock net now gets a diode beside it instead
 of a buffer.
 
+With both changes the first round split ``net1898``, resized six drivers,
+gave the clock pin a diode and 21 other nets' gates a larger size, a buffer
+or diodes, and ended with no net over the ratio after its second pass. The
+second and third rounds found nothing to repair. On the third round's
+extraction::
+
+    corner          setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    ss_100C_1v60        0.067      0.000        0      0.340      0.000        0
+    ff_n40C_1v95        3.610      0.000        0      0.039      0.000        0
+
+The final stage's report gives insertion 3.816 ns and spread 0.584 ns at
+ss, and the GDS streamed without a warning. The routed base is
+runs/routed_tenth_pass.png.
+
+Sign-off
+--------
+
+``make signoff`` then ran over this build, so its build steps found every
+database up to date, and it wrote the hand-off views, ran the sign-off
+command with ``--record`` on eight cores and the own checks, with the
+east-bus revision beside it on four threads. The base::
+
+    PASS  slack        36 of 36 items passed, 433 s
+    PASS  equiv        6 of 6 items passed, 793 s
+    PASS  gatesim      24 of 24 items passed, 1444 s
+    PASS  rtl          7 of 7 items passed, 1476 s
+    SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, against record 24's base on the RTL before the repair::
+
+    figure                          record 24     tenth pass
+    setup WNS at ss                 +0.076 ns     +0.067 ns
+    setup WNS in shift at ss        +14.170 ns    +12.892 ns (scan_en free)
+    hold WNS at ff                  +0.048 ns     +0.039 ns
+    synthesized cells               48,707        41,293
+    placed cells                    53,144        46,065
+    cell area                       479,511 um2   449,028 um2
+    wire length                     2.271 m       2.164 m
+    power on the workload           75.3 mW       74.7 mW
+    IR drop, VSS                    0.24%         0.24% (4.28 mV)
+
+The rtl check proves all but 36 of its 24,486 compare points (lane
+address registers among them), and those pass 64 random runs of 20,000
+cycles. Of the own checks, the scan shift simulation passes on all nine
+chains (7,966 flops), the four-state check, the clock gating check
+(7,693 of 7,966 registers behind 533 gates) and the floorplan check pass,
+each with its failing case. The clock-tree check fails on the insertion,
+as listed in signoff/pending::
+
+    insertion              3.880 ns   limit 3.5 ns   u_register_core/u_stalls/count\[0\]$_SDFF_PP0_/CLK
+    skew                   0.597 ns   limit 0.6 ns   u_track_loop/u_track_store/bank\[0\].u_sram/u_macro/clk0 to u_register_core/u_stalls/count\[0\]$_SDFF_PP0_/CLK
+
+East-bus revision
+-----------------
+
+eco/eco.tcl, unchanged since record 23, ran on the tenth pass's base::
+
+    eco: east bus moves down 101.32 um on met3
+    eco: 2 port buffers follow their pins
+    eco: detailed route                 10.2 min
+    eco: changed nets over the antenna ratio: 0
+
+It added no cell and moved 2 of 46,065 (the bound is 1,381). At the
+revision's budgets at ss on the flow's extraction, the base keeps +3.238 ns
+on the cluster inputs, +4.888 ns on ``clu_ready``, +1.649 ns on the coded
+inputs and +3.396 ns on the coded outputs, and the revision +3.238, +4.888,
++1.574 and +3.198 ns. Its sign-off::
+
+    SIGNOFF PASS tcc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its own checks on the revision's database pass (scan shift on all nine
+chains, four-state, clock gating, and the revision's check of pins, SRAMs
+and changed cells with its failing case), except the clock-tree check,
+which reads the base's 3.880 ns insertion and 0.597 ns skew at ss. The
+script ended::
+
+    failed: clock-tree
+    failed: eco-clock-tree
+    signoff steps: 21 passed, 2 failed
+
 Not run
 -------
 
-The late repair rounds, fill, GDS, both sign-offs and the east-bus
-revision's ECO on the new base have not run yet on the tenth pass.
+No ``make signoff`` from a clean checkout has run on the tenth pass: its
+sign-offs ran over the build that ``make gds`` made stage by stage, with the
+late repair restarted twice. The bench's tests ran on the tenth pass's
+synthesized and final netlists in gatesim only.

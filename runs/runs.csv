@@ -137,3 +137,6 @@ tenth-pass-antennas,antenna stage on the detailed wires: 312 diodes and one cloc
 tenth-pass-balance,clock balance: 5 SRAM clock buffers swapped to a spread of 0.596 ns (twelve threads),3,0.079,0.000,0.039,,0,448764,27_tenth_pass.rst
 tenth-pass-late-split,late repair first round: stopped on a buf_16 of the scan enable's tree over the slew limit with no larger size,3,,,,,,,27_tenth_pass.rst
 tenth-pass-late-clock-buffer,late repair first round with the load split: a buffer put in front of a register's clock pin for an antenna; stopped,3,,,,,,,27_tenth_pass.rst
+tenth-pass-late-repair,three late repair rounds: one load split and 22 antenna repairs in the first; nothing in the second and third (twelve threads),3,0.067,0.000,0.039,,0,449028,27_tenth_pass.rst
+tenth-pass-signoff,sign-off of the base over the stage-by-stage build: PASS (29 passed) (eight cores),3,0.067,0.000,0.039,,0,449028,27_tenth_pass.rst
+tenth-pass-revision,east-bus revision on the signed-off base: 0 cells added and 2 moved of 46065; 0 markers; sign-off PASS (30 passed) (four threads),3,0.067,0.000,0.040,,0,449028,27_tenth_pass.rst

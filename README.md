@@ -14,81 +14,58 @@ the north edge, clocked at half the core clock, loads the tables and reads the
 counters. The block is built with three lanes (`LANES` = 3), seven SRAMs and
 about 41,000 synthesized cells.
 
-![Routed base of record 24](runs/routed_late_repair.png)
+![Routed base of record 27](runs/routed_tenth_pass.png)
 
-The picture shows the routed base of run record 24, on the RTL before the
-repair of record 25, which signed off: seven
-SRAMs in two rows, the spine between them, and the free east end of the
-north row with the register port. Earlier routed passes are in
-runs/routed_pass.png, runs/routed_second_pass.png to
-runs/routed_fourth_pass_fixed.png, runs/routed_sixth_pass.png and
-runs/routed_seventh_pass.png.
+The picture shows the routed base of run record 27, the tenth pass, which
+signed off: seven SRAMs in two rows, the spine between them, and the free
+east end of the north row with the register port. Earlier routed passes
+are in runs/routed_pass.png, runs/routed_second_pass.png to
+runs/routed_fourth_pass_fixed.png, runs/routed_sixth_pass.png,
+runs/routed_seventh_pass.png and runs/routed_late_repair.png.
 
 ## Status
 
-The RTL changed after the last sign-off, so **neither revision is signed off
-on the current RTL**. A fault report on the signed-off base named three RTL
-faults and an untimed scan enable (record 25): a context loaded with
-`pStateIdx` 63 was coded wrongly, the AXI slave performed a write whose
-valids the master had dropped in its own reset, and an access whose response
-met the core's reset could be answered OKAY with cleared code and data.
-Both sign-off modes held `scan_en` by case analysis, so nothing timed it.
-The RTL repairs (commits 12935e6 and 484dfb8) each have a bench test that
-fails on the earlier RTL and passes now, and the shift mode now leaves
-`scan_en` free, so it is timed at 40 ns against its 10 ns budget (commit
-b7889ba). No ECO or metal change was made on the old base. The base is
-laid out again from the repaired RTL instead, as the eighth pass.
+**The base and the east-bus revision both sign off on the current RTL**
+(record 27, the tenth pass): `SIGNOFF PASS tcc: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` for the base, and `SIGNOFF PASS tcc_eco: 30 passed; not applicable: rebuilt,
+levels, faults, record`
+for the revision, whose ECO moved 2 port buffers and added no cell of
+46,065. The figures come from the build of the flow of commit 60cd053, made by
+`make gds` from synthesis (restarted twice at the late repair) and then
+`make signoff` over that build, not by one clean `make signoff`, so the job's closing
+condition (both revisions passing from one clean build) is not yet met and
+release 1.0 has not been made. Three own targets stay open in
+signoff/pending: the clock tree's insertion (3.880 ns at ss against 3.5 ns,
+skew 0.597 ns met), the spine density (65.6% on the global route against
+65%) and the starting utilization (42.8% against 46%).
 
-The eighth pass stopped at the clock balance (record 25): the antenna
-stage's diodes routed a clk trunk net again and made the clk tree 0.18 ns
-later, setup failed at ss and 164 router markers stayed. Record 26 found
-three causes on its databases (clock nets over the antenna ratio at tree
-buffer inputs, a track store write-data net held to a box over its SRAM,
-and a marker spot in the spine corner below the error table) and lays the
-base out again from global placement as the ninth pass, with diodes placed
-with the clock tree, a half-density blockage over that corner, guides kept
-for nets whose pins' box meets an SRAM, and a repair stage that resizes a
-cell only where the larger cell fits beside it (commits bcbbb11 to
-e8d4026). On the ninth pass the
-global route read setup -0.030 ns at ss with 0 overflow (-0.607 ns on the
-eighth), and the detailed route -0.090 ns with 2,398 markers and no clock
-net over the antenna ratio. The repair stage's first two runs ended at 4
-markers but failed setup at ss (-1.393 and -0.430 ns), the first after
-its legalizer moved a resized register 117 um, the second after its
-neighbours' reroutes. Its third run, with the room check, was stopped at
-the session's end before it wrote a database, so the ninth pass stands at
-its detailed route. The antenna stage, the clock balance, the late repair
-rounds, fill, GDS, both sign-offs and the revision's ECO on the new base
-have not run on it.
+A fault report on the base of record 24 named three RTL faults and an
+untimed scan enable (record 25): a context loaded with `pStateIdx` 63 was
+coded wrongly, the AXI slave performed a write whose valids the master had
+dropped in its own reset, and an access whose response met the core's
+reset could be answered OKAY with cleared code and data. Both sign-off
+modes held `scan_en` by case analysis, so nothing timed it. The RTL
+repairs (commits 12935e6 and 484dfb8) each have a bench test that fails on
+the earlier RTL and passes now, and the shift mode leaves `scan_en` free,
+so it is timed at 40 ns against its 10 ns budget (commit b7889ba). No ECO
+or metal change was made on the old base, which was laid out again.
 
-The ninth pass was left at its detailed route. Its repair stage stalled on
-a bin of the track loop's dequantizer where cells filled 93% of the area,
-and the worst setup path, from the front end's read pointer, stayed
-negative. Synthesis kept the multiplier rows and carry-save trees as
-modules, so their constant inputs were not propagated, and 7,497 of the
-48,797 synthesized instances computed constants. They are now dissolved
-into the track loop (commit 09d0281): 41,300 instances and 69 tie cells
-(689 before). The tenth pass (record 27) lays the base out from this
-synthesis on the ninth pass's flow. So far it reads, at ss: placement
--0.609 ns, clock tree -0.130 ns (insertion 3.602 ns), global route
--0.097 ns with 0 overflow and a spine density of 65.6% (69.7% on the ninth
-pass). Its detailed route and every later stage are still to run. Since the
-outline is fixed at RTL freeze, starting utilization is now 42.8% against
-the plan's 46%, and this miss stands in signoff/pending.
-
-The last sign-off, on the RTL before the repair, is that of record 24:
-`SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record` for the base (flow of commit 9416433), and `SIGNOFF PASS
-tcc_eco: 30 passed; not applicable: rebuilt, levels, faults, record` for
-the east-bus revision (eco/eco.tcl, unchanged since record 23), which moved
-2 port buffers and added no cell of 53,144. Both databases were built stage
-by stage from the committed scripts, not by one clean `make signoff`. The
-own checks on them passed except the clock tree's insertion (3.953 ns at ss
-against 3.5 ns, skew 0.547 ns met), and the spine density goal (65%) was
-missed at 70.0% on the global route. Both stand in signoff/pending. The
-last whole `make signoff` from a clean checkout is record 11's, on the
-first pass, so the job's closing condition (both revisions passing from one
-clean build) is not met, and release 1.0 has not been made.
+The eighth pass (record 25) stopped at its clock balance, and the ninth
+(record 26) at its repair stage, whose later rounds stalled on a bin of
+the track loop's dequantizer where cells filled 93% of the area. Synthesis
+kept the multiplier rows and carry-save trees as modules, so their constant
+inputs were not propagated, and 7,497 of the 48,797 synthesized instances
+computed constants. They are now dissolved into the track loop (commit
+09d0281), which leaves 41,300 instances and 69 tie cells (689 before). The
+tenth pass, on that synthesis and the ninth pass's flow, placed at
+-0.609 ns, routed globally at -0.097 ns with 0 overflow, and detail-routed
+to 1,869 markers at -0.101 ns. Its repair stage cleared the markers at
++0.068 ns. Two faults of the late repair stage showed on it and are
+mended (commit 60cd053): a largest driver over the slew limit now hands
+half of its loads to a new buffer, and a gate on a clock net gets a diode
+instead of a buffer. Since the outline is fixed at RTL freeze, starting
+utilization fell from 46.5% to 42.8%, and the floorplan check lists it as
+open.
 
 Earlier passes, in short: the first pass (records 09 to 11) overflowed its
 spine; the second (records 12 to 15) changed the floorplan, the slew limit
@@ -107,36 +84,35 @@ in sign-off.
 
 ## Targets and results
 
-The figures below are those of record 24, on the RTL before the repair of
-record 25; the figures so far of the eighth, ninth and tenth passes are in
-records 25 to 27. Each figure
-names the run that gave it. Figures from placement or from the
-clock tree stage rest on estimated parasitics; the SRAMs have a typical view
-only, so every timing figure is an estimate.
+The figures below are those of record 27, the tenth pass, on the current
+RTL, from the build of the flow of commit 60cd053. Each figure names the run that
+gave it. Figures from placement or the global route rest on estimated
+parasitics; the SRAMs have a typical view only, so every timing figure is an
+estimate.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.076 ns at ss_100C_1v60, +2.519 ns at tt, +3.447 ns at ff; no failing endpoint | record 24, sign-off |
-| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 24, sign-off |
-| Scan shift | 25 MHz | mode `shift` with `scan_en` held at 1: setup +14.170 ns at ss; scan shift simulation passes on all 9 chains of the final netlist. With `scan_en` free: its worst path +13.53 ns at ss on the eighth pass's clock tree (placement parasitics) | record 24, sign-off, `make scan-shift`; record 25 |
-| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.318 ns at ss, +0.131 ns at tt, +0.048 ns at ff, in both modes | record 24, sign-off |
-| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 24, sign-off |
-| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +2.563 ns and clu_ready +4.846 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns); the revision signs off at 5.4 ns | record 24, revision |
-| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +1.370 ns and outputs +2.924 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns); the revision signs off at 6.3 ns | record 24, revision |
-| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 24, sign-off |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.547 ns (met) and insertion 3.953 ns (miss) at ss on extracted parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 24, sign-off |
-| Clock-pin slew | 150 ps at tt | 116.9 ps, no pin of 8,011 over (met) | record 24, sign-off |
-| Modes | functional and scan shift, full scan, clock gating | 9 chains of 8,011 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,738 of 8,011 registers (96.6%) behind 517 gates | `make scan-shift`, `make clock-gating`, record 23, sign-off |
+| Core clock | 83.3 MHz (12.0 ns) | setup WNS +0.067 ns at ss_100C_1v60, +2.710 ns at tt, +3.610 ns at ff; no failing endpoint | record 27, sign-off |
+| Register port clock | 41.7 MHz, clk / 2 | generated clock of clk; crossings check passes | record 27, sign-off |
+| Scan shift | 25 MHz | mode `shift` with `scan_en` free: setup +12.892 ns at ss, so `scan_en` meets its 10 ns budget at 40 ns; scan shift simulation passes on all 9 chains of the final netlist | record 27, sign-off, `make scan-shift` |
+| Corners | ss 1.60 V 100 C, 5% OCV; hold also at ff 1.95 V -40 C | hold WNS +0.340 ns at ss, +0.102 ns at tt, +0.039 ns at ff, in both modes | record 27, sign-off |
+| Uncertainty | setup 360 ps, hold 50 ps | in every SDC; `sdc` passes | record 27, sign-off |
+| West cluster port | 4.2 ns in/out; 1.2 ns more kept for the revision | at the revision's 5.4 ns on the base, inputs +3.238 ns and clu_ready +4.888 ns at ss on the flow's extraction (so 1.2 ns more at 4.2 ns); the revision signs off at 5.4 ns | record 27, revision |
+| East coded output | 5.0 ns in/out; 1.3 ns more kept for the revision | at the revision's 6.3 ns on the base, inputs +1.649 ns and outputs +3.396 ns at ss on the flow's extraction (so 1.3 ns more at 5.0 ns); the revision signs off at 6.3 ns | record 27, revision |
+| North AXI4-Lite port | 11 ns in/out | met in sign-off's setup and hold checks | record 27, sign-off |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | skew 0.597 ns (met) and insertion 3.880 ns (miss, pending) at ss on sign-off's parasitics, across both clocks and the SRAM clock pins | `make clock-tree`, record 27 |
+| Clock-pin slew | 150 ps at tt | 117.0 ps, no pin of 7,966 over (met) | record 27, sign-off |
+| Modes | functional and scan shift, full scan, clock gating | 9 chains of 7,966 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,693 of 7,966 registers (96.6%) behind 533 gates | `make scan-shift`, `make clock-gating`, record 27 |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, fixed at RTL freeze; 46.5% by the plan's definition on record 24's netlist, 42.8% on the netlist without the constant cells (miss, pending) | floorplan check, runs/19_fourth_pass.rst, record 27 |
-| Spine density | at most 65% after scan, tree and repair | 63.6% after placement, 70.0% on the global route and 74.7% before fill (miss) | `make check-floorplan` on each database, record 23 |
-| Layers | signals met1 to met4, met5 power | no net above met4; routing (0 markers, shorts and opens), LVS and DRC pass; no net over the antenna ratio; no pin over a slew, capacitance or fanout limit at any corner | record 24, sign-off |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.27 mV) on VSS and 0.23% on VDD on the workload, 75.3 mW, met5 straps fed at both ends | record 24, sign-off |
-| Cells | about 37,000 (estimate) | 48,707 synthesized at three lanes, 53,144 placed; 41,300 synthesized without the constant cells (record 27); estimate corrected | runs/03_three_lanes.rst, record 24, sign-off |
-| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | runs/22_port_registers.rst |
-| Testbench | self-checking, from the specification | 16 of 16 bench items pass on the current RTL (three new tests fail on the RTL of record 24, and reset_core_responses requires the outcome that the response edge fixes); gatesim passed on record 24's netlists and has not run on the current RTL's | CI of commit 5ec5439; record 24, sign-off |
-| Equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | record 24, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI of commit 5ec5439 |
-| Coverage | 90% of lines and branches | 100% of 1,168 lines and 758 branches, two written exclusions | CI of commit 5ec5439 |
+| Spine density | at most 65% after scan, tree and repair | 59.5% after placement, 65.6% on the global route (miss, pending) | `make check-floorplan`, record 27 |
+| Layers | signals met1 to met4, met5 power | no net above met4; routing (0 violations, shorts and opens), LVS and DRC pass; no net over the antenna ratio; no pin over a slew, capacitance or fanout limit at any corner | record 27, sign-off |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.28 mV) on VSS and 0.23% (4.17 mV) on VDD on the workload, 74.7 mW, met5 straps fed at both ends | record 27, sign-off |
+| Cells | about 37,000 (estimate) | 41,293 synthesized at three lanes, 46,065 placed (48,707 and 53,144 on record 24's netlist, whose multiplier trees computed constants); estimate corrected | runs/03_three_lanes.rst, record 27, sign-off |
+| Throughput | 1 cluster per 20/N cycles at 20 bins per cluster (at most 1.0 cycle per lane bin) | 0.837 cycles per lane bin (13.05 cycles per cluster at 46.75 bins per cluster, N = 3) | record 27, sign-off |
+| Testbench | self-checking, from the specification | 16 of 16 bench items pass on the RTL; gatesim passes every test on the synthesized and final netlists from three random starts and from all ones | record 27, sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | equiv proves every output, register and macro input; rtl proves all but 36 of 24,486 compare points, which pass 64 random runs of 20,000 cycles | record 27, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | record 27, sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,168 lines and 758 branches, two written exclusions | record 27, sign-off |
 
 The binarization gives at least 21 bins per cluster and about 47 on realistic
 traffic, so the requirement's 20-bin mean cannot occur. Throughput is judged
@@ -168,41 +144,32 @@ core one rectangle), which gives 46.4% by the plan's definition.
 
 ## Open items
 
-- Clock insertion 3.953 ns at ss against 3.5 ns, after six trees; the clk
-  trunk's latest registers gain 0.35 ns from the global route's estimate
-  to the extracted wires (records 23 and 24). The skew, 0.547 ns, and the
-  clock-pin slew, 116.9 ps at tt, are met. This is an own check, so
-  sign-off passes without it.
-- Spine density 70.0% on the seventh pass's global route against the
-  plan's 65%; the cells alone need 66 to 68% of the placeable rows. Its
-  first global route overflows in no cell.
+- Clock insertion 3.880 ns at ss against 3.5 ns on the tenth pass, after
+  six trees on earlier passes; the clk trunk's latest registers gain about
+  0.3 ns from the global route's estimate to the extracted wires (records
+  23, 24 and 27). The skew, 0.597 ns, and the clock-pin slew, 117.0 ps at
+  tt, are met. This is an own check, so sign-off passes without it.
+- Spine density 65.6% on the tenth pass's global route against the plan's
+  65% (69.7% on the ninth pass, 70.0% on the seventh).
+- Starting utilization is 42.8% of the core less the macros on the outline
+  fixed at RTL freeze, against the plan's 46%, since synthesis now removes
+  the cells that computed constants (record 27). The floorplan check prints
+  it as open and lists it in signoff/pending.
 - The repair on the global route puts some cells in the row-less strips
   under the SRAMs, and legalization moves them far into the spine (427 um on
   the fifth pass, 470.6 um on the fourth). Rows kept in the strips under a
   soft blockage fixed that but quadrupled the global route's overflow, so
   the cause is open.
-- The tenth pass (record 27), from the synthesis without constant cells,
-  is at its detailed route. The repair stage, the antenna stage, the clock
-  balance, the late repair rounds, fill and GDS, both sign-offs and the
-  revision's ECO on the new base have not run on it. The ninth pass
-  (record 26) is left at its detailed route.
-- Starting utilization is 42.8% of the core less the macros on the outline
-  fixed at RTL freeze, against the plan's 46%, since synthesis now removes
-  the cells that computed constants (record 27). The floorplan check prints
-  it as open and lists it in signoff/pending.
-- No clean `make signoff` since the first pass. On the eighth pass
-  synthesis to the global route took 29 min, the detailed route 1 h 23 min
-  and the repair stage 1 h 56 min on twelve threads; with the antenna stage,
-  the three late repair rounds and the sign-offs the whole build takes
-  about 6.5 to 7 hours by the stage times of records 24 and 25 (an
-  estimate). Synthesis, floorplan and placement are file targets now
-  (commit 82d4731), so `make signoff` started again over a kept build
-  restarts from the first stage whose script or input is newer than its
-  database. `make signoff` runs the revision beside the base's sign-off
-  (commit 4a239f9).
-- The integration notes give the seventh pass's sign-off figures and pin
-  positions; the late repair changed neither the pins nor the power
-  figures.
+- No clean `make signoff` since the first pass. The tenth pass took 18 min
+  from synthesis to the global route, 1 h 15 min for the detailed route and
+  1 h 15 min for the repair stage on twelve threads, and about 45 min more to
+  GDS; the base's sign-off took 25 min and the revision's about as long, so
+  the whole build takes about 5 to 5.5 hours (an estimate from these stage
+  times). `make signoff` over a kept build restarts from the first stage
+  whose script or input is newer than its database, and runs the revision
+  beside the base's sign-off.
+- The rtl check proves all but 36 of 24,486 compare points (lane address
+  registers among them), which rest on 64 random runs of 20,000 cycles.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
   it in about 90 s with its own settings).
 
