@@ -26,18 +26,19 @@ runs/routed_seventh_pass.png and runs/routed_late_repair.png.
 ## Status
 
 **The base and the east-bus revision both sign off on the current RTL**
-(record 27, the tenth pass): `SIGNOFF PASS tcc: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record` for the base, and `SIGNOFF PASS tcc_eco: 30 passed; not applicable: rebuilt,
-levels, faults, record`
-for the revision, whose ECO moved 2 port buffers and added no cell of
-46,065. The figures come from the build of the flow of commit 60cd053, made by
-`make gds` from synthesis (restarted twice at the late repair) and then
-`make signoff` over that build, not by one clean `make signoff`, so the job's closing
-condition (both revisions passing from one clean build) is not yet met and
-release 1.0 has not been made. Three own targets stay open in
-signoff/pending: the clock tree's insertion (3.880 ns at ss against 3.5 ns,
-skew 0.597 ns met), the spine density (65.6% on the global route against
-65%) and the starting utilization (42.8% against 46%).
+(record 27, the tenth pass): `SIGNOFF PASS tcc: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` for the base, and
+`SIGNOFF PASS tcc_eco: 30 passed; not applicable: rebuilt, levels, faults,
+record` for the revision, whose ECO moved 2 port buffers and added no cell
+of 46,065. The figures come from the build of the flow of commit 60cd053,
+made by `make gds` from synthesis (restarted twice at the late repair) and
+then `make signoff` over that build. It was not one clean `make signoff`,
+so the job's closing condition (both revisions passing from one clean
+build) is not yet met, and release 1.0 has not been made. Three own
+targets stay open in signoff/pending: the clock tree's insertion (3.880 ns
+at ss against 3.5 ns, skew 0.597 ns met), the spine density (65.6% on the
+global route against 65%) and the starting utilization (42.8% against
+46%).
 
 A fault report on the base of record 24 named three RTL faults and an
 untimed scan enable (record 25): a context loaded with `pStateIdx` 63 was
@@ -85,8 +86,8 @@ in sign-off.
 ## Targets and results
 
 The figures below are those of record 27, the tenth pass, on the current
-RTL, from the build of the flow of commit 60cd053. Each figure names the run that
-gave it. Figures from placement or the global route rest on estimated
+RTL, from the build of the flow of commit 60cd053. Each figure names the
+run that gave it. Figures from placement or the global route rest on estimated
 parasitics; the SRAMs have a typical view only, so every timing figure is an
 estimate.
 
@@ -140,7 +141,9 @@ answers SLVERR with data 0 once the core's reset has cleared its response
 utilization gives from the frozen netlist (403,348 um2 of cells with scan
 flops, 1,654,148 um2 of SRAMs) is a core of 2,530,991 um2, 2,249.9 x 1,124.9 um
 at 2:1. The fixed outline is 2,246.64 x 1,123.36 um (2,523,786 um2, die and
-core one rectangle), which gives 46.4% by the plan's definition.
+core one rectangle), which gives 46.4% by the plan's definition. Since
+commit 09d0281 synthesis dissolves the multiplier trees, whose constant
+cells the frozen netlist held, so the same outline gives 42.8%.
 
 ## Open items
 
@@ -167,7 +170,10 @@ core one rectangle), which gives 46.4% by the plan's definition.
   the whole build takes about 5 to 5.5 hours (an estimate from these stage
   times). `make signoff` over a kept build restarts from the first stage
   whose script or input is newer than its database, and runs the revision
-  beside the base's sign-off.
+  beside the base's sign-off. A clean `make signoff` of commit 844f7c1, in
+  a fresh clone with an empty build folder, was started at the end of the
+  sixteenth session and had not finished when it ended; its synthesis and
+  global placement gave the same figures as the tenth pass's.
 - The rtl check proves all but 36 of 24,486 compare points (lane address
   registers among them), which rest on 64 random runs of 20,000 cycles.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
