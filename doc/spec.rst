@@ -20,7 +20,7 @@ reads the counters.
 
 The block is one flat level in sky130hd at 83.3 MHz. The lane count N is the
 top-level parameter ``LANES``, which may be 3 or 4, and the block is built with
-N = 3, which has seven SRAM macros and about 48,000 cells (an estimate). The
+N = 3, which has seven SRAM macros and about 41,000 cells (an estimate). The
 plan estimated 37,000 cells and took the lane count whose trial synthesis came
 nearest that figure. Neither count came near it, so the estimate was corrected
 to the count at N = 3 (section 15.1). The ports, word formats and registers are
