@@ -60,7 +60,9 @@ folder of its own, from synthesis on::
 On the ninth pass the same stages read -0.409, -0.108 and -0.030 ns, with
 431,882 um2 of cells after placement and a spine density of 63.4%. The
 floorplan check on the global route reads a spine density of 65.6%
-(69.7% on the ninth pass) with 447,238 um2 of cells.
+(69.7% on the ninth pass) with 447,238 um2 of cells. On the clock tree's
+database it reads 64.8%, and on the last late repair round's, with the
+decap cells and diodes, 70.2%.
 
 The worst path after placement is the ninth pass's: from the front end's
 read pointer, through the skid buffer's output select and a chain of seven

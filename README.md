@@ -105,7 +105,7 @@ estimate.
 | Clock-pin slew | 150 ps at tt | 117.0 ps, no pin of 7,966 over (met) | record 27, sign-off |
 | Modes | functional and scan shift, full scan, clock gating | 9 chains of 7,966 flops (8 on clk, 1 of 170 on axi_clk), shift simulation passes; 7,693 of 7,966 registers (96.6%) behind 533 gates | `make scan-shift`, `make clock-gating`, record 27 |
 | Outline | 2:1, 46% starting utilization | 2,246.64 x 1,123.36 um, fixed at RTL freeze; 46.5% by the plan's definition on record 24's netlist, 42.8% on the netlist without the constant cells (miss, pending) | floorplan check, runs/19_fourth_pass.rst, record 27 |
-| Spine density | at most 65% after scan, tree and repair | 59.5% after placement, 65.6% on the global route (miss, pending) | `make check-floorplan`, record 27 |
+| Spine density | at most 65% after scan, tree and repair | 59.5% after placement, 64.8% after the clock tree, 65.6% on the global route (miss, pending), 70.2% before fill with decap cells and diodes | `make check-floorplan`, record 27 |
 | Layers | signals met1 to met4, met5 power | no net above met4; routing (0 violations, shorts and opens), LVS and DRC pass; no net over the antenna ratio; no pin over a slew, capacitance or fanout limit at any corner | record 27, sign-off |
 | Static IR drop | 2% per rail, 4 mW per SRAM | 0.24% (4.28 mV) on VSS and 0.23% (4.17 mV) on VDD on the workload, 74.7 mW, met5 straps fed at both ends | record 27, sign-off |
 | Cells | about 37,000 (estimate) | 41,293 synthesized at three lanes, 46,065 placed (48,707 and 53,144 on record 24's netlist, whose multiplier trees computed constants); estimate corrected | runs/03_three_lanes.rst, record 27, sign-off |
