@@ -141,9 +141,11 @@ beside that pin, since the clock pin reads a large setup slack. That run
 was stopped, and a gate on a clock net now gets a diode beside it instead
 of a buffer.
 
-With both changes the first round split ``net1898``, resized six drivers,
-gave the clock pin a diode and 21 other nets' gates a larger size, a buffer
-or diodes, and ended with no net over the ratio after its second pass. The
+With both changes the first round split ``net1898`` and resized six
+drivers. Its first pass gave the clock pin a diode and the gates of 10
+other nets a larger size, a buffer or diodes, and its second pass the gates
+of 3 more nets (the split net's new half among them), after which no net
+was over the ratio. The
 second and third rounds found nothing to repair. On the third round's
 extraction::
 
