@@ -223,6 +223,23 @@ script ended::
     failed: eco-clock-tree
     signoff steps: 21 passed, 2 failed
 
+The clock path of the latest sink, timed at ss on sign-off's parasitics
+of the base, shows where the insertion goes::
+
+    Fanout      Cap     Slew    Delay     Time   Description
+         1    0.020    0.165    0.116   12.116 ^ clk (in)
+         4    0.402    0.607    0.542   12.658 ^ clk_port_buffer2037/X (sky130_fd_sc_hd__clkbuf_16)
+         8    0.260    0.405    0.877   13.535 ^ clkbuf_1_1_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+        26    0.389    0.594    0.724   14.259 ^ clkbuf_3_7_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+        10    0.164    0.269    0.601   14.860 ^ clkbuf_leaf_38_clk/X (sky130_fd_sc_hd__clkbuf_16)
+         3    0.049    0.250    0.504   15.364 ^ u_register_core/u_stalls/u_gate/u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+        12    0.042    0.097    0.319   15.683 ^ clock_leaf_470/X (sky130_fd_sc_hd__clkbuf_16)
+
+The port buffer and the first two tree levels each drive 0.26 to 0.40 pF
+of trunk and take 0.54 to 0.88 ns, 2.1 ns of the path's 3.7 ns. A trunk
+whose drivers see less load, such as a root split into parallel buffers
+for the two halves of the die, has not been tried.
+
 Not run
 -------
 
