@@ -172,8 +172,10 @@ cells the frozen netlist held, so the same outline gives 42.8%.
   whose script or input is newer than its database, and runs the revision
   beside the base's sign-off. A clean `make signoff` of commit 844f7c1, in
   a fresh clone with an empty build folder, was started at the end of the
-  sixteenth session and had not finished when it ended; its synthesis and
-  global placement gave the same figures as the tenth pass's.
+  sixteenth session and had not finished when it ended. Its synthesis,
+  placement, clock tree, global route and detailed route (1,869 markers,
+  -0.101 ns at ss) gave the same figures as the tenth pass's, and its
+  repair stage was running.
 - The rtl check proves all but 36 of 24,486 compare points (lane address
   registers among them), which rest on 64 random runs of 20,000 cycles.
 - `make bench` takes about 30 minutes to build the testbench (sign-off builds
